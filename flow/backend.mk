@@ -6,7 +6,7 @@ BACKEND_OPENROAD := openroad -no_init -no_splash -threads $(BACKEND_THREADS) -ex
 PAIR_BACKEND_ENV := $(PAIR_ENV) THREADS=$(BACKEND_THREADS)
 PAIR_BACKEND_CONFIG := $(PAIR_CONFIG) flow/backend.mk
 
-.PHONY: pair-cts pair-grt pair-route pair-final pair-final-views pair-eco pair-signoff
+.PHONY: pair-cts pair-grt pair-route pair-final pair-final-views pair-eco pair-antenna pair-signoff
 
 pair-cts: pair-place
 	@$(STAGE) $(PAIR)/stamps/4_cts.stamp $(PAIR)/logs/4_cts.log \
@@ -36,9 +36,9 @@ PAIR_GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 PAIR_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 
-pair-final: pair-eco
+pair-final: pair-antenna
 	@$(STAGE) $(PAIR)/stamps/6_final.stamp $(PAIR)/logs/6_final.log \
-	  $(PAIR)/stamps/5_3_eco.stamp $(PAIR_BACKEND_CONFIG) $(SCRIPTS)/finish.tcl -- \
+	  $(PAIR)/stamps/5_4_antenna.stamp $(PAIR_BACKEND_CONFIG) $(SCRIPTS)/finish.tcl -- \
 	  env $(PAIR_BACKEND_ENV) ROUTED_DB=$(FINAL_SOURCE) STAGE_DIR=$(PAIR)/final \
 	  $(BACKEND_OPENROAD) $(SCRIPTS)/finish.tcl
 	@$(STAGE) $(PAIR)/stamps/6_gds.stamp $(PAIR)/logs/6_gds.log \
@@ -60,13 +60,21 @@ pair-gds:
 	  -r $(FLOW_HOME)/util/def2stream.py
 
 # the final database is the eco's, which repairs the last misses on the routed database
-FINAL_SOURCE ?= $(PAIR)/route/5_3_eco.odb
+FINAL_SOURCE ?= $(PAIR)/route/5_4_antenna.odb
 
 pair-eco: pair-route
 	@$(STAGE) $(PAIR)/stamps/5_3_eco.stamp $(PAIR)/logs/5_3_eco.log \
 	  $(PAIR)/stamps/5_2_route.stamp $(PAIR_BACKEND_CONFIG) $(SCRIPTS)/eco.tcl -- \
 	  env $(PAIR_BACKEND_ENV) ROUTED_DB=$(PAIR)/route/5_2_route.odb STAGE_DIR=$(PAIR)/route \
 	  $(BACKEND_OPENROAD) $(SCRIPTS)/eco.tcl
+	@cat $(PAIR)/reports/eco_wns_before.rpt $(PAIR)/reports/eco_wns_repaired.rpt $(PAIR)/reports/eco_drc_count.rpt
+
+pair-antenna: pair-eco
+	@$(STAGE) $(PAIR)/stamps/5_4_antenna.stamp $(PAIR)/logs/5_4_antenna.log \
+	  $(PAIR)/stamps/5_3_eco.stamp $(PAIR_BACKEND_CONFIG) $(SCRIPTS)/antenna.tcl -- \
+	  env $(PAIR_BACKEND_ENV) ECO_DB=$(PAIR)/route/5_3_eco.odb STAGE_DIR=$(PAIR)/route \
+	  $(BACKEND_OPENROAD) $(SCRIPTS)/antenna.tcl
+	@cat $(PAIR)/reports/antenna_drc_count.rpt
 
 # views of the final partition for the top, one corner a session
 pair-final-views: pair-final

@@ -55,6 +55,11 @@ set chain_outputs {scan_out*}
 set chain_direction south
 set chain_end lockup
 
+# parasitics
+# Nets of over 40 fF in the global-route estimate came out 1.09 to 1.21 times as large once routed
+# and extracted (pair_eco_01), so the estimates of every stage take 15% more wire capacitance.
+set wire_capacitance_scale 1.15
+
 # placement
 set place_density 0.62
 set signal_layers Metal2-Metal5

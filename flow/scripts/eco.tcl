@@ -8,10 +8,13 @@ set reports $::env(REPORTS)
 file mkdir $reports
 
 # timing on extracted wires, as sign-off reads it
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $::env(STAGE_DIR)/5_2_route.spef
 report_worst_slack -max -digits 3 > $reports/eco_wns_before.rpt
+report_tns -max -digits 3 >> $reports/eco_wns_before.rpt
 report_worst_slack -min -digits 3 >> $reports/eco_wns_before.rpt
+report_tns -min -digits 3 >> $reports/eco_wns_before.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 3 > $reports/eco_setup_before.rpt
 
 # only new and resized cells may move
 set fixed {}
@@ -27,9 +30,13 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# Sign-off reads the slow corner with its wires' maximum resistance and capacitance, about 11% over
+# this extraction, so setup is repaired with a margin.
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+report_worst_slack -max -digits 3 > $reports/eco_wns_repaired.rpt
+report_worst_slack -min -digits 3 >> $reports/eco_wns_repaired.rpt
 
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
@@ -52,9 +59,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] new or resized cells"
 
-# Every signal net is routed again from its guides. Kept wires were rejected when the router read
-# them back (DRT-1010 on its own wires to the off-grid sram and port pins), and with those nets
-# destroyed alone the router still laid all nets again over the kept wires (345,827 markers).
+# Every signal net is routed again, from a new global route. With the wires of the changed nets
+# destroyed alone, the router laid all nets again over the kept wires (333,514 markers, read back
+# from the database its own wires to the off-grid sram pins are taken as diagonal, DRT-1010). The
+# incremental global route moved every net that it found in a congested gcell, and the detailed
+# route from those guides lost 1.3 ns of setup (pair_eco_02).
+global_route -end_incremental -allow_congestion
 set rerouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -63,26 +73,13 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $rerouted nets routed again"
-global_route -end_incremental -allow_congestion
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 3 -congestion_report_file $reports/eco_congestion.rpt -allow_congestion
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/eco_antennas.rpt
 write_stage 5_3_eco
 set channel [open $reports/eco_drc_count.rpt w]
 puts $channel "router violations [detailed_route_num_drvs]"
 close $channel
-
-# Diodes where the rerouted nets left antenna misses. The route of the nets that they change can stop
-# on congested guides (DRT-0352), and the database routed without them then stands.
-if {[catch {
-  if {[repair_antennas -ratio_margin 10 -iterations 1]} {
-    detailed_route -output_drc $reports/eco_drc_antennas.rpt -verbose 1
-  }
-} message]} {
-  puts "eco: antenna round stopped, the database without it stands: $message"
-} else {
-  check_antennas -report_file $reports/eco_antennas.rpt
-  write_stage 5_3_eco
-  set channel [open $reports/eco_drc_count.rpt w]
-  puts $channel "router violations [detailed_route_num_drvs]"
-  close $channel
-}

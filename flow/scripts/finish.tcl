@@ -25,10 +25,7 @@ write_verilog $::env(STAGE_DIR)/6_final.v
 write_sdc $::env(STAGE_DIR)/6_final.sdc
 
 # extracted timing per corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/6_final.spef
-read_spef $::env(STAGE_DIR)/6_final.spef
+extract_routed $::env(STAGE_DIR)/6_final.spef
 report_worst_slack -max -digits 3 > $reports/final_wns.rpt
 report_tns -max -digits 3 >> $reports/final_wns.rpt
 report_worst_slack -min -digits 3 >> $reports/final_wns.rpt

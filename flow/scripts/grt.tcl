@@ -33,7 +33,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt -allow_congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 10
+# routed and extracted, the slow corner lost 0.9 ns against this estimate (pair_eco_01), so setup
+# is repaired with a margin
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement

@@ -22,10 +22,7 @@ set ::env(SDC) $views/cse_pair_views.sdc
 set ::clock_tree_built 1
 load_level $::env(FINAL_DB) [list $corner]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/cse_pair_$corner.spef
-read_spef $views/cse_pair_$corner.spef
+extract_routed $views/cse_pair_$corner.spef
 
 write_timing_model -library_name cse_pair_$corner -cell_name cse_pair $views/cse_pair_$corner.lib
 if {$corner eq "slow"} {

@@ -43,14 +43,20 @@ foreach name {via1_2 via2_3 via3_4 via4_5} {
   lappend stack $via
 }
 set added 0
+set skipped 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set rails {}
   set straps {}
   set columns {}
+  set joins {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "Metal1"} {
+          dict lappend joins [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
         continue
       }
       switch [[$box getTechLayer] getName] {
@@ -69,16 +75,30 @@ foreach net_name {VDD VSS} {
       }
       foreach column $columns {
         set x [expr {([$column xMin] + [$column xMax]) / 2}]
-        if {$x - 1100 >= max([$strap xMin], [$rail xMin]) && $x + 1100 <= min([$strap xMax], [$rail xMax])} {
-          foreach via $stack {
-            odb::dbSBox_create $swire $via $x $y STRIPE
-          }
-          incr added
+        if {$x - 1100 < max([$strap xMin], [$rail xMin]) || $x + 1100 > min([$strap xMax], [$rail xMax])} {
+          continue
         }
+        # pdngen's own join of this rail to the strap may already stand there, and a stack on it breaks via spacing
+        set joined 0
+        if {[dict exists $joins $y]} {
+          foreach join_x [dict get $joins $y] {
+            if {abs($join_x - $x) < 4000} {
+              set joined 1
+            }
+          }
+        }
+        if {$joined} {
+          incr skipped
+          continue
+        }
+        foreach via $stack {
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+        incr added
       }
     }
   }
 }
-puts "pdn: $added rail stacks under metal5 straps"
+puts "pdn: $added rail stacks under metal5 straps, $skipped left out beside a join"
 
 write_stage 2_3_pdn
