@@ -40,6 +40,15 @@ modes = ["func"]
 input_ns = [0.0, 4.158]
 
 # resets: asynchronous assertion, release through cse_reset_sync in each domain
+# the raw resets also reach the partitions' reset pins, behind which each partition releases them
+# through its own cse_reset_sync. The partition's own crossing check judges that as a reset scheme.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_bx_n"]
+to = ["u_pair*"]
+modes = ["func"]
+reason = "each partition's rst_core_n and rst_bx_n pins lead only to the partition's own two-flop cse_reset_sync, judged in the partition's sign-off"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_bx_n", "rst_ring_n"]

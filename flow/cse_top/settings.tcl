@@ -19,7 +19,8 @@ set partition_channel 20.16
 # overflowed by 421,532, and at 320 um by 204,586 (top_place_07).
 set strip_logic_min 420.0
 
-# frame buffers stacked against the east edge of the strip, pins facing the top's logic to the west
+# frame buffers stacked against the east edge of the strip at its north end, pins facing the top's
+# logic to the west
 set sram_orientation R270
 set sram_facing west
 
@@ -63,8 +64,9 @@ set chain_direction north
 set chain_end flop
 
 # placement
-# the merge is wired more densely than its cell area shows, so its cells are spread thin:
-# overflow 204,586 at a density of 0.62, 93,806 at 0.40 and 82,768 at 0.30 (top_place_07)
+# the merge and frame selection are wired more densely than their cell area shows, mostly by the
+# select lines of their slot crossbars, so their cells are spread thin: overflow 204,586 at a
+# density of 0.62, 93,806 at 0.40 and 82,768 at 0.30 (top_place_07)
 set place_density 0.30
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5

@@ -31,6 +31,23 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# every switching port has a buffer of its own, placed at the port
+proc port_buffer {port data} {
+  global block
+  set name [string map {[ _ ] ""} [$port getName]]_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm A] connect $data
+  [$buffer findITerm X] connect $out
+  return $out
+}
+
 set ::lockup_count 0
 
 # scan flops with their clock tree and place
@@ -128,8 +145,15 @@ set direction [expr {$chain_direction eq "south" ? "-decreasing" : "-increasing"
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lsort -integer $direction -index 3 [lindex $groups $chain 1]]
-  set members [concat [lmap member $members {expr {[lindex $member 1] eq $largest ? $member : [continue]}}] \
-    [lsort -index 1 [lmap member $members {expr {[lindex $member 1] ne $largest ? $member : [continue]}}]]]
+  set own [lmap member $members {expr {[lindex $member 1] eq $largest ? $member : [continue]}}]
+  set riders [lsort -index 1 [lmap member $members {expr {[lindex $member 1] ne $largest ? $member : [continue]}}]]
+  # a chain that ends on a flop ends on one of the largest tree, since a rider driving scan_out
+  # would make its port a crossing out of the rider's clock
+  if {$chain_end eq "flop" && [llength $riders] > 0 && [llength $own] > 0} {
+    set members [concat [lrange $own 0 end-1] $riders [lrange $own end end]]
+  } else {
+    set members [concat $own $riders]
+  }
 
   set order {}
   foreach member $members {
@@ -173,10 +197,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $tied rename "scan_link_$chain"
   }
   if {$chain_end eq "lockup"} {
-    $port connect [lockup_after $previous_inst $previous]
-  } else {
-    $port connect $previous
+    set previous [lockup_after $previous_inst $previous]
   }
+  $port connect [port_buffer $port $previous]
   puts "stitch: chain $chain [llength $order] flops"
 }
 puts "stitch: $::lockup_count lockup latches"

@@ -87,11 +87,12 @@ for {set k 0} {$k < $count} {incr k} {
   puts [format "floorplan: %s R0 at %.2f %.2f" [$inst getName] $column_x $y]
 }
 
-# frame buffers stacked flush with the strip's east edge, centred on the height, so no
-# sliver of rows is left behind them
+# frame buffers stacked flush with the strip's east edge, so no sliver of rows is left behind
+# them, and at the north end, so that the merge and frame selection at mid-height have the
+# strip's whole width
 set stack_height [expr {[llength $frame_buffers] * $sram_height + ([llength $frame_buffers] - 1) * 2 * $macro_halo}]
 set x [expr {floor(($margin_x + $core_width - $sram_width) / $site_width) * $site_width}]
-set y [expr {$margin_y + round(($core_height - $stack_height) / 2 / $row_height) * $row_height}]
+set y [expr {$margin_y + floor(($core_height - $stack_height - $macro_halo) / $row_height) * $row_height}]
 foreach inst $frame_buffers {
   $inst setOrient $sram_orientation
   $inst setLocation [dbu $x] [dbu $y]
