@@ -29,3 +29,8 @@ pair_eco_01,cse_pair,eco and final (sign-off),clk_core,-3.529,-615.5,-0.047,n/a,
 top_cts_01,cse_top,clock tree,clk_core,-0.760,-1.9,0.040,n/a,n/a,555257,,"views from pair_cts_02; 1,481 hold buffers (4.4%); top registers 3.011 to 3.882 ns slow against partition pins 1.320 to 1.666 ns"
 top_grt_02,cse_top,global route,clk_core,-2.490,-51.5,-0.730,92609,n/a,580909,,"2,350 hold buffers (6.6%); overflow vertical between u_pair1 and u_pair2"
 top_route_01,cse_top,detailed route (pass 0) and final (sign-off),clk_core,-10.607,,-0.234,92609,36740,595802,19.0,"one routing pass, 272,003 router markers; sign-off counts 36,740 violations and 90,321 shorts; die 1474.08 x 5299.56 um"
+pair_route_04,cse_pair,detailed route,clk_core,-0.398,-32.8,0.016,723,0,,,"wire capacitance scaled 1.15, global-route setup margin 0.3 (estimate -1.066); extraction read back from spef; 292 hold buffers at the tree"
+pair_eco_02,cse_pair,eco (all wires from incremental guides),clk_core,-1.697,-89.8,0.041,n/a,0,,,"repair on the extracted wires -0.398 -> -0.160 by resizing only (RSZ-0075); the reroute lost 1.5 ns"
+pair_eco_03,cse_pair,eco trial (changed nets rerouted alone),clk_core,,,,n/a,333514,,,"kept wires to off-grid sram pins read as diagonal (DRT-1010); stopped"
+pair_eco_04,cse_pair,eco trial (new global route),clk_core,-0.544,-78.5,0.011,n/a,0,,,"62 antenna nets before the antenna stage; not signed off"
+top_grt_03,cse_top,global route,clk_core,-0.332,-2.6,-0.154,9738,n/a,,,"frame buffers at the strip's north end, merge and selection over the whole strip width at mid-height; 92,609 before"

@@ -8,7 +8,7 @@ The routed partition (run `pair_eco_01`): the ping and pong segment SRAMs and th
 
 ## Status
 
-Both levels have been taken from RTL to GDS and through a whole `signoff run`, and neither is signed off. The partition routes with no router marker, passes LVS and its equivalence, RTL, crossing, clock, grid, IR and power checks, and fails on setup (-3.529 ns), hold (-0.047 ns, four endpoints), 47 antenna nets, slew and capacitance on long nets, and 24 via markers of the kit's DRC at two places of the grid (`pair_eco_01`). Its routed database before the eco met setup by 1.338 ns on the flow's extraction, and the eco that mended 191 SRAM hold misses then routed every net again, which is where the setup loss comes from. The top's global route overflows by 92,609 in the strip beside the merge, so it stops after one detailed-routing pass with 36,740 violations and the top's timing, routing and LVS results describe that unfinished route (`top_route_01`). Open items stand in `signoff/pending` with their figures and causes. The mutant check at the top still catches 24 of 30 mutants against a bar of 26, and the six survivors are traced to the ports as changing nothing there, without a proof.
+Both levels have been taken from RTL to GDS and through a whole `signoff run`, and neither is signed off. The last whole sign-off of the partition (`pair_eco_01`) routed with no router marker and passed LVS and its equivalence, RTL, crossing, clock, grid, IR and power checks, and failed on setup (-3.529 ns), hold (-0.047 ns, four endpoints), 47 antenna nets, slew and capacitance on long nets, and 24 via markers of the kit's DRC. That run's eco timed wires that had never been annotated (runs/pair_eco_02_extraction.rst). With the extraction read back and the estimates scaled to it, the routed partition misses setup by 0.398 ns and meets hold on the flow's extraction (`pair_route_04`), and the grid and scan-port faults behind the DRC markers and the unbuffered `scan_out` ports are fixed in the scripts. These builds were not signed off. The top's global route overflowed by 92,609 with the frame buffers beside the merge, and by 9,738 with them at the strip's north end (`top_grt_03`), still too much to route. The top's timing, routing and LVS results stand for its first, unfinished route (`top_route_01`). Open items stand in `signoff/pending` with their figures and causes. The mutant check at the top still catches 24 of 30 mutants against a bar of 26, and the six survivors are traced to the ports as changing nothing there, without a proof.
 
 Two faults of the flow were found and fixed in this pass: rails joined to their Metal5 straps along the whole overlap closed Metal2 and Metal4 to every north-south wire (`pair_grt_02`), and the global placer misread the pins of the turned SRAMs by 240 to 330 um (`pair_grt_03`).
 
