@@ -67,7 +67,7 @@ pair-eco: pair-route
 	  $(PAIR)/stamps/5_2_route.stamp $(PAIR_BACKEND_CONFIG) $(SCRIPTS)/eco.tcl -- \
 	  env $(PAIR_BACKEND_ENV) ROUTED_DB=$(PAIR)/route/5_2_route.odb STAGE_DIR=$(PAIR)/route \
 	  $(BACKEND_OPENROAD) $(SCRIPTS)/eco.tcl
-	@cat $(PAIR)/reports/eco_wns_before.rpt $(PAIR)/reports/eco_wns_repaired.rpt $(PAIR)/reports/eco_drc_count.rpt
+	@cat $(PAIR)/reports/eco_wns_before.rpt $(PAIR)/reports/eco_kept.rpt
 
 pair-antenna: pair-eco
 	@$(STAGE) $(PAIR)/stamps/5_4_antenna.stamp $(PAIR)/logs/5_4_antenna.log \

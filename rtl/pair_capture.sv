@@ -91,13 +91,31 @@ module pair_capture (
   // crossing checks
   // the data bits carry a 3:1 multicycle hold, which is safe only while the
   // source changes on clk_bx edges and each toggle change is loaded once
-  a_load_once: assert property (@(posedge clk_core) disable iff (scan_mode)
+`ifndef SYNTHESIS
+  // the checks look three core cycles back, so they start three core cycles after the first
+  // core reset, once that history holds no start state
+  logic       core_reset_seen = 1'b0;
+  logic [1:0] core_history = 2'd0;
+  logic       checks_off;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_reset_seen <= 1'b1;
+    end else if (core_reset_seen && core_history != 2'd3) begin
+      core_history <= core_history + 2'd1;
+    end
+  end
+
+  assign checks_off = scan_mode || core_history != 2'd3;
+
+  a_load_once: assert property (@(posedge clk_core) disable iff (checks_off)
     load === (source_toggle ^ $past(source_toggle)));
 
-  a_source_on_bx_edge: assert property (@(posedge clk_core) disable iff (scan_mode)
+  a_source_on_bx_edge: assert property (@(posedge clk_core) disable iff (checks_off)
     ($past(source_word, 2) === $past(source_word, 3)) || ($past(source_word) === $past(source_word, 2) && source_word === $past(source_word)));
 
-  a_valid_toggles: assert property (@(posedge clk_bx) disable iff (scan_mode)
+  a_valid_toggles: assert property (@(posedge clk_bx) disable iff (checks_off)
     (source_valid !== 1'b1) || (source_toggle !== $past(source_toggle)));
+`endif
 
 endmodule

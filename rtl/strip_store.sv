@@ -53,7 +53,19 @@ module strip_store (
     end
   end
 
-  // crossings arrive three cycles apart, so a write never meets a read
-  a_one_access: assert property (@(posedge clk) !(write_valid && read_valid));
+  // crossings arrive three cycles apart, so a write never meets a read. The check waits for a
+  // reset, since the start state is random before one has acted.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_access: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(write_valid && read_valid));
+`endif
 
 endmodule

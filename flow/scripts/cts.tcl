@@ -115,6 +115,88 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_windows $reports/cts_windows_tree.rpt
 
+# gated and ungated registers
+# The tree builder put a chain of delay buffers after the core clock mux, which left the registers
+# there 0.19 ns later on average than the gated ones (2.086 against 1.897 ns slow, pair_route_04), and
+# the worst setup paths run from the former to the latter. Delay buffers come out of that chain
+# until the two means are within half a buffer's delay.
+proc clock_gate_group {pin} {
+  set net [$pin getNet]
+  for {set level 0} {$level < 30 && $net ne "NULL"} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "" || $driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match *slgcp* [$master getName]]} {
+      return gated
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ungated
+}
+
+proc register_means {} {
+  set macros [::clock_arrival::macros]
+  set sums {gated 0.0 ungated 0.0}
+  set counts {gated 0 ungated 0}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    set cell [$pin instance]
+    if {[[$cell cell] name] in $macros} {
+      continue
+    }
+    set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    set group [clock_gate_group $clock_pin]
+    dict set sums $group [expr {[dict get $sums $group] + [dict get $corners slow] * 1e9}]
+    dict incr counts $group
+  }
+  return [list [expr {[dict get $sums ungated] / [dict get $counts ungated]}] \
+    [expr {[dict get $sums gated] / [dict get $counts gated]}]]
+}
+
+set core_mux_net [[[$block findInst u_core_clock_mux.u_mux] findITerm X] getNet]
+while {1} {
+  lassign [register_means] ungated_mean gated_mean
+  set chain {}
+  set net $core_mux_net
+  while {1} {
+    set loads [lsearch -all -inline -not [$net getITerms] [driver_of $net]]
+    set delays {}
+    foreach pin $loads {
+      if {[string match delaybuf_* [[$pin getInst] getName]]} {
+        lappend delays [$pin getInst]
+      }
+    }
+    # the mux also feeds the gated branches, and the chain itself runs one buffer to the next
+    if {[llength $delays] != 1 || ([llength $chain] && [llength $loads] != 1)} {
+      break
+    }
+    set next [lindex $delays 0]
+    lappend chain $next
+    set net [[$next findITerm X] getNet]
+  }
+  if {![llength $chain]} {
+    break
+  }
+  set last [lindex $chain end]
+  set step [expr {[get_property [get_pins [$last getName]/X] arrival_max_rise] \
+    - [get_property [get_pins [$last getName]/A] arrival_max_rise]}]
+  puts [format "register balance: ungated %.3f ns, gated %.3f ns, delay buffer %.3f ns" \
+    $ungated_mean $gated_mean $step]
+  if {$ungated_mean - $gated_mean < $step / 2} {
+    break
+  }
+  bypass_buffer $last
+  estimate_parasitics -placement
+}
+
 # clk_bx root delay
 # the bx tree is much smaller than the core tree, so buffers after the bx clock mux bring the bx
 # registers to the arrival of the core capture registers. The same delay then also balances clk_scan in shift.

@@ -15,6 +15,16 @@ report_worst_slack -min -digits 3 >> $reports/eco_wns_before.rpt
 report_tns -min -digits 3 >> $reports/eco_wns_before.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 3 > $reports/eco_setup_before.rpt
+set routed_setup [worst_slack -max]
+set routed_hold [worst_slack -min]
+if {$routed_setup >= 0 && $routed_hold >= 0} {
+  set channel [open $reports/eco_kept.rpt w]
+  puts $channel [format "routed setup %.3f hold %.3f: nothing to repair, routed database kept" \
+    $routed_setup $routed_hold]
+  close $channel
+  file copy -force $::env(ROUTED_DB) $::env(STAGE_DIR)/5_3_eco.odb
+  exit
+}
 
 # only new and resized cells may move
 set fixed {}
@@ -79,7 +89,25 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 3 -congestion_report_file $reports/eco_congestion.rpt -allow_congestion
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/eco_antennas.rpt
-write_stage 5_3_eco
+set violations [detailed_route_num_drvs]
 set channel [open $reports/eco_drc_count.rpt w]
-puts $channel "router violations [detailed_route_num_drvs]"
+puts $channel "router violations $violations"
 close $channel
+
+# The new route can lose more than the repair gained (0.146 ns in pair_eco_04), so the eco's
+# database is kept only where, extracted again, it misses by less than the routed one did, or
+# mends its hold, with no router marker.
+extract_routed $::env(STAGE_DIR)/5_3_eco.spef
+set eco_setup [worst_slack -max]
+set eco_hold [worst_slack -min]
+set gained [expr {$violations == 0 && (min($eco_setup, 0) > min($routed_setup, 0)
+  || ($routed_hold < 0 && $eco_hold > $routed_hold && $eco_setup >= $routed_setup - 0.02))}]
+set channel [open $reports/eco_kept.rpt w]
+puts $channel [format "routed setup %.3f hold %.3f, eco setup %.3f hold %.3f, markers %d: %s kept" \
+  $routed_setup $routed_hold $eco_setup $eco_hold $violations [expr {$gained ? "eco" : "routed database"}]]
+close $channel
+if {$gained} {
+  write_stage 5_3_eco
+} else {
+  file copy -force $::env(ROUTED_DB) $::env(STAGE_DIR)/5_3_eco.odb
+}

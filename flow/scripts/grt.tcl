@@ -36,6 +36,51 @@ estimate_parasitics -global_routing
 # routed and extracted, the slow corner lost 0.9 ns against this estimate (pair_eco_01), so setup
 # is repaired with a margin
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10
+
+# The repair stacks buffers one after another at the same spot, up to six in a row on the worst
+# path of pair_route_04 (0.11 ns each, with nothing between). A buffer whose only load is another
+# buffer within 20 um is taken out, and the repair goes on by sizing alone. remove_buffers crashes
+# in the router's net removal here, so the buffers are unhooked by hand and their emptied nets are
+# left to the routing stage.
+global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+set stacked 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "SIGNAL"
+      || [llength [$input getBTerms]] || [llength [$output getBTerms]]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm X]]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set load [lindex $loads 0]
+  set next [$load getInst]
+  if {![string match sg13g2_buf_* [[$next getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [$next getLocation] next_x next_y
+  if {abs($x - $next_x) + abs($y - $next_y) < 20 * $dbu} {
+    $load disconnect
+    [$inst findITerm X] disconnect
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    $load connect $input
+    incr stacked
+  }
+}
+puts "grt: $stacked stacked buffers taken out"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_stacked.rpt -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10 -skip_buffering
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement

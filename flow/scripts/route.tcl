@@ -6,6 +6,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(REPORTS)
 file mkdir $reports
 
+# nets emptied by the removal of stacked buffers at global routing
+foreach net [[ord::get_db_block] getNets] {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -verbose 1
 
 # antenna diodes on the routed nets, then a route of the nets that they changed
