@@ -32,9 +32,12 @@ router markers                               0                  0
 ===========================================  =================  =================
 
 Three endpoints still miss. The worst is a row-merge label decode whose ``nand2_1`` drives a
-715 um net to the correlator (328 fF, 3.0 ns slew). Global-route repair had a buffer on that
-net and took it off again with its buffer-removal move while sizing. That move is now switched
-off there, and ``repair_design`` runs once more after hold repair.
+715 um net to the correlator (328 fF, 3.0 ns slew). That net has no buffer from the clock tree
+on: the gate at y 310 um and its load at y 1,024 um stand in the same row-merge channel, and no
+repair of any stage buffered it. A rerun with the sizing round's buffer-removal move switched off
+and ``repair_design`` once more after hold repair (``pair_route_06``) routed to the same
+database, with the same three endpoints at the same slacks. Long nets like this one need
+buffering by length before routing, which no stage yet asks for.
 
 The eco repaired the extracted database to +0.031 ns setup and +0.051 ns hold with 64 new or
 resized cells, then routed all 23,328 nets again from a new global route and came back at

@@ -36,3 +36,4 @@ pair_eco_04,cse_pair,eco trial (new global route),clk_core,-0.544,-78.5,0.011,n/
 top_grt_03,cse_top,global route,clk_core,-0.332,-2.6,-0.154,9738,n/a,,,"frame buffers at the strip's north end, merge and selection over the whole strip width at mid-height; 92,609 before"
 pair_route_05,cse_pair,detailed route,clk_core,-0.207,-0.4,-0.002,636,0,,,"delay buffers after the core clock mux cut to balance ungated and gated registers (spread 0.472 -> 0.299 ns); 24 stacked buffers removed at global route (estimate -0.664)"
 pair_eco_05,cse_pair,eco (all wires from a new global route),clk_core,-0.625,,-0.016,n/a,0,,,"repair to +0.031 / +0.051 before routing; the reroute lost it, so the eco stage kept the routed database"
+pair_route_06,cse_pair,detailed route and eco,clk_core,-0.207,-0.4,-0.002,636,0,,,"sizing round at global route without buffer removal, repair_design after hold repair: same routed database as pair_route_05; eco again lost (-0.625), routed database kept"

@@ -79,9 +79,11 @@ puts "grt: $stacked stacked buffers taken out"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_stacked.rpt -allow_congestion
 
+# sizing alone from here, so that the buffers that the first round placed stay
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10 -skip_buffering
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10 -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt -allow_congestion

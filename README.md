@@ -18,6 +18,8 @@ Two faults of the flow were found and fixed in this pass: rails joined to their 
 
 The RTL is frozen at commit 3db224d, whose only RTL change after 08c01ce keeps the ring's field assertion out of synthesis-style elaboration. From here an RTL change needs a reason from a report, a review finding or a failing test.
 
+One change has been made since, at commit 77b863a, for a failing test: the top's gate-level runs from random starts failed on `strip_store`'s `a_one_access` and `pair_capture`'s crossing assertions, which read the start state before any reset had acted. The checks now start after the first reset (and, in `pair_capture`, three core cycles of history), in code outside synthesis. The synthesized partition keeps the same cell counts (17,998 logic cells).
+
 The partition's measured standard-cell area is 369,581 um2 (`pair_eco_01`, fill aside). At 52% utilization and 1.6:1 with the same macros and halos (308,810 um2), the core is 798.24 x 1277.64 um and the outline 818.40 x 1297.80 um (1.062 mm2), against the built outline of 822.72 x 1307.88 um (1.076 mm2, 51.1% utilization). The top's die is 1474.08 x 5299.56 um (7.81 mm2, `top_route_01`). These are the figures for a goal on `die_area_um2`.
 
 ## Targets and results
