@@ -1,6 +1,8 @@
 # top level from clock tree to gds and sign-off
 
 TOP_BACKEND_THREADS := 6
+# the fences of global placement are the top's own script, sourced from the shared gpl.tcl
+TOP_CONFIG += $(SCRIPTS)/top_fences.tcl
 TOP_BACKEND_OPENROAD := openroad -no_init -no_splash -threads $(TOP_BACKEND_THREADS) -exit
 TOP_BACKEND_ENV := $(TOP_ENV) THREADS=$(TOP_BACKEND_THREADS)
 TOP_BACKEND_CONFIG := $(TOP_CONFIG) flow/top_backend.mk
@@ -30,7 +32,7 @@ top-route: top-grt
 	  $(TOP)/stamps/5_1_grt.stamp $(TOP_BACKEND_CONFIG) $(SCRIPTS)/top_reports.tcl $(SCRIPTS)/top_route.tcl -- \
 	  env $(TOP_BACKEND_ENV) GRT_DB=$(TOP)/route/5_1_grt.odb STAGE_DIR=$(TOP)/route \
 	  $(TOP_BACKEND_OPENROAD) $(SCRIPTS)/top_route.tcl
-	@cat $(TOP)/reports/route_drc_count.rpt $(TOP)/reports/route_hold_buffers.rpt
+	@cat $(TOP)/reports/route_drc_count.rpt $(TOP)/reports/route_hold_buffers.rpt $(TOP)/reports/route_wns.rpt
 
 # fill, final database, def, netlist and gds
 TOP_GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \

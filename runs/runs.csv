@@ -37,3 +37,9 @@ top_grt_03,cse_top,global route,clk_core,-0.332,-2.6,-0.154,9738,n/a,,,"frame bu
 pair_route_05,cse_pair,detailed route,clk_core,-0.207,-0.4,-0.002,636,0,,,"delay buffers after the core clock mux cut to balance ungated and gated registers (spread 0.472 -> 0.299 ns); 24 stacked buffers removed at global route (estimate -0.664)"
 pair_eco_05,cse_pair,eco (all wires from a new global route),clk_core,-0.625,,-0.016,n/a,0,,,"repair to +0.031 / +0.051 before routing; the reroute lost it, so the eco stage kept the routed database"
 pair_route_06,cse_pair,detailed route and eco,clk_core,-0.207,-0.4,-0.002,636,0,,,"sizing round at global route without buffer removal, repair_design after hold repair: same routed database as pair_route_05; eco again lost (-0.625), routed database kept"
++top_grt_04,cse_top,global route,clk_core,-0.826,-2.2,-0.118,2163,n/a,533791,,"merge and frame selection fenced as stacked blocks across the strip at global placement; frame-buffer logic pushed south of the stack, partition-edge scan routes and fast-command decode over the partitions"
++top_grt_05,cse_top,global route,clk_core,-2.002,-31.3,-0.066,2291,n/a,532093,,"frame-buffer logic and formatter fenced beside the buffers, fast-command decode at the channel mouth, four-row margins at the column ends; selection fence overflows, output registers left at the east ports"
++top_grt_06,cse_top,global route,clk_core,-0.222,-0.75,-0.037,531,n/a,533276,,"selection fence at utilization 0.17, output registers in the frame fence, west-band port buffers held at their ports during global placement"
++top_route_07,cse_top,detailed route (stopped after pass 2),clk_core,,,,531,35422,,,"on top_grt_06; 50,200 / 38,203 / 35,422 violations after passes 0 to 2, mostly Metal2 shorts; stopped, no routed database"
++top_grt_08,cse_top,global route,clk_core,-0.451,-1.7,-0.016,102,n/a,540385,,"selection and merge fences at utilization 0.14 and 0.15 after the router markers of top_route_07; not routed"
+pair_final_06,cse_pair,final (sign-off),clk_core,-0.916,-36.5,-0.002,n/a,0,367822,,"routed database of pair_route_06; kit DRC clean, no antenna net, LVS clean; 25 slew and 13 capacitance pins over at the slow corner on unbuffered long nets"

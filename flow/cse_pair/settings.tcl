@@ -65,6 +65,12 @@ set place_density 0.62
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 
+# repair
+# A nand2_1 drove a 715 um net from the row merge to the correlator with no buffer, since the kit's
+# limits let it, and routed and extracted it reached 3.4 ns of slew and missed setup by 0.92 ns at
+# sign-off (pair_route_06). Nets are buffered by length from the clock tree on.
+set max_wire_length 400
+
 # global routing
 # Metal2 carries the cells' pin access, and with 15% of it held back the detailed router was left
 # with 10,000 metal2 shorts after two passes (pair_route_02), so half of it is held back. Metal4 and

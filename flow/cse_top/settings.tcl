@@ -7,6 +7,10 @@ set aspect_ratio 4.4
 set growth_allowance 1.15
 # one row of margin keeps the rails off the die edge, where they would become supply pins
 set core_margin 3.78
+# North and south of the column the margin carries the scan nets between the partitions' edge pins
+# and the strip (scan_out of the south partition, scan_in of the north one). A margin of one row
+# overflowed by about 620 there (top_grt_04).
+set column_margin 15.12
 set macro_halo 10.0
 set site_width 0.48
 set row_height 3.78
@@ -68,6 +72,18 @@ set chain_end flop
 # select lines of their slot crossbars, so their cells are spread thin: overflow 204,586 at a
 # density of 0.62, 93,806 at 0.40 and 82,768 at 0.30 (top_place_07)
 set place_density 0.30
+# The merge and the frame selection are fenced at global placement as blocks stacked across the
+# strip under the frame buffers, since side by side their select lines overflowed the vertical
+# layers (top_grt_03). The selection, wired the densest, is sized at a lower utilization. A lane at
+# the partitions' edge stays free for the stub input and configuration registers. The frame
+# buffers' logic, the formatter and the output registers are fenced beside the buffers, and the
+# fast-command decode at the channel mouth (top_grt_04 to 08). Each fence's utilization, pin
+# density included, must stay under the placement density.
+set fence_stack {u_select 0.14 u_merge 0.15}
+set frame_fence {u_buffer u_formatter ser_data ser_strobe}
+set command_fence u_fcmd
+set fence_utilization 0.22
+set fence_west_lane 50.0
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 

@@ -58,7 +58,7 @@ set strip_width [expr {ceil($strip_width / $site_width) * $site_width}]
 set core_width [expr {$west_band + $pair_width + $strip_width}]
 
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
-set margin_y [expr {round($core_margin / $row_height) * $row_height}]
+set margin_y [expr {round($column_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: cells %.0f um2 projected %.0f um2, strip %.2f um" \
