@@ -30,3 +30,17 @@ Sign-off reads 0.71 ns more on the worst path than the flow's extraction (-0.207
 is a ``nand2_1`` driving an unbuffered 715 um net at 3.4 ns of slew, where the wire's resistance
 and slew weigh most. The slew and capacitance misses are the same kind of net. The next build
 buffers every net over 400 um from the clock tree on.
+
+The project's clock and floorplan scripts (``scripts/measure/clocks.tcl`` and
+``floorplan_figures.tcl``, the partition's half of ``make measure-clocks-level`` and
+``measure-floorplan``) were run on the final database with the sign-off extraction. They pass::
+
+   PASS func/clk_core/slow/skew 0.396 ns with SRAM clock pins (0.339 without), at most 0.6
+   PASS func/clk_core/slow/insertion 2.156 ns, at most 3.0
+   PASS func/clk_bx/slow/skew 0.087 ns with SRAM clock pins (0.087 without), at most 0.6
+   PASS utilization/max 50.90% against 52% + 2
+   PASS aspect 1.590 (height over width), limits 1.5 to 1.7
+
+The SRAM clock advance is +0.214 to +0.252 ns at the slow corner, within the 0.3 ns cap. The
+hold-buffer, flat-timing and scan scripts were not run on this database, since they need a
+final top.

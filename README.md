@@ -8,9 +8,11 @@ The routed partition (run `pair_eco_01`): the ping and pong segment SRAMs and th
 
 ## Status
 
-Both levels have been taken from RTL to GDS and through a whole `signoff run`, and neither is signed off. The last whole sign-off of the partition (`pair_eco_01`) routed with no router marker and passed LVS and its equivalence, RTL, crossing, clock, grid, IR and power checks, and failed on setup (-3.529 ns), hold (-0.047 ns, four endpoints), 47 antenna nets, slew and capacitance on long nets, and 24 via markers of the kit's DRC. That run's eco timed wires that had never been annotated (runs/pair_eco_02_extraction.rst). With the extraction read back and the estimates scaled to it, the routed partition misses setup by 0.398 ns and meets hold on the flow's extraction (`pair_route_04`), and the grid and scan-port faults behind the DRC markers and the unbuffered `scan_out` ports are fixed in the scripts. These builds were not signed off. The top's global route overflowed by 92,609 with the frame buffers beside the merge, and by 9,738 with them at the strip's north end (`top_grt_03`), still too much to route. The top's timing, routing and LVS results stand for its first, unfinished route (`top_route_01`). Open items stand in `signoff/pending` with their figures and causes. The mutant check at the top still catches 24 of 30 mutants against a bar of 26, and the six survivors are traced to the ports as changing nothing there, without a proof.
+Both levels have been taken from RTL to GDS and through a whole `signoff run`, and neither is signed off. The partition's last whole sign-off (`pair_final_06`, on the routed database of `pair_route_06`) passes LVS, the kit's DRC deck with no marker, antennas, equivalence, the gate-level runs, crossings, clocks, grid, IR, power and mutants. It misses setup by 0.916 ns at the slow corner (141 of 5,222 endpoints) and hold by 0.002 ns at the fast corner (two endpoints), with 25 pins over the slew limit and 13 over the capacitance limit, all on long unbuffered nets between the row merge and the correlator or from the capture band. Balancing the tree's gated and ungated registers and taking out stacked buffers brought the routed partition from -0.398 to -0.207 ns on the flow's extraction (runs/pair_route_05_register_balance.rst). Nets over 400 um are now buffered from the clock tree on, in a build not yet signed off.
 
-Two faults of the flow were found and fixed in this pass: rails joined to their Metal5 straps along the whole overlap closed Metal2 and Metal4 to every north-south wire (`pair_grt_02`), and the global placer misread the pins of the turned SRAMs by 240 to 330 um (`pair_grt_03`).
+The top is placed with the merge and frame selection fenced as stacked blocks across the strip, which takes its global-route overflow from 9,738 to 102 (`top_grt_08`). The detailed route of an earlier fenced placement (overflow 531) did not converge (35,422 markers after three passes, `top_route_07`), so the top's timing, routing and LVS results still stand for its first, unfinished route (`top_route_01`). Open items stand in `signoff/pending` with their figures and causes. The mutant check at the top still catches 24 of 30 mutants against a bar of 26, and the six survivors are traced to the ports as changing nothing there, without a proof.
+
+Two faults of the flow were found and fixed earlier: rails joined to their Metal5 straps along the whole overlap closed Metal2 and Metal4 to every north-south wire (`pair_grt_02`), and the global placer misread the pins of the turned SRAMs by 240 to 330 um (`pair_grt_03`).
 
 `NUM_LABELS` is 24, the value from 24 to 48 whose first synthesis came nearest 17,000 cells (17,213 at 24, 18,746 at 32). A crossing opens at most four clusters, so a lane never holds more than four live labels, and the table's size changes the cell count but not the result (review finding R26). The split path is reached through the `LABEL_LIMIT` register.
 
@@ -24,7 +26,7 @@ The partition's measured standard-cell area is 369,581 um2 (`pair_eco_01`, fill 
 
 ## Targets and results
 
-Figures of the final layouts come from the sign-off command's extraction or from the project's own scripts on the final databases (runs/final_01_measure.rst). The commit is the one whose files made the run.
+Figures of the final layouts come from the sign-off command's extraction or from the project's own scripts on the final databases (runs/final_01_measure.rst; for `pair_final_06`, the clock and floorplan scripts of `make measure` run on that database with its sign-off extraction, runs/pair_final_06_signoff.rst). The commit is the one whose files made the run.
 
 | target | requirement | measured | run | commit |
 | --- | --- | --- | --- | --- |
@@ -34,16 +36,20 @@ Figures of the final layouts come from the sign-off command's extraction or from
 | frame latency | at most 48 core cycles | 48, every frame | `signoff run` bench | 3db224d |
 | partition size | about 17,000 cells | 17,998 logic cells, buffers apart | `pair_eco_01` | 3db224d |
 | top size | about 12,000 cells | 24,014 logic cells, buffers apart | `top_route_01` | 3db224d |
-| partition utilization | 52% | 51.1% routed | `pair_eco_01` | 3db224d |
+| partition utilization | 52% | 50.9% routed | `pair_final_06` | 2206259 |
 | partition aspect | about 1.6:1, long side north-south | 1.59, core 802.56 x 1285.20 um | `pair_eco_01` | 3db224d |
 | top channels | at most 25 um, plain | 20.16 um, no cells or rows | `top_route_01` | 3db224d |
-| skew within a domain | 0.6 ns per level, 0.8 ns flat | partition `clk_core` 0.474 ns with SRAM clock pins (slow); top 1.004 ns; flat 1.430 ns | `pair_eco_01`, `top_route_01` | 3db224d |
-| insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.332 ns slow; top 4.775 ns; flat 4.775 ns | `pair_eco_01`, `top_route_01` | 3db224d |
+| skew within a domain | 0.6 ns per level, 0.8 ns flat | partition `clk_core` 0.396 ns with SRAM clock pins, 0.339 ns without (slow) | `pair_final_06` | 2206259 |
+| | | top 1.004 ns; flat 1.430 ns | `top_route_01` | 3db224d |
+| insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.156 ns slow | `pair_final_06` | 2206259 |
+| | | top 4.775 ns; flat 4.775 ns | `top_route_01` | 3db224d |
 | `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | 0.080 ns slow | `pair_eco_01` | 3db224d |
 | hold buffers | under 8% partition, 10% top and flat | partition 513 cells, 8,372 um2 (2.27%); top 38,520 um2 (6.47%); flat 3.47%; hold slack still negative | `pair_eco_01`, `top_route_01` | 3db224d |
-| setup and hold in every mode and corner | no negative slack | partition setup -3.529 ns, hold -0.047 ns; top setup -10.607 ns, hold -0.234 ns on its unfinished route | `pair_eco_01`, `top_route_01` | 3db224d |
-| static IR drop | 3% per rail (1.5% a level) | passes at both levels (top 0.14%) | `pair_eco_01`, `top_route_01` | 3db224d |
-| DRC and LVS | clean | partition: LVS clean, DRC 24 via markers at two places; top: LVS fails on the unfinished route, DRC not finished | `pair_eco_01`, `top_route_01` | 3db224d |
+| setup and hold in every mode and corner | no negative slack | partition setup -0.916 ns, hold -0.002 ns | `pair_final_06` | 2206259 |
+| | | top setup -10.607 ns, hold -0.234 ns on its unfinished route | `top_route_01` | 3db224d |
+| static IR drop | 3% per rail (1.5% a level) | passes at both levels (top 0.14%) | `pair_final_06`, `top_route_01` | 2206259, 3db224d |
+| DRC and LVS | clean | partition: LVS clean, DRC clean | `pair_final_06` | 2206259 |
+| | | top: LVS fails on the unfinished route, DRC not finished | `top_route_01` | 3db224d |
 | scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists | `make checks` on the final databases | 3db224d |
 
 The top was built on views of the partition's clock-tree database (`pair_cts_02`) and signed off with the final partition's views and GDS; `make` builds it on the final views.
