@@ -68,8 +68,12 @@ set clock_layers Metal2-Metal5
 # repair
 # A nand2_1 drove a 715 um net from the row merge to the correlator with no buffer, since the kit's
 # limits let it, and routed and extracted it reached 3.4 ns of slew and missed setup by 0.92 ns at
-# sign-off (pair_route_06). Nets are buffered by length from the clock tree on.
-set max_wire_length 400
+# sign-off (pair_route_06). The nets that timing repair leaves long get repeaters by length at the
+# end of global routing, ahead of hold repair. From the clock tree on, a length of 400 um put
+# chains of four or five repeaters on the row merge's wide nets, and the global-route estimate fell
+# from -0.664 to -1.368 ns (pair_grt_07). At the end of global routing 400 um still took 741 nets
+# and 1,003 buffers (-1.153 ns, hold -0.303 ns, pair_grt_08), so only the longest nets are taken.
+set max_wire_length 800
 
 # global routing
 # Metal2 carries the cells' pin access, and with 15% of it held back the detailed router was left

@@ -260,7 +260,7 @@ estimate_parasitics -placement
 report_clock_windows $reports/cts_windows_built.rpt
 
 # setup and hold at both corners
-repair_design -max_wire_length $max_wire_length
+repair_design
 repair_timing -setup -repair_tns 100 -max_passes 20
 # hold is repaired to 40 ps past the sdc's own uncertainty, which routing and extraction eat
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 10

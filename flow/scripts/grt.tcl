@@ -27,7 +27,7 @@ report_worst_slack -max -digits 3 > $reports/grt_wns_before.rpt
 report_worst_slack -min -digits 3 >> $reports/grt_wns_before.rpt
 
 # electrical and timing repair on global-route parasitics
-repair_design -max_wire_length $max_wire_length
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt -allow_congestion
@@ -79,11 +79,11 @@ puts "grt: $stacked stacked buffers taken out"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_stacked.rpt -allow_congestion
 
-# sizing alone from here, so that the buffers that the first round placed stay
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10 -skip_buffering -skip_buffer_removal
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10 -skip_buffering
+# the nets that timing repair left long get repeaters by length, ahead of hold repair
 repair_design -max_wire_length $max_wire_length
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt -allow_congestion
