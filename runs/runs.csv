@@ -43,3 +43,9 @@ pair_route_06,cse_pair,detailed route and eco,clk_core,-0.207,-0.4,-0.002,636,0,
 +top_route_07,cse_top,detailed route (stopped after pass 2),clk_core,,,,531,35422,,,"on top_grt_06; 50,200 / 38,203 / 35,422 violations after passes 0 to 2, mostly Metal2 shorts; stopped, no routed database"
 +top_grt_08,cse_top,global route,clk_core,-0.451,-1.7,-0.016,102,n/a,540385,,"selection and merge fences at utilization 0.14 and 0.15 after the router markers of top_route_07; not routed"
 pair_final_06,cse_pair,final (sign-off),clk_core,-0.916,-36.5,-0.002,n/a,0,367822,,"routed database of pair_route_06; kit DRC clean, no antenna net, LVS clean; 25 slew and 13 capacitance pins over at the slow corner on unbuffered long nets"
+pair_grt_07,cse_pair,global route (route stopped),clk_core,-1.368,-200.2,-0.033,1262,n/a,374251,,"nets over 400 um buffered by length from the clock tree on (672 buffers at the tree, tree setup -0.100); chains of four or five repeaters on the row merge's wide nets; stopped at routing"
+pair_grt_08,cse_pair,global route (route stopped),clk_core,-1.153,-220.1,-0.303,636,n/a,,,"repeaters by length (400 um) only after the global-route timing and hold repair: 1,003 buffers on 742 nets; stopped at routing"
+top_route_09,cse_top,detailed route (pass 0 only),clk_core,,,,102,46911,,,"on top_grt_08, one router pass by hand; 50,200 on top_grt_06; selection cells still packed at the placement density of 0.30 at y 2,750 to 3,250 um, where the markers are densest"
+top_grt_10,cse_top,global route and router pass 0,clk_core,-0.629,-6.7,-0.006,4661,39813,541923,,"placement density 0.27 (0.24 and 0.25 diverged in global placement), half of Metal2 held back; router pass 0 by hand 39,813 against 46,911, Metal4 shorts up from 6,045 to 10,911; not routed further"
+pair_route_07,cse_pair,detailed route and eco,clk_core,-0.231,-0.3,-0.055,636,0,,,"repeaters on nets over 800 um after global-route setup repair (156 buffers, estimate -0.794); eco reroute -0.443 / -0.030, routed database kept"
+pair_final_07,cse_pair,final (sign-off),clk_core,-0.573,-31.7,-0.051,n/a,0,371500,,"routed database of pair_route_07; DRC and LVS clean, no antenna net; 14 slew and 2 capacitance pins over; hold misses at every corner on one SRAM data pin"
