@@ -4,13 +4,13 @@ Vaal-CSE is the cluster-and-stub engine of the pixel-strip module concentrator, 
 
 ![cse_pair routed](runs/cse_pair_final.png)
 
-The routed partition (run `pair_eco_01`): the ping and pong segment SRAMs and the strip SRAM stand as rotated columns between the capture band (west) and the correlator and stub builder (east). The top's first layout is in `runs/cse_top_final.png`.
+The routed partition (run `pair_final_07`): the ping and pong segment SRAMs and the strip SRAM stand as rotated columns between the capture band (west) and the correlator and stub builder (east). The top's first layout is in `runs/cse_top_final.png`.
 
 ## Status
 
-Both levels have been taken from RTL to GDS and through a whole `signoff run`, and neither is signed off. The partition's last whole sign-off (`pair_final_06`, on the routed database of `pair_route_06`) passes LVS, the kit's DRC deck with no marker, antennas, equivalence, the gate-level runs, crossings, clocks, grid, IR, power and mutants. It misses setup by 0.916 ns at the slow corner (141 of 5,222 endpoints) and hold by 0.002 ns at the fast corner (two endpoints), with 25 pins over the slew limit and 13 over the capacitance limit, all on long unbuffered nets between the row merge and the correlator or from the capture band. Balancing the tree's gated and ungated registers and taking out stacked buffers brought the routed partition from -0.398 to -0.207 ns on the flow's extraction (runs/pair_route_05_register_balance.rst). Nets over 400 um are now buffered from the clock tree on, in a build not yet signed off.
+Both levels have been taken from RTL to GDS and through a whole `signoff run`, and neither is signed off. The partition's last whole sign-off (`pair_final_07`) passes LVS, the kit's DRC deck with no marker, antennas, equivalence, the gate-level runs, crossings, clocks, grid, IR, power and mutants. It misses setup by 0.573 ns at the slow corner (200 of 5,222 endpoints), on row-merge paths of about 40 gate levels from the segment words to the entry registers and entry clock gates, and hold by 0.051 ns at the fast corner (and 0.007 and 0.025 ns at the slow and typical corners) on one SRAM data pin, with 14 pins over the slew limit, two SRAM outputs over their capacitance limit, and one scan input without a port buffer. Balancing the tree's gated and ungated registers, taking out stacked buffers and putting repeaters on nets over 800 um took the partition's sign-off setup from -3.529 ns (`pair_eco_01`) through -0.916 ns (`pair_final_06`) to -0.573 ns (runs/pair_route_05_register_balance.rst, runs/pair_route_07_long_nets.rst). The eco's full reroute still loses more than its repair gains, so the eco stage keeps the routed database when it does.
 
-The top is placed with the merge and frame selection fenced as stacked blocks across the strip, which takes its global-route overflow from 9,738 to 102 (`top_grt_08`). The detailed route of an earlier fenced placement (overflow 531) did not converge (35,422 markers after three passes, `top_route_07`), so the top's timing, routing and LVS results still stand for its first, unfinished route (`top_route_01`). Open items stand in `signoff/pending` with their figures and causes. The mutant check at the top still catches 24 of 30 mutants against a bar of 26, and the six survivors are traced to the ports as changing nothing there, without a proof.
+The top is placed with the merge and frame selection fenced as stacked blocks across the strip, which takes its global-route overflow from 9,738 to 102 (`top_grt_08`). The detailed route of an earlier fenced placement (overflow 531) did not converge (35,422 markers after three passes, `top_route_07`), and one router pass leaves 46,911 markers on the 102-overflow placement and 39,813 at a lower density (`top_route_09`, `top_grt_10`), crowded in one band of the selection's fence where Metal2 and Metal4 run out, so the top's timing, routing and LVS results still stand for its first, unfinished route (`top_route_01`). Open items stand in `signoff/pending` with their figures and causes. The mutant check at the top still catches 24 of 30 mutants against a bar of 26, and the six survivors are traced to the ports as changing nothing there, without a proof.
 
 Two faults of the flow were found and fixed earlier: rails joined to their Metal5 straps along the whole overlap closed Metal2 and Metal4 to every north-south wire (`pair_grt_02`), and the global placer misread the pins of the turned SRAMs by 240 to 330 um (`pair_grt_03`).
 
@@ -45,10 +45,10 @@ Figures of the final layouts come from the sign-off command's extraction or from
 | | | top 4.775 ns; flat 4.775 ns | `top_route_01` | 3db224d |
 | `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | 0.080 ns slow | `pair_eco_01` | 3db224d |
 | hold buffers | under 8% partition, 10% top and flat | partition 513 cells, 8,372 um2 (2.27%); top 38,520 um2 (6.47%); flat 3.47%; hold slack still negative | `pair_eco_01`, `top_route_01` | 3db224d |
-| setup and hold in every mode and corner | no negative slack | partition setup -0.916 ns, hold -0.002 ns | `pair_final_06` | 2206259 |
+| setup and hold in every mode and corner | no negative slack | partition setup -0.573 ns, hold -0.051 ns | `pair_final_07` | 6a273d2 |
 | | | top setup -10.607 ns, hold -0.234 ns on its unfinished route | `top_route_01` | 3db224d |
-| static IR drop | 3% per rail (1.5% a level) | passes at both levels (top 0.14%) | `pair_final_06`, `top_route_01` | 2206259, 3db224d |
-| DRC and LVS | clean | partition: LVS clean, DRC clean | `pair_final_06` | 2206259 |
+| static IR drop | 3% per rail (1.5% a level) | passes at both levels (top 0.14%) | `pair_final_07`, `top_route_01` | 6a273d2, 3db224d |
+| DRC and LVS | clean | partition: LVS clean, DRC clean | `pair_final_07` | 6a273d2 |
 | | | top: LVS fails on the unfinished route, DRC not finished | `top_route_01` | 3db224d |
 | scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists | `make checks` on the final databases | 3db224d |
 
