@@ -31,6 +31,13 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# transitions
+# The block is built to 1.2 ns on data nets and 0.22 ns on clock nets at the slow corner, so that
+# repair buffers long nets before the tree, the extracted slews stay inside the library's 2.5 ns,
+# and clock pins meet 150 ps at the typical corner (derived in the plan, section "Transitions").
+set_max_transition 1.2 [current_design]
+set_max_transition -clock_path 0.22 [all_clocks]
+
 # west: front-end word
 set bx_outside [at_mean_arrival clk_bx]
 set scan_outside [at_mean_arrival clk_scan]

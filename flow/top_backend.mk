@@ -2,7 +2,7 @@
 
 TOP_BACKEND_THREADS := 6
 # the fences of global placement are the top's own script, sourced from the shared gpl.tcl
-TOP_CONFIG += $(SCRIPTS)/top_fences.tcl
+TOP_CONFIG += $(SCRIPTS)/membership.tcl $(SCRIPTS)/top_fences.tcl
 TOP_BACKEND_OPENROAD := openroad -no_init -no_splash -threads $(TOP_BACKEND_THREADS) -exit
 TOP_BACKEND_ENV := $(TOP_ENV) THREADS=$(TOP_BACKEND_THREADS)
 TOP_BACKEND_CONFIG := $(TOP_CONFIG) flow/top_backend.mk

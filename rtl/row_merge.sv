@@ -266,13 +266,15 @@ module row_merge #(
     end
 
     // label table
+    // The entry to write is known only at the end of the merge, too late for a clock gate's
+    // enable, so the gates open on every merge step and the entry is chosen on the data side.
     for (genvar e = 0; e < LANE_LABELS; e++) begin : entry
       logic        entry_clk;
       logic [23:0] entry_box;
 
       cse_clock_gate u_entry_gate (
         .clk      (clk),
-        .enable   (take & target[e]),
+        .enable   (merging),
         .scan_en  (scan_en),
         .gated_clk(entry_clk)
       );
@@ -280,7 +282,7 @@ module row_merge #(
       always_ff @(posedge entry_clk or negedge rst_n) begin
         if (!rst_n) begin
           entry_box <= '0;
-        end else begin
+        end else if (take && target[e]) begin
           entry_box <= {merged_row_min, merged_row_max, merged_col_min, merged_col_max};
         end
       end

@@ -41,3 +41,8 @@ max = 0
 [[goal]]
 figure = "bench_latency_cycles"             # FIGURE latency_cycles: bx edge sampling fe_word to core edge presenting stub_*
 max = 14
+
+# outline at the RTL freeze: 369,581 um2 of standard cells at 52% utilization and 1.6:1 give 818.40 x 1297.80 um (1.062 mm2); one point of utilization on top
+[[goal]]
+figure = "die_area_um2"
+max = 1080000

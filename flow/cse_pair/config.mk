@@ -25,4 +25,6 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8316
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_GATE_MIN_FLOPS = 8
+# the row merge's label entries: the entry to write is chosen at the end of the merge
+export DATA_SELECT_REGISTERS = *.entry_box
 export NUM_CORES = 4

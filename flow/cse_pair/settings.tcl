@@ -5,6 +5,9 @@ set hard_blocks {}
 set utilization 0.52
 set aspect_ratio 1.6
 set growth_allowance 1.25
+# The core stays that of the rtl freeze, whose outline is the partition's area goal. The entry
+# registers' data-side select added about 1,600 cells after it.
+set core_size {802.56 1285.20}
 set core_margin 10.0
 set macro_halo 10.0
 set site_width 0.48
@@ -14,7 +17,7 @@ set row_height 3.78
 # share of the free width west of the column
 set macro_columns {
   {RM_IHPSG13_1P_256x64_c2_bm_bist 0 R90  east 0.12}
-  {RM_IHPSG13_1P_256x64_c2_bm_bist 1 R270 west 0.38}
+  {RM_IHPSG13_1P_256x64_c2_bm_bist 1 R270 west 0.48}
   {RM_IHPSG13_1P_256x48_c2_bm_bist 0 R90  east 0.0}
 }
 
@@ -56,12 +59,32 @@ set chain_direction south
 set chain_end lockup
 
 # parasitics
-# Nets of over 40 fF in the global-route estimate came out 1.09 to 1.21 times as large once routed
-# and extracted (pair_eco_01), so the estimates of every stage take 15% more wire capacitance.
-set wire_capacitance_scale 1.15
+# The kit's extraction rules are nominal. Sign-off times the slow corner with 12% more capacitance
+# and the fast corner with 12% less, both ground and coupling, and keeps the resistance.
+# With the nominal extraction at both corners the flow read the routed partition's setup 0.335 ns
+# better than sign-off (pair_extraction_01).
+set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+# Estimated wires per layer, in kohm/um and pF/um at nominal capacitance, are fitted to the routed
+# and extracted partition of pair_final_07. The wire resistance is that of the kit's rules, and each
+# cut has the 20 ohm of the technology LEF, as in the extraction.
+set layer_rc {
+  Metal2 4.40e-4 1.678e-4
+  Metal3 4.40e-4 1.826e-4
+  Metal4 4.40e-4 2.049e-4
+  Metal5 4.40e-4 1.548e-4
+}
+set via_resistance {Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3}
+# The placement estimate takes Steiner lengths, which the routed signal nets exceed by about 10%,
+# and one cut at each pin, so these values are per um of Steiner tree, fitted on the nets of
+# 100 um or more.
+set wire_rc {signal 1.42e-3 2.07e-4 clock 1.48e-3 1.69e-4}
 
 # placement
 set place_density 0.62
+# each row-merge lane's logic in its half of the channel between the segment srams
+set split_modules {u_row_merge}
+set lane_utilization 0.70
+set macro_output_buffer sg13g2_buf_4
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 
@@ -74,6 +97,10 @@ set clock_layers Metal2-Metal5
 # from -0.664 to -1.368 ns (pair_grt_07). At the end of global routing 400 um still took 741 nets
 # and 1,003 buffers (-1.153 ns, hold -0.303 ns, pair_grt_08), so only the longest nets are taken.
 set max_wire_length 800
+set grt_setup_margin 0.05
+# macro inputs keep this much hold slack at global route, by delay cells beside their pins
+set macro_hold_margin 0.15
+set macro_hold_cell sg13g2_dlygate4sd1_1
 
 # global routing
 # Metal2 carries the cells' pin access, and with 15% of it held back the detailed router was left

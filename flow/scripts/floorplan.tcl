@@ -40,6 +40,9 @@ set core_area [expr {$placeable + $macro_area}]
 # outline, long side north-south, snapped to sites and rows
 set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

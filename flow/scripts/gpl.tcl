@@ -47,19 +47,46 @@ puts "gpl: [llength $proxies] macro pins stood in for"
 if {[info exists fence_stack]} {
   source $::env(FLOW_SCRIPTS)/top_fences.tcl
 }
+if {[info exists lane_utilization]} {
+  source $::env(FLOW_SCRIPTS)/pair_fences.tcl
+}
 
 # timing-driven placement is left off, since with scan flops on IHP it stalls
 global_placement -density $place_density -routability_driven
 
 # fences bind global placement only, so that repair and legalization may put new buffers inside them
-if {[info exists fence_stack]} {
+if {[info exists fence_stack] || [info exists lane_utilization]} {
   release_fences
 }
 
+# Each macro output drives a buffer of its own outside the halo, level with the pin, so that the
+# long wire to the register that reads it hangs on a cell and not on the macro pin (an sram data
+# output took 70 fF against its 64 fF limit in pair_final_07).
+set output_buffers 0
 foreach entry $proxies {
   lassign $entry proxy pin net
+  lassign [$proxy getLocation] x y
   odb::dbInst_destroy $proxy
-  $pin connect $net
+  if {![info exists macro_output_buffer] || [[$pin getMTerm] getIoType] ne "OUTPUT"} {
+    $pin connect $net
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_output_buffer] macro_output_$output_buffers]
+  set outline [[$pin getInst] getBBox]
+  if {$x < [$outline xMin]} {
+    set x [expr {[$outline xMin] - round($macro_halo * $dbu) - [[$buffer getMaster] getWidth]}]
+  } else {
+    set x [expr {[$outline xMax] + round($macro_halo * $dbu)}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block macro_output_${output_buffers}_pin]
+  $pin connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
+  $buffer setDoNotTouch 1
+  incr output_buffers
 }
+puts "gpl: $output_buffers macro outputs buffered at their pins"
 
 write_stage 3_1_gpl

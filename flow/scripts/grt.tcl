@@ -33,9 +33,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt -allow_congestion
 
 estimate_parasitics -global_routing
-# routed and extracted, the slow corner lost 0.9 ns against this estimate (pair_eco_01), so setup
-# is repaired with a margin
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10
+# With the wires fitted per layer and the corners' capacitance scales, this estimate read the worst
+# path of pair_final_07 0.33 ns worse than sign-off (pair_extraction_01), so setup is repaired to a
+# small margin only.
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10
 
 # The repair stacks buffers one after another at the same spot, up to six in a row on the worst
 # path of pair_route_04 (0.11 ns each, with nothing between). A buffer whose only load is another
@@ -46,7 +47,8 @@ global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set stacked 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]
+      || [$inst isDoNotTouch]} {
     continue
   }
   set input [[$inst findITerm A] getNet]
@@ -80,10 +82,56 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_stacked.rpt -allow_congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10 -skip_buffering
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10 -skip_buffering
 # the nets that timing repair left long get repeaters by length, ahead of hold repair
 repair_design -max_wire_length $max_wire_length
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+
+# Hold at the segment sram's data pins fell by 0.085 ns from this estimate to the routed
+# extraction (pair_route_07), more than anywhere else. Each macro input with less than
+# macro_hold_margin of hold slack gets a delay cell beside its pin, in the room kept for them
+# outside the halo, as long as its setup slack can pay for it.
+set delay_master [[ord::get_db] findMaster $macro_hold_cell]
+set delay_cells 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -global_routing
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set outline [$inst getBBox]
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set sta_pin [get_pins "[$inst getName]/[[$pin getMTerm] getName]"]
+      set hold [get_property $sta_pin slack_min]
+      set setup [get_property $sta_pin slack_max]
+      if {![string is double -strict $hold] || $hold >= $macro_hold_margin || $setup < 1.0} {
+        continue
+      }
+      set shape [$pin getBBox]
+      set y [expr {([$shape yMin] + [$shape yMax] - [$delay_master getHeight]) / 2}]
+      if {([$shape xMin] + [$shape xMax]) / 2 < ([$outline xMin] + [$outline xMax]) / 2} {
+        set x [expr {[$outline xMin] - round($macro_halo * $dbu) - [$delay_master getWidth]}]
+      } else {
+        set x [expr {[$outline xMax] + round($macro_halo * $dbu)}]
+      }
+      insert_buffer -buffer_cell $macro_hold_cell -load_pins $sta_pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_hold_$delay_cells -net_name sram_hold_${delay_cells}_net
+      incr delay_cells
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+}
+puts "grt: $delay_cells delay cells at macro inputs"
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt -allow_congestion

@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 source $::env(LEVEL_SETTINGS)
+source $::env(FLOW_SCRIPTS)/extraction.tcl
 
 set corner_libs {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
@@ -41,26 +42,9 @@ proc load_level {{database ""} {corners {slow fast}}} {
   read_sdc $::env(SDC)
 
   source $platform/setRC.tcl
-  scale_wire_capacitance
+  set_estimate_rc
   set_thread_count $::env(THREADS)
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-}
-
-# the platform's layer capacitances, scaled by the level's wire_capacitance_scale
-proc scale_wire_capacitance {} {
-  global platform wire_capacitance_scale
-  if {![info exists wire_capacitance_scale]} {
-    return
-  }
-  set source [open $platform/setRC.tcl]
-  foreach line [split [read $source] "\n"] {
-    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
-      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $wire_capacitance_scale}]
-    } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
-      set_wire_rc $kind -resistance $resistance -capacitance [expr {$capacitance * $wire_capacitance_scale}]
-    }
-  }
-  close $source
 }
 
 proc write_stage {name} {
@@ -102,13 +86,4 @@ proc clock_root {net} {
       return [$net getName]
     }
   }
-}
-
-# Extracted wires are annotated only by reading them back from a spef: after extract_parasitics
-# alone, timing with several corners loaded saw no wire capacitance at all on many nets.
-proc extract_routed {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
 }

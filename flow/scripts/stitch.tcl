@@ -131,7 +131,11 @@ set groups [lsort -real -index 0 $groups]
 # chains start at the scan_in ports, or at a hardened block's scan_out pins
 set scan_outputs [port_names $chain_outputs]
 if {$chain_source eq "port"} {
-  set heads [lmap name [port_names $chain_inputs] {[$block findBTerm $name] getNet}]
+  # placement's buffer_ports saw these ports unloaded, so each gets its buffer here
+  set heads [lmap name [port_names $chain_inputs] {
+    set port [$block findBTerm $name]
+    port_buffer $port [$port getNet]
+  }]
 } else {
   set sources [lsort -dictionary [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq $partition_master ? [$inst getName] : [continue]}

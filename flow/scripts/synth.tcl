@@ -15,6 +15,13 @@ delete t:\$print
 opt -purge
 
 # clock gates from register enables
+# Registers whose enable settles late in the cycle keep it as a data-side select, since a clock
+# gate's enable must be ready before the gate's own, earlier clock.
+if {[info exists ::env(DATA_SELECT_REGISTERS)] && $::env(DATA_SELECT_REGISTERS) ne ""} {
+  foreach pattern $::env(DATA_SELECT_REGISTERS) {
+    dffunmap -ce-only w:$pattern %ci1:+\[Q\]
+  }
+}
 clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # the gates that clockgate adds leave SCE open, and scan shift needs every gate open
