@@ -1,126 +1,260 @@
-Integration of cse_top
-======================
+Integration of cse_top and cse_pair
+===================================
 
-``cse_top`` is the cluster-and-stub engine of the concentrator as one hard block. It contains four ``cse_pair`` partitions in a column along its west edge and the top's own merge, frame buffers, formatter and ring controller in a strip along its east edge. Front-end words enter on the west edge, stub frames leave on the east edge, and the register ring and scan ports are on the north edge. The die is about 1.17 x 5.45 mm (estimate, from the partition outline in *Vaal-CSE design plan*, section Floorplan).
+``cse_top`` is the cluster-and-stub engine of the concentrator as one hard block. It contains four ``cse_pair`` partitions in a column along its west edge and, in a strip along its east edge, the merge, the frame buffers, the formatter and the ring controller. Front-end words enter on the west edge, stub frames leave on the east edge, and the register ring and the scan ports are on the north edge. The partition is itself a hard block, built once and placed four times in R0. The chip team places ``cse_top``, the top's own flow places ``cse_pair``, and flat timing reads the views of both, so both blocks are described here.
 
-Sign-off status
----------------
-
-The layout has not been signed off at the time of writing. Neither level has a routed database with a sign-off run, flat timing across the hierarchy has not been run, and the hold-buffer areas, IR drop, skew and insertion delay are not measured. Every size in these notes is an estimate until the views below are built from a signed-off layout.
+Neither level is signed off. The partition's last sign-off (``pair_final_07``) passes LVS, DRC, antennas, the grid and IR drop, and misses setup by 0.573 ns and hold by 0.051 ns. The top's only routed layout (``top_route_01``) stopped after one detailed-routing pass, so its figures below describe that layout and will change with the next route. Each figure names the run that made it.
 
 Hand-off views
 --------------
 
-The views below are the hand-off set and the places where the flow writes them. At the time of writing only the partition's LEF and Liberty are built (``make pair-views``, from the placed partition, so their timing is an estimate), and they serve the top's placement. Neither level's GDS, routed netlist or SPEF is delivered yet, and the top has no views of its own. The partition's views are used inside the top and are also delivered for flat timing.
-
 .. list-table::
    :header-rows: 1
-   :widths: 26 40 34
+   :widths: 18 41 41
 
    * - view
-     - cse_top
-     - cse_pair
+     - ``cse_top``
+     - ``cse_pair``
    * - GDS
-     - ``build/cse_top/final/6_final.gds``
-     - ``build/cse_pair/final/6_final.gds``
+     - ``build/cse_top/final/6_final.gds`` (``top_route_01``, unfinished route)
+     - ``build/cse_pair/final/6_final.gds`` (``pair_final_07`` when written)
    * - LEF
-     - ``build/cse_top/views/cse_top.lef``
+     - not built
      - ``build/cse_pair/views/cse_pair.lef``
    * - Liberty, slow, typical, fast
-     - ``build/cse_top/views/cse_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - not built
      - ``build/cse_pair/views/cse_pair_slow.lib``, ``_typ.lib``, ``_fast.lib``
    * - netlist
-     - ``build/cse_top/views/cse_top.v``
+     - ``build/cse_top/final/6_final.v``
      - ``build/cse_pair/views/cse_pair.v``
    * - SPEF, slow, typical, fast
-     - ``build/cse_top/views/cse_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - from ``signoff run signoff/cse_top.toml``, under ``build/signoff/cse_top/parasitics``
      - ``build/cse_pair/views/cse_pair_slow.spef``, ``_typ.spef``, ``_fast.spef``
    * - SDC, by mode
      - ``constraints/cse_top_func.sdc``, ``constraints/cse_top_shift.sdc``
      - ``constraints/cse_pair_func.sdc``, ``constraints/cse_pair_shift.sdc``
 
-The SDC files are part of the repository, and every exception in them carries its reason. The top netlist instantiates ``cse_pair`` four times as a cell, so flat timing reads both netlists and each level's SPEF, with the partition's under its instance path. The Liberty views are written one corner to a session and from an SDC with no driving cell on the clock ports, so the chip's own clock drivers are not counted twice. The slow and typical views use the kit's corners, and the fast view combines the standard cells at -40 C with the SRAMs' fast view at -55 C.
+``make pair-final-views`` writes the partition's views from its final database, one corner a session. The Liberty views are written from the flow's SDC without the driving cells, so the chip's own clock drivers are not counted twice. The SPEF files beside them come from the flow's own extraction, with the same wire model at every corner. The sign-off extraction, with the maximum RC at the slow corner and the minimum at the fast, is written by ``signoff run`` under ``build/signoff/cse_pair/parasitics`` and is the one that flat timing reads. The slow and typical views use the kit's corners, and the fast view combines the standard cells at -40 C with the SRAMs' fast view at -55 C. The top has no make target for its LEF and Liberty yet. Every exception in the SDC files carries its reason in *Timing constraints of cse_pair and cse_top*.
 
-Placement on the chip
----------------------
+Outlines and placement
+----------------------
 
-``cse_top`` is placed in R0, with its west edge towards the e-link receivers and its east edge towards the output serializer.
+============  ======================  ==========================================================  ==============
+block         outline (um)            placement                                                   run
+============  ======================  ==========================================================  ==============
+``cse_top``   1474.08 x 5299.56       R0 on the chip, west edge towards the e-link receivers      ``top_route_01``
+``cse_pair``  822.72 x 1307.88        R0, lower-left corners at x 15.84 um and y 3.78, 1331.82,   ``pair_final_07``,
+                                      2659.86 and 3987.90 um (``u_pair0`` to ``u_pair3``)         ``top_route_01``
+============  ======================  ==========================================================  ==============
+
+The partitions are 20.16 um apart, and the channels between them hold no cells or rows. A band of 12 um between the west die edge and the column holds the port buffers and antenna diodes of the west inputs.
+
+Pins of cse_top
+~~~~~~~~~~~~~~~
+
+The clock, front-end, fast-command and ``scan_in`` pins are 0.3 x 0.6 um, and the others 0.72 um long and 0.2 um wide. Positions are pin centres from the die's lower-left corner in ``top_route_01``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 70 20
+   :widths: 28 10 12 50
 
-   * - edge
-     - ports
-     - clock
-   * - west
-     - ``fe0_word`` to ``fe3_word``, each in line with its partition
-     - ``clk_bx``
-   * - west
-     - ``fe_fcmd``, at the mouth of the channel between ``u_pair1`` and ``u_pair2``
-     - ``clk_bx``
-   * - east
-     - ``ser_data`` and ``ser_strobe``, at mid-height
-     - ``clk_core``
-   * - east
-     - ``clk_core``, ``clk_bx``, ``clk_ring``, ``clk_scan``, ``rst_core_n``, ``rst_bx_n`` and ``rst_ring_n``, at mid-height
-     -
-   * - north
-     - ``ring_in`` and ``ring_out``, over the strip
-     - ``clk_ring``
-   * - north
-     - ``scan_in`` over ``u_pair3``, and ``scan_out``, ``scan_en`` and ``scan_mode`` over the strip
-     - ``clk_scan``
+   * - pins
+     - edge
+     - layer
+     - position
+   * - ``fe0_word[111:0]`` to ``fe3_word[111:0]``
+     - west
+     - Metal3
+     - each in line with its partition's ``fe_word`` pins, y 268.80 to 1046.64 um for ``fe0_word``, 1596.84 to 2374.68 for ``fe1_word``, 2924.88 to 3702.72 for ``fe2_word`` and 4252.92 to 5030.76 for ``fe3_word``
+   * - ``fe_fcmd[7:0]``
+     - west
+     - Metal3
+     - y 2640.96 to 2658.60 um, at the mouth of the channel between ``u_pair1`` and ``u_pair2``
+   * - ``clk_core``, ``clk_bx``, ``clk_ring``, ``clk_scan``
+     - east
+     - Metal3
+     - y 2644.74, 2647.26, 2649.78 and 2652.30 um
+   * - ``rst_core_n``, ``rst_bx_n``, ``rst_ring_n``
+     - east
+     - Metal3
+     - y 2386.44, 2385.60 and 2640.12 um
+   * - ``ser_data[15:0]``, ``ser_strobe``
+     - east
+     - Metal3
+     - y 2639.28 to 2660.28 um
+   * - ``scan_in[15:0]``
+     - north
+     - Metal2
+     - x 50.88 to 803.52 um, each over the same bit of ``u_pair3``'s ``scan_in``
+   * - ``ring_in[8:0]``, ``ring_out[8:0]``, ``scan_en``, ``scan_mode``, ``scan_out[15:0]``
+     - north
+     - Metal2
+     - x 849.60 to 883.20 um, over the strip
 
-Signal pins are on layers no higher than Metal5. The supply pins (``VDD`` and ``VSS``) are the block's TopMetal2 horizontal straps, which run the full width of the die, so the chip grid joins them on TopMetal2 at the west and east edges or from TopMetal1 through vias at the strap ends. TopMetal1 is used inside the block for the strip's straps and the partitions' supply pins. The LEF obstructs every layer over the die apart from the pins, so the chip routes no wire over the block.
+Pins of cse_pair
+~~~~~~~~~~~~~~~~
 
-Clocks and timing at the ports
-------------------------------
+Positions are pin centres from the partition's lower-left corner in the LEF of ``pair_final_07``. The clock, ``fe_word`` and scan pins are 0.3 x 0.6 um, and the others 0.72 um long and 0.2 um wide.
 
-``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The block uses 0.3 ns of the 0.4 ns allowed between the two at its crossing flops, so the chip must keep the difference between the two ports within 0.1 ns. ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 12 42
 
-=====================  ================  ============================
-ports                  clock             budget outside the block
-=====================  ================  ============================
-``fe*``                ``clk_bx``        input 11.0 ns max, 0 min
-``ser_*``              ``clk_core``      output 3.3 ns max, 0 min
-``ring_*``             ``clk_ring``      50 ns each way
-``scan_*``             ``clk_scan``      20 ns each way, ``shift`` only
-=====================  ================  ============================
+   * - pins
+     - edge
+     - layer
+     - position
+   * - ``fe_word[111:0]``
+     - west
+     - Metal3
+     - y 265.0 to 1042.9 um, over the middle 60% of the edge in bit order
+   * - ``clk_core``, ``clk_bx``, ``clk_scan``
+     - east
+     - Metal3
+     - y 650.2, 652.7 and 655.2 um
+   * - ``stub_word[95:0]``, ``stub_strobe``, ``cfg_*``, ``bx_resync``, ``rst_core_n``, ``rst_bx_n``, ``scan_en``, ``scan_mode``
+     - east
+     - Metal3
+     - y 554.4 to 672.8 um
+   * - ``cfg_wdata[15:10]``
+     - east
+     - Metal3
+     - y 1.7 to 5.9 um. These bits are not read.
+   * - ``scan_in[15:0]``
+     - north
+     - Metal2
+     - x 35.0 to 787.7 um, ``scan_in[0]`` at the west
+   * - ``scan_out[15:0]``
+     - south
+     - Metal2
+     - directly below the ``scan_in`` pin of the same bit
 
-The budgets count from the mean clock arrival at the block's registers, which the Liberty views carry in their arcs. The block's SDC assumes a driver of ``sg13g2_buf_4`` on every input and a load of 20 fF on every output.
+Blockages and halos
+-------------------
+
+The partition's LEF obstructs Metal1 to TopMetal1 over the whole outline apart from the pins, so the top routes no wire over a partition, and Metal1 to Metal5 are its only signal layers. Inside the partition every SRAM has a halo of 10 um in which rows are cut. At the top, rows stop 10.08 um short of each partition's north and south edges, each frame buffer has a placement blockage reaching 10 um beyond its outline, and the core keeps a margin of 3.78 um to the die edge. The top routes its signals on Metal1 to Metal5 and its grid on TopMetal1 and TopMetal2, so the chip must route nothing over its outline. A LEF of the top, which would carry that obstruction, is not yet built.
+
+Power
+-----
+
+Both levels have one supply, ``VDD`` and ``VSS``, and every SRAM's ``VDDARRAY`` is tied to ``VDD``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - level
+     - supply pins
+     - grid that must join them
+   * - ``cse_pair``
+     - 27 ``VDD`` and 27 ``VSS`` TopMetal1 straps, vertical, 2.2 um wide, 29.64 um apart on each net, alternating, from y 10.7 to 1297.2 um (``pair_final_07``)
+     - The top's TopMetal2 straps cross every partition and are joined to each TopMetal1 pin they cross.
+   * - ``cse_top``
+     - 70 ``VDD`` and 70 ``VSS`` TopMetal2 straps, horizontal, 4.0 um wide, 75.6 um apart on each net, alternating, from x 3.84 to 1470.24 um (``top_route_01``)
+     - The chip's grid must join every strap at its west or east end on TopMetal2, which is the kit's highest metal.
+
+Inside the partition the grid is made of Metal1 followpins, Metal5 horizontal straps (1.6 um wide, a ``VDD`` and ``VSS`` pair every 75.6 um) and the TopMetal1 straps, and the rotated SRAMs' Metal4 supply pins are reached from TopMetal1 by stacked vias. At the top, Metal1 followpins and TopMetal1 vertical straps (2.2 um wide, a pair every 29.64 um) run in the strip and the west band, and Metal5 carries no strap, so that it stays free for signals over the frame buffers.
+
+The static IR-drop limit of 3% per rail is shared out between the two levels, because their drops add.
+
+============  ======  =========  ==========================  =================
+level         share   at 1.20 V  measured at typical         run
+============  ======  =========  ==========================  =================
+``cse_pair``  1.5%    18.0 mV    1.385 mV (0.115%)           ``pair_final_07``
+``cse_top``   1.5%    18.0 mV    1.684 mV (0.140%)           ``top_route_01``
+============  ======  =========  ==========================  =================
+
+Each level's drop is measured by its sign-off from its own supply pins, so neither figure includes the drop in the chip's grid up to the top's strap ends.
+
+Clocks
+------
+
+``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The trees are built to keep ``clk_bx`` within 0.3 ns of ``clk_core`` at the crossing flops (0.080 ns at the slow corner in ``pair_eco_01``), against a limit of 0.4 ns, so the chip must keep the difference between the two ports within 0.1 ns. ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
+
+The partition's Liberty views carry the latency from each clock pin to the registers as minimum and maximum clock-tree paths. The figures below are the rising edges of the views of ``pair_final_07``, and the falling edges are up to 0.14 ns later.
+
+===========  =======================  =======================  =======================
+view         ``clk_core`` (ns)        ``clk_bx`` (ns)          ``clk_scan`` (ns)
+===========  =======================  =======================  =======================
+slow         1.430 to 1.829           1.623 to 1.713           1.625 to 2.023
+typical      0.928 to 1.188           1.038 to 1.108           1.052 to 1.312
+fast         0.650 to 0.864           0.719 to 0.778           0.738 to 0.953
+===========  =======================  =======================  =======================
+
+The ``clk_core`` range includes the SRAM clock pins, which are tapped ahead of the registers. The pin capacitance is 0.074 pF for ``clk_core``, 0.061 pF for ``clk_bx`` and 0.078 to 0.081 pF for ``clk_scan``. With the sign-off extraction, the sign-off of ``pair_final_07`` gives a clock latency of 2.079 ns and a skew of 0.348 ns, and its port registers' mean arrival, from which the partition's budgets count, is 1.872, 1.195 and 0.809 ns for ``clk_core`` and 1.812, 1.136 and 0.767 ns for ``clk_bx`` at the slow, typical and fast corners. The top has no Liberty view. Its sign-off of ``top_route_01`` gives 4.811 ns of clock latency and 1.576 ns of skew, over the limits of 3.0 ns and 0.6 ns per level.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers. Every input is driven by ``sg13g2_buf_4`` and every output loaded with 20 fF in the SDC of both levels.
+
+================  ==========  =============  ==================================
+``cse_top`` port  mode        clock          budget outside the block
+================  ==========  =============  ==================================
+``fe*``           ``func``    ``clk_bx``     input 11.0 ns max, 0 min
+``ser_*``         ``func``    ``clk_core``   output 3.3 ns max, 0 min
+``ring_*``        ``func``    ``clk_ring``   50 ns each way
+``scan_in``       ``func``    ``clk_core``   input 4.158 ns max, chains idle
+every port        ``shift``   ``clk_scan``   20 ns each way
+================  ==========  =============  ==================================
+
+The partition's budgets follow from the top's timing, and their derivations are given in *Timing constraints of cse_pair and cse_top*, section Sign-off configuration.
+
+==============================================================  ==========  ==============  ================================
+``cse_pair`` port                                               mode        clock           budget outside the partition
+==============================================================  ==========  ==============  ================================
+``fe_word``                                                     ``func``    ``clk_bx``      input 12.0 ns max, 0 min
+``bx_resync``                                                   ``func``    ``clk_bx``      input 12.474 ns max, 0 min
+``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``       ``func``    ``clk_core``    input 4.158 ns max, 0 min
+``stub_word``, ``stub_strobe``, ``cfg_ack``, ``cfg_rdata``      ``func``    ``clk_core``    output 4.574 ns max, 0 min
+``scan_in``                                                     ``func``    ``clk_core``    input 5.5 ns max, 0 min
+``scan_in``                                                     ``shift``   ``clk_scan``    input 25.0 ns max, 0 min
+``scan_out``                                                    ``shift``   ``clk_scan``    output 15.0 ns max, 0 min
+``fe_word``                                                     ``shift``   ``clk_scan``    input 21.0 ns max, 0 min
+every other port                                                ``shift``   ``clk_scan``    20.0 ns each way
+==============================================================  ==========  ==============  ================================
 
 Modes and case analysis
 -----------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 14 12 40 22
-
-   * - mode
-     - ``scan_mode``
-     - ``scan_en``
-     - clocks
-     - use
-   * - ``func``
-     - 0
-     - 0
-     - ``clk_core``, ``clk_bx`` (divided by 3), ``clk_ring`` (asynchronous)
-     - operation and scan capture
-   * - ``shift``
-     - 1
-     - 1
-     - ``clk_scan``
-     - scan shift
+=========  ===============  =============  ==============================================  ==========================
+mode       ``scan_mode``    ``scan_en``    clocks                                          use
+=========  ===============  =============  ==============================================  ==========================
+``func``   0                0              ``clk_core``, ``clk_bx``, ``clk_ring``          operation and scan capture
+``shift``  1                1              ``clk_scan``                                    scan shift
+=========  ===============  =============  ==============================================  ==========================
 
 The chip's SDC must set the same case analysis on ``scan_mode`` and ``scan_en`` for each mode. In ``shift`` the clock muxes inside the block replace every functional clock by ``clk_scan``, so the functional clock ports are not timed.
 
 Reset
 -----
 
-The three resets are asynchronous and active low, and each domain synchronizes its own. At power-up all three are held low while every clock runs for at least the minimum lengths given in *Interface of cse_pair and cse_top*, section Resets. They can then be released in any order. A resync must be sent after ``rst_bx_n`` is released before the partitions' tags can be relied on. Each reset may also be pulsed alone in operation, with the results given in the same section.
+The three resets are asynchronous and active low, and each level synchronizes each of them in its own domain, so the assertion acts at once and the release two edges of the domain's clock later.
+
+At power-up all three resets are held low while every clock runs, for at least the minimum lengths given in *Interface of cse_pair and cse_top*, section Resets. They can then be released in any order. The first crossing sampled after the release of ``rst_bx_n`` is crossing 0. If the release reaches the partitions' synchronizers in different ``clk_bx`` cycles, their tags differ from the top's copy and ``ALIGN_ERR`` counts, and a resync fast command sets every tag counter to the same crossing again. Each reset may also be pulsed alone in operation, with the results at the ports given in the same section. The reset ports are held high for the whole of a scan test.
 
 Scan
 ----
 
-The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, each about 930 flops long (estimate), shifted at up to 25 MHz. The reset ports are held high for the whole test. Patterns are shifted with ``scan_mode`` and ``scan_en`` at 1 and captured in ``func`` one clock domain at a time, by the procedure in *Vaal-CSE design plan*, section Scan. The chip's test control must therefore be able to stop ``clk_core``, ``clk_bx`` and ``clk_ring`` low and pulse each of them once on its own, so the divider that makes ``clk_bx`` must allow a single ``clk_bx`` pulse without a ``clk_core`` pulse in test.
+The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at up to 25 MHz. Chain *k* enters ``u_pair3`` at its ``scan_in[k]``, runs through ``u_pair3``, ``u_pair2``, ``u_pair1`` and ``u_pair0`` from north to south, and returns north through the top's own segment to ``scan_out[k]``. Inside a partition, chain *k* takes the *k*-th column of flops from the west, ordered from north to south, and ends on a lockup latch (``sg13g2_dllrq_1``) before ``scan_out[k]``. At the top, each segment runs from ``u_pair0``'s ``scan_out[k]`` northwards through the strip, with a lockup latch at every change of clock tree.
+
+===================  =========================================================  ================================  ===============
+segment              flops                                                      lockup latches                    run
+===================  =========================================================  ================================  ===============
+each partition       2,472 in all, 124 in chain 1 (``clk_bx``) and 156 to 158   one before each ``scan_out``      ``pair_final_07``
+                     in every other chain (``clk_core``)
+top's own            3,426 in all, 213 to 218 a chain                           up to two a chain                 ``top_route_01``
+whole chain          13,314 in all, 710 (chain 1) to 846 (chain 15)             4 to 6 a chain                    ``top_route_01``
+===================  =========================================================  ================================  ===============
+
+A load of the longest chain takes 846 cycles, 33.8 us at 25 MHz. No chain ends on a synchronizer's first stage. In ``top_route_01`` some chains end on ``clk_ring`` flops of the ring controller beside ``scan_out``. The stitching now ends every top chain on a ``clk_core`` flop, which no routed top has shown yet.
+
+Patterns are shifted with ``scan_mode`` and ``scan_en`` at 1 and captured in ``func``, one clock domain at a time:
+
+#. Shift the pattern in, with a 1 in both stages of every reset synchronizer.
+#. Stop ``clk_scan`` and hold every functional clock port low.
+#. Drop ``scan_en``, then ``scan_mode``, with all clocks low.
+#. Pulse one of ``clk_core``, ``clk_bx`` and ``clk_ring`` once, with the others held low.
+#. Raise ``scan_mode``, then ``scan_en``, with all clocks low, and shift the response out while the next pattern goes in.
+
+Each step waits at least one ``clk_scan`` period before the next clock edge. The chip's test control must therefore be able to stop ``clk_core``, ``clk_bx`` and ``clk_ring`` low and pulse each of them once on its own, so the divider that makes ``clk_bx`` must allow a single ``clk_bx`` pulse without a ``clk_core`` pulse in test.

@@ -137,12 +137,15 @@ measure-clocks-bad:
 	    $(MEASURE_OPENROAD) scripts/measure/clocks.tcl && \
 	  $(MEASURE_PYTHON) scripts/measure/clocks.py $(MEASURE_BAD)/clocks.rpt $(MEASURE_BAD)/clocks.txt)
 
+# the partition's own slack may fail as well, so the bad case passes only on the area line
 measure-hold-bad:
 	@mkdir -p $(MEASURE_BAD)
 	$(call measure_must_fail,$(MEASURE_BAD)/hold.log, \
 	  env $(MEASURE_PAIR_ENV) MEASURE_MODE=func MEASURE_DAMAGE=tests/cases/measure_hold_bad.tcl MEASURE_OUT=$(MEASURE_BAD)/hold.txt \
 	    $(MEASURE_OPENROAD) scripts/measure/hold_area.tcl && \
-	  $(MEASURE_PYTHON) scripts/measure/hold_area.py $(MEASURE_BAD)/hold.rpt --pair $(MEASURE_BAD)/hold.txt)
+	  $(MEASURE_PYTHON) scripts/measure/hold_area.py $(MEASURE_BAD)/hold.rpt --pair $(MEASURE_BAD)/hold.txt --modes func)
+	@grep -q "^FAIL cse_pair/area" $(MEASURE_BAD)/hold.log || \
+	  { echo "FAIL measure-hold-bad: the added hold buffers were not caught, see $(MEASURE_BAD)/hold.log"; exit 1; }
 
 measure-flat-bad:
 	@mkdir -p $(MEASURE_BAD)
