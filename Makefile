@@ -208,3 +208,4 @@ include flow/ci.mk
 include flow/backend.mk
 include flow/top_backend.mk
 include flow/signoff.mk
+include flow/views.mk

@@ -8,33 +8,52 @@ Neither level is signed off. The partition's last sign-off (``pair_final_07``) p
 Hand-off views
 --------------
 
+``make views`` writes the hand-off of both levels, and ``make handoff-pair`` and ``make handoff-top`` write one level each. Each step reruns when the content of its inputs changes, which includes the final database of its level and, for the top, the partition's final views. Nothing else writes ``build/handoff``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 41 41
+   :widths: 34 66
 
-   * - view
-     - ``cse_top``
-     - ``cse_pair``
-   * - GDS
-     - ``build/cse_top/final/6_final.gds`` (``top_route_01``, unfinished route)
-     - ``build/cse_pair/final/6_final.gds`` (``pair_final_07`` when written)
-   * - LEF
-     - not built
-     - ``build/cse_pair/views/cse_pair.lef``
-   * - Liberty, slow, typical, fast
-     - not built
-     - ``build/cse_pair/views/cse_pair_slow.lib``, ``_typ.lib``, ``_fast.lib``
-   * - netlist
-     - ``build/cse_top/final/6_final.v``
-     - ``build/cse_pair/views/cse_pair.v``
-   * - SPEF, slow, typical, fast
-     - from ``signoff run signoff/cse_top.toml``, under ``build/signoff/cse_top/parasitics``
-     - ``build/cse_pair/views/cse_pair_slow.spef``, ``_typ.spef``, ``_fast.spef``
-   * - SDC, by mode
-     - ``constraints/cse_top_func.sdc``, ``constraints/cse_top_shift.sdc``
-     - ``constraints/cse_pair_func.sdc``, ``constraints/cse_pair_shift.sdc``
+   * - file in ``build/handoff/cse_pair`` and ``build/handoff/cse_top``
+     - content
+   * - ``cse_pair.gds``, ``cse_top.gds``
+     - final layout. The top's contains the partition's cell, which replaces its abstract.
+   * - ``cse_pair.lef``, ``cse_top.lef``
+     - abstract with the pins, and every layer that the block uses obstructed over its whole outline
+   * - ``cse_pair_slow.lib``, ``cse_pair_typ.lib``, ``cse_pair_fast.lib`` and the same for ``cse_top``
+     - timing view at each corner
+   * - ``cse_pair.v``, ``cse_top.v``
+     - gate-level netlist without supply pins
+   * - ``cse_pair.pg.v``, ``cse_top.pg.v``
+     - gate-level netlist with ``VDD`` and ``VSS`` on every cell and SRAM
+   * - ``cse_pair_slow.spef``, ``cse_pair_typ.spef``, ``cse_pair_fast.spef`` and the same for ``cse_top``
+     - extracted parasitics at each corner
+   * - ``cse_pair_func.sdc``, ``cse_pair_shift.sdc``, ``cse_top_func.sdc``, ``cse_top_shift.sdc``
+     - constraints of each mode
 
-``make pair-final-views`` writes the partition's views from its final database, one corner a session. The Liberty views are written from the flow's SDC without the driving cells, so the chip's own clock drivers are not counted twice. The SPEF files beside them come from the flow's own extraction, with the same wire model at every corner. The sign-off extraction, with the maximum RC at the slow corner and the minimum at the fast, is written by ``signoff run`` under ``build/signoff/cse_pair/parasitics`` and is the one that flat timing reads. The slow and typical views use the kit's corners, and the fast view combines the standard cells at -40 C with the SRAMs' fast view at -55 C. The top has no make target for its LEF and Liberty yet. Every exception in the SDC files carries its reason in *Timing constraints of cse_pair and cse_top*.
+The Liberty views are written from the final database, one corner a session, because with several corners loaded the fast view takes the slow clock-to-output. They are written from the flow's SDC without its driving cells, so the chip's own clock drivers are not counted twice. The partition's views and SPEF files are copies of those in ``build/cse_pair/views``, on which the top was built. The top's views are written with the partition's view of the same corner loaded for each instance. The slow and typical views use the kit's corners, and the fast view combines the standard cells at -40 C with the SRAMs' fast view at -55 C.
+
+Each SPEF file is the flow's extraction of the final database with the kit's nominal rules. The slow file carries a capacitance unit of 1.12 pF and the fast file one of 0.88 pF, which scales ground and coupling capacitance alike, as the sign-off's extraction does. For ``pair_final_07`` and ``top_route_01`` the files equal the sign-off's at every corner, apart from the date line. The top's SPEF holds no partition wiring, so flat timing reads the partition's SPEF into each of ``u_pair0`` to ``u_pair3``. Fill cells have no signal pin and no device, so both netlists leave them out, as the sign-off's own netlists do.
+
+The SDC files are the effective constraints, written by ``write_sdc`` once the final database and the SPEF of all three corners are read. The sources in ``constraints`` count every port budget from the mean clock arrival at the block's registers, through a helper script of the sign-off machine. In the hand-off that arrival is fixed as ``-reference_pin`` of one register, the one nearest the mean at all three corners together. For ``pair_final_07`` that register's arrival is within 0.011 ns of the mean at every corner. The sign-off picks its register at each corner alone and writes its own effective SDC of each mode and corner under its output folder, as ``timing/func/slow_1p08V_125C/effective.sdc``. ``write_sdc`` keeps no comments, so the reason for every exception is in the source files and in *Timing constraints of cse_pair and cse_top*.
+
+Accuracy of the partition's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make measure-views`` times the partition's slow and fast views, each alone in a wrapper with the partition's ports, against flat timing of the partition's netlist with the sign-off's parasitics. Both sides read the ``func`` constraints, with every port budget turned into a delay from the clock port by the reference register's arrival in flat timing. For each port with a budget, the worst setup and the worst hold slack through it are compared. The check fails where the two differ by more than 50 ps, the hold uncertainty, since a larger error can hide a whole hold allowance at the top. ``make measure-views-bad`` times the fast view at the slow corner, which must fail.
+
+The views of ``pair_final_07``, written from its final database with the flow's present extraction, give the differences below. A positive difference is a view more optimistic than flat timing.
+
+======  =====  ============================  ==========================
+corner  check  with the SDC's derates (ns)   without derates (ns)
+======  =====  ============================  ==========================
+slow    setup  +0.142 (``bx_resync``)        +0.065 (``stub_word[22]``)
+slow    hold   +0.166 (``fe_word[21]``)      -0.058 (``stub_word[22]``)
+fast    setup  +0.062 (``cfg_wdata[2]``)     +0.017 (``stub_word[22]``)
+fast    hold   +0.062 (``cfg_wdata[5]``)     -0.015 (``stub_word[22]``)
+======  =====  ============================  ==========================
+
+These views fail the check. OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it writes the view, so the setup and hold checks at the inputs carry no on-chip variation of the partition's clock tree and input paths. Timed through the view, the inputs' setup and hold slack is up to 0.166 ns better at the slow corner and 0.062 ns better at the fast corner than in flat timing. Without the derates the views differ by at most 0.065 ns, at the outputs, because they are written with an ideal transition at the clock pins. The top's timing through these views is therefore not its sign-off, and the partitions' boundary paths are judged by flat timing (``make measure-flat``). The fast view timed at the slow corner differs by up to 1.787 ns.
 
 Outlines and placement
 ----------------------

@@ -153,3 +153,31 @@ measure-flat-bad:
 	  env $(MEASURE_FLAT_ENV) MEASURE_MODE=func MEASURE_DAMAGE=tests/cases/measure_flat_bad.tcl MEASURE_OUT=$(MEASURE_BAD)/flat_func.txt \
 	    MEASURE_PATHS=$(MEASURE_BAD)/flat_func $(MEASURE_STA) scripts/measure/flat_timing.tcl && \
 	  $(MEASURE_PYTHON) scripts/measure/flat_timing.py $(MEASURE_BAD)/flat.rpt $(MEASURE_BAD)/flat_func --modes func)
+
+# the partition's liberty views against its own flat timing, at the slow and fast corners
+MEASURE_PAIR_VIEWS ?= build/cse_pair/views
+MEASURE_VIEW_CHECK := $(MEASURE)/views
+MEASURE_VIEW_FLAT := MEASURE_SIDE=flat MEASURE_NETLIST=$(MEASURE_PAIR_NETLIST) MEASURE_SPEF=$(MEASURE_FLAT_PAIR_SPEF)
+
+.PHONY: measure-views measure-views-bad
+
+measure-views:
+	$(call measure_run,$(MEASURE_VIEW_CHECK)/slow_flat.txt,$(MEASURE_VIEW_FLAT) MEASURE_WORK=$(MEASURE_VIEW_CHECK) \
+	  MEASURE_CORNER=slow $(MEASURE_STA) scripts/measure/view_check.tcl)
+	$(call measure_run,$(MEASURE_VIEW_CHECK)/slow_view.txt,MEASURE_SIDE=view MEASURE_WORK=$(MEASURE_VIEW_CHECK) \
+	  MEASURE_CORNER=slow MEASURE_VIEW=$(MEASURE_PAIR_VIEWS)/cse_pair_slow.lib $(MEASURE_STA) scripts/measure/view_check.tcl)
+	$(call measure_run,$(MEASURE_VIEW_CHECK)/fast_flat.txt,$(MEASURE_VIEW_FLAT) MEASURE_WORK=$(MEASURE_VIEW_CHECK) \
+	  MEASURE_CORNER=fast $(MEASURE_STA) scripts/measure/view_check.tcl)
+	$(call measure_run,$(MEASURE_VIEW_CHECK)/fast_view.txt,MEASURE_SIDE=view MEASURE_WORK=$(MEASURE_VIEW_CHECK) \
+	  MEASURE_CORNER=fast MEASURE_VIEW=$(MEASURE_PAIR_VIEWS)/cse_pair_fast.lib $(MEASURE_STA) scripts/measure/view_check.tcl)
+	@$(MEASURE_PYTHON) scripts/measure/view_check.py $(MEASURE_VIEW_CHECK)/views.rpt $(MEASURE_VIEW_CHECK)
+
+# the fast view timed at the slow corner must fail
+measure-views-bad:
+	@mkdir -p $(MEASURE_BAD)/views
+	$(call measure_must_fail,$(MEASURE_BAD)/views.log, \
+	  env $(MEASURE_VIEW_FLAT) MEASURE_WORK=$(MEASURE_BAD)/views MEASURE_CORNER=slow \
+	    MEASURE_OUT=$(MEASURE_BAD)/views/slow_flat.txt $(MEASURE_STA) scripts/measure/view_check.tcl && \
+	  env MEASURE_SIDE=view MEASURE_WORK=$(MEASURE_BAD)/views MEASURE_CORNER=slow MEASURE_VIEW=$(MEASURE_PAIR_VIEWS)/cse_pair_fast.lib \
+	    MEASURE_OUT=$(MEASURE_BAD)/views/slow_view.txt $(MEASURE_STA) scripts/measure/view_check.tcl && \
+	  $(MEASURE_PYTHON) scripts/measure/view_check.py $(MEASURE_BAD)/views.rpt $(MEASURE_BAD)/views --corners slow)

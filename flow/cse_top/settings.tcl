@@ -67,6 +67,11 @@ set chain_outputs {scan_out*}
 set chain_direction north
 set chain_end flop
 
+# parasitics
+# the kit's extraction is nominal; the corners carry the capacitance scales measured on the
+# partition (pair_extraction_01), and the estimates keep the platform's wires
+set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
 # placement
 # the merge and frame selection are wired more densely than their cell area shows, mostly by the
 # select lines of their slot crossbars, so their cells are spread thin: overflow 204,586 at a
