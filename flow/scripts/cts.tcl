@@ -262,13 +262,16 @@ report_clock_windows $reports/cts_windows_built.rpt
 # setup and hold at both corners
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 20
+puts "cts: [remove_stacked_buffers] stacked buffers taken out"
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 20 -skip_buffering
 # hold is repaired to 40 ps past the sdc's own uncertainty, which routing and extraction eat
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 10
 detailed_placement
 
 # legalizing moves cells far enough to open new misses, so a second, smaller round follows
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 20
+puts "dpl: [remove_stacked_buffers] stacked buffers taken out"
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 20 -skip_buffering
 
 detailed_placement
 optimize_mirroring

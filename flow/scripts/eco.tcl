@@ -4,10 +4,30 @@ load_level $::env(ROUTED_DB)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS)
 file mkdir $reports
 
-# timing on extracted wires, as sign-off reads it
+# Extraction joins each net's wires into one path, and the router then reads the last jog into an
+# off-grid pin (sram pins, ports on the die edge) as a diagonal and stops with DRT-1010, on 700 nets
+# of pair_final_07. The router's own wires are therefore copied aside first, and put back on every
+# net that the eco leaves alone.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    [odb::dbWire_create $net 1] append [$net getWire]
+  }
+}
+
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Timing on extracted wires, as sign-off reads it. The nets that the repair makes or changes are
+# timed on global-route estimates. With no estimate, a fanout buffer was sized for no wire and
+# then drove 0.29 pF at 1.85 ns of slew once routed, and placement estimates gave its net 0.18 pF
+# where the route had 0.46 pF.
+estimate_parasitics -global_routing
 extract_routed $::env(STAGE_DIR)/5_2_route.spef
 report_worst_slack -max -digits 3 > $reports/eco_wns_before.rpt
 report_tns -max -digits 3 >> $reports/eco_wns_before.rpt
@@ -26,39 +46,99 @@ if {$routed_setup >= 0 && $routed_hold >= 0} {
   exit
 }
 
-# only new and resized cells may move
-set fixed {}
+# a net's pins, and the cells that carry them with their place
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set masters {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
   }
 }
 
-global_route -start_incremental
-set before {}
+# only new and resized cells may move
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
 }
-# Sign-off reads the slow corner with its wires' maximum resistance and capacitance, about 11% over
-# this extraction, so setup is repaired with a margin.
+
+# Setup is repaired with a margin, since the nets that the repair changes are timed on estimates
+# until they are routed (0.06 ns optimistic on the worst path of pair_eco_06).
 repair_design
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20
+
+# Hold at an sram input is mended by one delay cell beside the macro pin, the smallest that reaches
+# the macro margin. The shared path upstream keeps its timing, and the data and address pins have
+# over 6 ns of setup slack. With 0.05 ns, a data pin whose flop had its output net split by the
+# repair met hold here and missed by 0.011 ns once routed.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set first_delay [[ord::get_db] findMaster [lindex $delay_cells 0]]
+set macro_delays 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set sta_pin [get_pins "[$inst getName]/[[$pin getMTerm] getName]"]
+    set hold [get_property $sta_pin slack_min]
+    if {![string is double -strict $hold] || $hold >= $macro_hold_margin} {
+      continue
+    }
+    set shape [$pin getBBox]
+    set y [expr {([$shape yMin] + [$shape yMax] - [$first_delay getHeight]) / 2}]
+    if {([$shape xMin] + [$shape xMax]) / 2 < ([$outline xMin] + [$outline xMax]) / 2} {
+      set x [expr {[$outline xMin] - round($macro_halo * $dbu) - [$first_delay getWidth]}]
+    } else {
+      set x [expr {[$outline xMax] + round($macro_halo * $dbu)}]
+    }
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $sta_pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_macro_hold_$macro_delays -net_name eco_macro_hold_${macro_delays}_net
+    set delay [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $sta_pin] \
+      -filter "direction == output"]]
+    foreach cell [lrange $delay_cells 1 end] {
+      if {[get_property $sta_pin slack_min] >= $macro_hold_margin || [get_property $sta_pin slack_max] < 1.0} {
+        break
+      }
+      replace_cell $delay [lindex [get_lib_cells */$cell] 0]
+    }
+    puts [format "eco: %s hold %.3f, %s" [get_full_name $sta_pin] $hold [get_property $delay ref_name]]
+    incr macro_delays
+  }
+}
+puts "eco: $macro_delays delay cells at macro inputs"
+
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 report_worst_slack -max -digits 3 > $reports/eco_wns_repaired.rpt
 report_worst_slack -min -digits 3 >> $reports/eco_wns_repaired.rpt
 
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-set changed {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
-    lappend changed $inst
-  } else {
-    $inst setPlacementStatus LOCKED
+    incr changed
   }
 }
 detailed_placement
@@ -67,32 +147,51 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "eco: [llength $changed] new or resized cells"
+puts "eco: $changed new or resized cells"
 
-# Every signal net is routed again, from a new global route. With the wires of the changed nets
-# destroyed alone, the router laid all nets again over the kept wires (333,514 markers, read back
-# from the database its own wires to the off-grid sram pins are taken as diagonal, DRT-1010). The
-# incremental global route moved every net that it found in a congested gcell, and the detailed
-# route from those guides lost 1.3 ns of setup (pair_eco_02).
-global_route -end_incremental -allow_congestion
-set rerouted 0
+# Only the nets whose pins changed, or whose cells were resized or moved, lose their wires. Every
+# other net gets the router's wires back.
+set touched 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {[$net isSpecial]} {
+    continue
   }
+  set name [$net getName]
+  set kept [$net getGlobalWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+    if {$kept ne "NULL"} {
+      [odb::dbWire_create $net] append $kept
+      odb::dbWire_destroy $kept
+      $net setWireOrdered 0
+    }
+    continue
+  }
+  if {$kept ne "NULL"} {
+    odb::dbWire_destroy $kept
+  }
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  incr touched
 }
-puts "eco: $rerouted nets routed again"
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 3 -congestion_report_file $reports/eco_congestion.rpt -allow_congestion
+puts "eco: $touched nets routed again"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -allow_congestion
+set start [clock seconds]
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+puts "eco: detailed route [expr {[clock seconds] - $start}] s"
 check_antennas -report_file $reports/eco_antennas.rpt
 set violations [detailed_route_num_drvs]
 set channel [open $reports/eco_drc_count.rpt w]
 puts $channel "router violations $violations"
+puts $channel "nets routed again $touched of [llength [dict keys $pins_before]]"
 close $channel
+# written ahead of the extraction, which would order its wires again
+write_stage 5_3_eco
 
 # The new route can lose more than the repair gained (0.146 ns in pair_eco_04), so the eco's
 # database is kept only where, extracted again, it misses by less than the routed one did, or
@@ -106,8 +205,6 @@ set channel [open $reports/eco_kept.rpt w]
 puts $channel [format "routed setup %.3f hold %.3f, eco setup %.3f hold %.3f, markers %d: %s kept" \
   $routed_setup $routed_hold $eco_setup $eco_hold $violations [expr {$gained ? "eco" : "routed database"}]]
 close $channel
-if {$gained} {
-  write_stage 5_3_eco
-} else {
+if {!$gained} {
   file copy -force $::env(ROUTED_DB) $::env(STAGE_DIR)/5_3_eco.odb
 }

@@ -5,6 +5,7 @@ load_level $::env(CTS_DB)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS)
 file mkdir $reports
 
@@ -39,44 +40,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 10
 
 # The repair stacks buffers one after another at the same spot, up to six in a row on the worst
-# path of pair_route_04 (0.11 ns each, with nothing between). A buffer whose only load is another
-# buffer within 20 um is taken out, and the repair goes on by sizing alone. remove_buffers crashes
-# in the router's net removal here, so the buffers are unhooked by hand and their emptied nets are
-# left to the routing stage.
+# path of pair_route_04, and the repair goes on by sizing alone after they are taken out.
 global_route -start_incremental
-set dbu [$block getDbUnitsPerMicron]
-set stacked 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]
-      || [$inst isDoNotTouch]} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "SIGNAL"
-      || [llength [$input getBTerms]] || [llength [$output getBTerms]]} {
-    continue
-  }
-  set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm X]]
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set load [lindex $loads 0]
-  set next [$load getInst]
-  if {![string match sg13g2_buf_* [[$next getMaster] getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  lassign [$next getLocation] next_x next_y
-  if {abs($x - $next_x) + abs($y - $next_y) < 20 * $dbu} {
-    $load disconnect
-    [$inst findITerm X] disconnect
-    [$inst findITerm A] disconnect
-    odb::dbInst_destroy $inst
-    $load connect $input
-    incr stacked
-  }
-}
+set stacked [remove_stacked_buffers]
 puts "grt: $stacked stacked buffers taken out"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_stacked.rpt -allow_congestion

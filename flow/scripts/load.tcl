@@ -87,3 +87,47 @@ proc clock_root {net} {
     }
   }
 }
+
+# Timing repair strings buffers one after another at the same spot, up to six in a row at global
+# route (pair_route_04) and 40 in a row, 4.2 ns, at placement (pair_place_09), each driving only
+# the next. A buffer whose only load is another buffer within 20 um is taken out. remove_buffers
+# crashes in the router's net removal, so the buffers are unhooked by hand and their emptied nets
+# are left to the routing stage. Hold buffers and cells set dont_touch stay.
+proc remove_stacked_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set stacked 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]
+        || [$inst isDoNotTouch]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "SIGNAL"
+        || [llength [$input getBTerms]] || [llength [$output getBTerms]]} {
+      continue
+    }
+    set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm X]]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set next [$load getInst]
+    if {![string match sg13g2_buf_* [[$next getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$next getLocation] next_x next_y
+    if {abs($x - $next_x) + abs($y - $next_y) < 20 * $dbu} {
+      $load disconnect
+      [$inst findITerm X] disconnect
+      [$inst findITerm A] disconnect
+      odb::dbInst_destroy $inst
+      $load connect $input
+      incr stacked
+    }
+  }
+  return $stacked
+}
+

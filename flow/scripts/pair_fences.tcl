@@ -28,30 +28,30 @@ foreach lane {0 1} {
   }
 }
 
-# Each lane's registers and merge logic stand together in its half of the channel between the
-# segment srams, centred on the srams' height. Left free, the placer pulled the segment_word
-# registers to their sram pins, which span 763 um, and the one-cycle merge spread over 900 um
-# between them (pair_final_07).
+# The lanes stand one above the other in the channel between the segment srams, lane 0 south and
+# lane 1 north of the srams' mid-height, each across the channel's full width. Left free, the
+# placer pulled the segment_word registers to their sram pins, which span 763 um, and the
+# one-cycle merge spread over 900 um between them (pair_final_07). Side by side, each lane in its
+# half of the channel, they stood 673 um tall at 70% and left no room for the buffers that
+# repair and the tree add later (pair_cts_03).
 set halo [expr {round($macro_halo * $dbu)}]
 set row [expr {round($row_height * $dbu)}]
 set core [$block getCoreArea]
-set west [expr {[[$sram(0) getBBox] xMax] + $halo}]
-set east [expr {[[$sram(1) getBBox] xMin] - $halo}]
-set middle [expr {($west + $east) / 2}]
+set x0 [expr {[[$sram(0) getBBox] xMax] + $halo}]
+set x1 [expr {[[$sram(1) getBBox] xMin] - $halo}]
 set centre [expr {([[$sram(0) getBBox] yMin] + [[$sram(0) getBBox] yMax]) / 2}]
+set centre [expr {[$core yMin] + ($centre - [$core yMin]) / $row * $row}]
 set lane_regions {}
 foreach lane {0 1} {
-  if {$lane == 0} {
-    set x0 $west
-    set x1 $middle
-  } else {
-    set x0 $middle
-    set x1 $east
-  }
   set height [expr {$member_area($lane) / $lane_utilization / (($x1 - $x0) / double($dbu))}]
-  set half [expr {int(ceil($height * $dbu / 2 / $row)) * $row}]
-  set y0 [expr {max([$core yMin], $centre - $half)}]
-  set y1 [expr {min([$core yMax], $centre + $half)}]
+  set rows [expr {int(ceil($height * $dbu / $row)) * $row}]
+  if {$lane == 0} {
+    set y0 [expr {max([$core yMin], $centre - $rows)}]
+    set y1 $centre
+  } else {
+    set y0 $centre
+    set y1 [expr {min([$core yMax], $centre + $rows)}]
+  }
   set region [odb::dbRegion_create $block lane${lane}_fence]
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   $region setRegionType INCLUSIVE
