@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture of Vaal-CSE was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R17 come from that review, R18 to R22 were found after the plan was written, and R23 to R26 were found by the project's own benches and simulations. Every fix is part of *Vaal-CSE design plan* or of *Interface of cse_pair and cse_top*. A test marked "planned" does not exist yet.
+The architecture of Vaal-CSE was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R17 come from that review, R18 to R22 were found after the plan was written, R23 to R26 were found by the project's own benches and simulations, and R27 to R33 come from a review of the compare-exchange merge and frame selection that worked the requirements and the plan alone, without the RTL. Every fix is part of *Vaal-CSE design plan* or of *Interface of cse_pair and cse_top*. A test marked "planned" does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -142,4 +142,38 @@ The architecture of Vaal-CSE was reviewed before design work by working concrete
      - A crossing opens at most four clusters and releases its labels before the next crossing of its lane merges, so a lane never holds more than four live labels. At 24 to 48 labels the table never fills, and ``NUM_LABELS`` changes the cell count but not the result.
      - No change of the function: the split path is reached through ``LABEL_LIMIT`` (R6). New labels are opened in turn through the lane's table, so every entry is used and a freed label is not reused at once. ``NUM_LABELS`` is 24, the accepted size nearest the planned 17,000 cells.
      - ``cse_pair_tb +test=label_limit``; the table's size is a requirement, not a test.
-
+   * - R27
+     - minor
+     - At a frame start the plan said that every new stub goes ahead of the kept list. Read literally, empty new slots stay behind the kept stubs, so a frame that starts with two stubs after a closed frame of 15 would keep 13 stubs of the old frame.
+     - At a frame start the kept list is replaced by the new crossing: every kept entry counts as coming after every new one, empty new slots included. The design already did this, and *Top-level frame schedule* now says so.
+     - ``cse_top_tb +test=resync_close``, frames of one and two crossings after full frames at 90% occupancy, each frame word against the model.
+   * - R28
+     - minor
+     - The plan did not say whether an empty record can start a frame, when the packing register loads after a close by a ``clk_bx`` reset, or that no frame is collected after such a close, which left room for stale or doubled frames.
+     - A frame is opened only by a full record with crossing offset 0 and closed by the record that follows its last crossing, full or empty. An empty record never starts a frame, and the packing register loads at *Y* + 20 for every close.
+     - ``cse_top_tb +test=resets``, ``rst_bx_n`` alone in mid-frame and at a frame's end at each core phase, and a long ``rst_bx_n`` after a full frame.
+   * - R29
+     - minor
+     - After a core reset, full records that arrive in mid-frame (offsets 5 to 7, say) could be sent as a frame and counted in ``TRUNC_COUNT``.
+     - A record is full only from the 8th core edge after the release, and a frame is opened only by a full record at offset 0, so a partial frame after a core reset is never written, numbered or counted.
+     - ``cse_top_tb +test=resets``, ``rst_core_n`` alone at its minimum length at each core phase, with the next frame beginning at the 7th or 8th core edge after the release.
+   * - R30
+     - minor
+     - The plan did not say whether the stub count of a crossing covers all 16 slots or the 15 kept. A crossing with 16 stubs must add one to ``TRUNC_COUNT``.
+     - The count covers all 16 slots. A frame's total is summed over its crossings, the close records the excess over 15 and the header's stub field is the total, at most 15.
+     - ``cse_top_tb +test=workload`` and ``+test=resync_close`` at 90% occupancy, ``TRUNC_COUNT`` and every header against the model.
+   * - R31
+     - serious
+     - The first merge stage carries 2.0 to 2.7 mm of wire from ``u_pair0`` and ``u_pair3`` to mid-height, and no stage had a delay estimate. Placed, each exchange level took about 1.6 to 2 ns, since one comparison selects about 50 multiplexer bits through a fanout tree, and the four-level stage missed by 3.7 ns.
+     - Each exchange's comparison is computed once for each small group of payload bits, and the frame selection starts at *T* + 39, so no stage holds more than about three exchange levels (*Top-level frame schedule*).
+     - Placement timing of the top, ``u_merge`` and ``u_select`` paths (``top_place`` runs in runs/runs.csv).
+   * - R32
+     - note
+     - Wording: the odd-even merges connect slots at distances that are not all butterfly neighbours, the frame selection's second network is a bitonic merger of 16 rather than a full sort, and the order of empty slots is decided by their tie-break bits.
+     - *Top-level frame schedule* says each of these plainly. Empty slots never reach a port, because the frame buffer writes an empty slot as zeros.
+     - Documents only. The sortedness assertions ``a_merge_sorted`` and ``a_kept_sorted`` hold in every bench run.
+   * - R33
+     - note
+     - The plan reads the requirements' "sorted by bend" as magnitude first with the sign last, and "input-to-output latency 16 crossings" as first crossing to header. Neither reading was stated as one.
+     - Both readings are stated in *Vaal-CSE design plan* as the project's interpretation of the requirements.
+     - Documents only; the latency is measured by ``cse_top_tb +test=workload`` (48 core cycles).

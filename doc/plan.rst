@@ -10,6 +10,8 @@ Targets
 
 The slow corner is 1.08 V and 125 C with on-chip variation. Hold is also closed at the typical corner and at the fast corner (1.32 V, -40 C).
 
+Two requirements are read as follows. Stubs "sorted by bend" are ordered by bend magnitude first, then crossing, partition and address, with the bend's sign last, so that equal magnitudes of either sign stay together. The input-to-output latency of 16 crossings is counted from the ``clk_bx`` edge that samples a frame's first crossing to the core edge that presents the frame's header with ``ser_strobe`` (48 core cycles).
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -118,9 +120,9 @@ Top pipeline
    * - stub input registers
      - register each partition's ``stub_word`` beside that partition's east edge and tag each stub with its crossing offset and partition
    * - ``stub_merge``
-     - merges the four sorted lists of a crossing
+     - merges the four sorted lists of a crossing by odd-even merges, 4 + 4 and then 8 + 8
    * - ``frame_select``
-     - keeps the 15 stubs that come first in the stub order over an 8-crossing frame
+     - keeps the 15 stubs that come first in the stub order over an 8-crossing frame, by a selection against the kept list and a bitonic merger
    * - ``frame_buffer``
      - packs each frame into its slot in the buffer of the frame's parity (two 512x64 SRAMs)
    * - ``output_formatter``
@@ -129,6 +131,8 @@ Top pipeline
      - serves ring requests on ``clk_ring`` and reaches the top's registers and each partition's ``cfg_*`` port
    * - ``fcmd_decode``
      - decodes ``fe_fcmd`` on ``clk_bx`` and drives ``bx_resync`` to every partition
+
+The merge and the frame selection move stubs through networks of exchanges, pipelined over the three core cycles of each crossing. ``stub_merge`` uses Batcher's odd-even merge, partitions 0 with 1 and 2 with 3 and then the two pairs. ``frame_select`` compares the kept list with the crossing reversed, which leaves the 15 stubs that come first as a bitonic sequence, and sorts them with a bitonic merger of 16. Each level of a network exchanges pairs of slots at one distance. The merger's pairs are neighbours in a butterfly, but the later levels of an odd-even merge also pair slots that are not (wires 2 and 4 at distance 2, for example). A crossbar in which every output slot gathers every input key needs about 6,000 and-or terms for 15 output slots of 25 bits, and it does not route in the strip's Metal2 and Metal4. No level compares. Every exchange is decided in an earlier cycle from the comparisons between the sorted lists that meet, and the stubs then pass all levels through multiplexers alone, because a compare on each level, with the fan-out of its result to some 50 multiplexer bits, took about 3 ns after placement. A comparison reads only the empty flag and the magnitude, since the lists are in the stub order and the stubs of two lists differ in a known field (the partition, or the crossing for the kept list). *Top-level frame schedule* gives the stages, their registers and how an exchange is decided.
 
 Frame *f* (counted modulo 128 from the core reset) is written into buffer *f* mod 2 at its own slot of eight 64-bit words. The header is built from a table of recent frames when it is sent and is not stored, so the 368 bits of stubs fill six words of the slot. Only the words that will be sent are written and read. Every fourth core edge is a read slot of both buffers, the formatter reads only at read slots and the writer only at the other edges, so no buffer is read and written in one cycle. Because a slot is reused only 128 frames later, frames that close in quick succession after resyncs never overwrite a frame that is waiting or being sent.
 
@@ -309,6 +313,20 @@ Every port on both levels has a driver (``sg13g2_buf_4``) in the SDC and every o
      - output 15 ns max
      - lockup latch at the port, half-cycle hop
 
+Transitions
+-----------
+
+The slow library allows 2.507 ns of transition on every input pin, and the SRAMs' data and address pins allow 0.595 ns. Both levels are built to tighter limits, which the flow's SDC sets and the sign-off modes leave at the library's.
+
+=================  ===============  ===============================================================================
+nets               limit, slow      reason
+=================  ===============  ===============================================================================
+data               1.2 ns           half the library's limit. Routed and extracted, long nets carried up to 21% more capacitance than their estimate (``pair_eco_01``), and a net held only to 2.5 ns in the flow reached 2.70 ns at sign-off (``pair_final_07``)
+clock              0.22 ns          150 ps at the typical corner, the clock-pin limit, times 1.46, the ratio of ``sg13g2_buf_8`` delays at the slow and typical corners
+=================  ===============  ===============================================================================
+
+With the data limit in place before the clock tree, placement repair buffers long nets while there is still room beside them. Every SRAM data output drives an ``sg13g2_buf_4`` placed just outside the macro's halo, level with its pin, so that the macro pin sees one buffer input and the long wire to the register that reads it hangs on a cell.
+
 Floorplan
 ---------
 
@@ -340,15 +358,17 @@ The 256x64 macro is 784.48 um wide and cannot lie flat in an 821 um core with it
 ======================  ===========  =====================  ============================================
 band, west to east      width (um)   macro orientation      contents
 ======================  ===========  =====================  ============================================
-capture band            49                                  ``pair_capture``, its hold delay cells
+capture band            46                                  ``pair_capture``, its hold delay cells
 ping segment SRAM       138.78       R90, pins east
-``row_merge``           186                                 both lanes and the label table
+``row_merge``           185                                 both lanes and the label table
 pong segment SRAM       138.78       R270, pins west
 strip SRAM              138.78       R90, pins east
-east band               170                                 ``strip_store``, ``bend_correlator``, ``window_table``, ``stub_builder``
+east band               155                                 ``strip_store``, ``bend_correlator``, ``window_table``, ``stub_builder``
 ======================  ===========  =====================  ============================================
 
-The SRAM columns include their halos. The logic bands share the 405 um left by the columns in the ratio 12 : 46 : 42, and the floorplan script keeps these shares, the halos and the pin sides, and finds macros and pins by query. The ``fe_word`` pins lie over the middle 60% of the west edge (803 um). The capture band holds about 224 flops and up to 224 delay cells, about 17,500 um2 of cells, which is 45% utilization over that length. Along the pin edge of each SRAM, just outside its halo, a band 10 um wide is held at 50% placement density for the hold repair of that SRAM's inputs (see SRAM input hold).
+The SRAM columns include their halos. The logic bands share the 386 um left by the columns in the ratio 12 : 48 : 40, and the floorplan script keeps these shares, the halos and the pin sides, and finds macros and pins by query. The core is held at 802.56 x 1285.20 um, the outline of the RTL freeze, which the partition's area goal of 1,080,000 um2 allows.
+
+The lanes of ``row_merge`` are placed without fences. The lane logic needs about 90,000 um2 and the buffers that repair adds, and fenced at the SRAMs' mid-height, side by side or stacked, it overfilled the channel (density 0.82 over the SRAMs' height), so that legalization pushed cells up to 229 um away and global routing overflowed over the SRAM columns (``pair_cts_03``). The wider channel keeps each lane's ``segment_word`` registers and merge logic between its SRAM's pins and the other lane's, and every SRAM data output is buffered at its pin, so the long wire to the register lies on the read path, which has slack. The ``fe_word`` pins lie over the middle 60% of the west edge (803 um). The capture band holds about 224 flops and up to 224 delay cells, about 17,500 um2 of cells, which is 45% utilization over that length. Along the pin edge of each SRAM, just outside its halo, a band 10 um wide is held at 50% placement density for the hold repair of that SRAM's inputs (see SRAM input hold).
 
 Top
 ~~~

@@ -8,6 +8,8 @@ Crossing records
 
 ``fcmd_decode`` registers the fast command and the crossing number on ``clk_bx``, together with a toggle. The core domain samples the toggle every cycle and loads the crossing record on the core edge that follows each ``clk_bx`` edge (edge *T* + 1). When no toggle is seen for three cycles, because the ``clk_bx`` domain is in reset, an empty record is loaded at the same phase, so every three-cycle slot carries exactly one record, full or empty. A record is full only when it was sampled from the 8th core edge after the release of ``rst_core_n``.
 
+A frame is opened only by a full record whose crossing offset is 0, and it is closed by the record that follows its last crossing, full or empty. An empty record never opens a frame, so after a close by a ``clk_bx`` reset no frame is collected until the next full record at offset 0, and the full records that arrive in the middle of a frame after a core reset are never written, numbered or counted. The packing register of the frame's parity loads at the same edge after every close, whatever closed the frame.
+
 Records move through a four-slot delay line and reach the stub input registers at edge *T* + 15, together with the partitions' stubs of that crossing. Empty records flow down the same pipeline, so the record that follows a frame's last crossing always reaches the frame selection three cycles after that crossing.
 
 Top budget
@@ -19,10 +21,10 @@ The last crossing of a full frame is sampled at edge *T* + 21 and its stubs are 
 edge     action                                       unit              cycles
 =======  ===========================================  ================  =======
 T + 36   stub input registers load                    cse_top           1
-T + 37   slots of different partitions compared       stub_merge        1
-T + 38   slots moved to their ranks, 15 kept          stub_merge        1
-T + 39   merged crossing held                         frame_select      1
-T + 40   kept list and crossing compared              frame_select      1
+T + 37   exchanges of both merges decided             stub_merge        1
+T + 38   crossing merged, 15 slots kept               stub_merge        1
+T + 39   kept list and crossing compared              frame_select      1
+T + 40   exchanges of the frame selection decided     frame_select      1
 T + 41   kept list merged with the crossing, written  frame_select      1
 T + 42   frame closed by the next slot's record       frame_select      1
 T + 43   first buffer write (word 0)                  frame_buffer      1
@@ -30,9 +32,33 @@ T + 44   word 0 read at the slot in T + 44 to T + 47  frame_buffer      up to 4
 T + 48   header on ``ser_data`` with ``ser_strobe``   output_formatter
 =======  ===========================================  ================  =======
 
-Both merges work by rank, with all comparisons in parallel. A partition presents its four stubs in the stub order, and the keys of one crossing differ in partition, so two stubs of different partitions are ordered by their empty flag and magnitude alone, with a tie going to the lower partition. In the same way every stub of the kept list belongs to an earlier crossing of the frame than the new crossing, so a kept stub and a new one are ordered by empty flag and magnitude, with a tie going to the kept stub. Each comparison is therefore 5 bits wide. A stub's rank is its position in its own list plus the number of stubs of the other lists that come before it, and output slot *s* takes the stub of rank *s*. An empty stub compares with magnitude 0, so the ranks of every merge are a permutation.
+Both merges move stubs through networks of exchanges. An exchange puts the entry that comes first of its two wires on the lower wire, and each level of a network exchanges disjoint pairs of wires at one distance. ``stub_merge`` uses Batcher's odd-even merge, first of partition 0 with partition 1 and of partition 2 with partition 3 (4 + 4, three levels), then of the two pairs (8 + 8, four levels). ``frame_select`` compares kept stub *i* with new stub 14 − *i* and keeps the one that comes first. Both lists are sorted, so the 15 entries kept are the 15 that come first of the 30, and they form a bitonic sequence. A bitonic merger of 16 wires (half-cleaners at distances 8, 4, 2 and 1, four levels) sorts it. The merger sorts bitonic sequences only and is not a full sort. The sequence lies on wires 1 to 15, and wire 0 stands for a pad that comes before every entry and that no exchange moves, so it has no logic.
 
-At *T* + 37 ``stub_merge`` registers the 96 comparisons between slots of different partitions, with the 16 stubs and their tag checks. At *T* + 38 it adds up the ranks, moves each stub to its slot and counts the stubs and the tag mismatches. The merged crossing stays in the output registers of ``stub_merge`` until *T* + 41. ``frame_select`` registers the 225 comparisons between the kept list and the crossing at *T* + 40 and writes the merged kept list at *T* + 41. Writing it at *T* + 41 rather than earlier keeps a closed frame there until its packing register loads (see Writer).
+The half-cleaners pair wire *i* with wire *i* + *d* where bit *d* of *i* is 0, so their pairs are neighbours in a butterfly. The odd-even merges are not butterflies. Their first level pairs the two lists slot by slot, but every later level at distance *d* pairs wire *i* with wire *i* + *d* where *i* / *d* is odd, for example wires 2 and 4, 3 and 5, 6 and 8 at distance 2 of the 8 + 8 merge.
+
+A partition presents its stubs in the stub order in slots 0 to 3, with its empty slots after them. The stubs of one crossing differ in partition, and every stub of the kept list belongs to an earlier crossing of the frame than the new crossing. An entry therefore comes before an entry of a later list (a higher partition, or the crossing against the kept list) when its {empty, magnitude} is not greater, and before an entry of its own list when its place in that list is lower. Two empty slots compare as equal, as if their magnitudes were all ones. Every list is then sorted in this order, which is the stub order for taken stubs and a strict total order on all entries, so the networks, which are not stable, give one result for every arrangement of equal magnitudes. A comparison reads 5 bits of each entry. The order of empty slots among themselves is decided by their tie-break, the list and the place in it, and it never reaches a port, because ``frame_buffer`` writes an empty slot as 24 zero bits.
+
+No level of a network compares. Every exchange is decided in an earlier cycle from comparisons between the two sorted lists that meet, and the entries then pass all levels through multiplexers alone. A compare on every level put a 9- or 10-bit comparison and the fan-out of its result to some 50 multiplexer bits on each level, about 3 ns after placement, and four levels did not fit in a cycle.
+
+When two sorted lists meet, the outcome of every exchange follows from their split: for each count *k*, the number *x* of entries of the first list among the *k* entries that come first. The comparisons of entry *x* − 1 of the first list with entry *k* − *x* of the second, along one diagonal, form a thermometer code of *x*, so each split is the AND of two comparisons. By the 0-1 principle an exchange swaps exactly when, for some *k*, the network run on zeros for the *k* entries that come first and ones for the rest brings a one to its lower wire and a zero to its upper wire, and that depends on the split at *k* alone. A constant function in the RTL runs each network in this way for every split, and an exchange is decided by the OR of the splits at which it swaps. A crossing that starts a frame forces every comparison of a kept stub with a new one to put the new stub first, so the kept list is replaced by the crossing, empty new slots included.
+
+=======  ================  =====================  ==========================================================
+edge     unit              register               contents
+=======  ================  =====================  ==========================================================
+T + 37   ``stub_merge``    ``first_slots``        16 slots of 22 bits, as they arrive
+T + 37   ``stub_merge``    ``first_pair_swap``    18 decisions of the 4 + 4 merges
+T + 37   ``stub_merge``    ``first_final_swap``   25 decisions of the 8 + 8 merge
+T + 38   ``stub_merge``    ``out_keys``           15 keys of 25 bits, merged
+T + 39   ``frame_select``  ``ahead``              120 comparisons of kept stub *x* with new stub *y*, *x* + *y* < 15
+T + 40   ``frame_select``  ``decided``            43 decisions, 15 of the selection and 28 of the merger
+T + 41   ``frame_select``  ``kept``               15 keys of 25 bits, merged
+=======  ================  =====================  ==========================================================
+
+At *T* + 37 ``stub_merge`` registers the 16 slots {empty, magnitude, partition, address, sign} as they arrive, with their tag checks and the decisions of all three merges. The pairs are not merged yet, so the comparisons of the 8 + 8 merge are built from the raw slots. Each slot of partitions 2 and 3 is compared with the eight slots of partitions 0 and 1, and the two thermometer codes give how many of them come before it. The number of slots of the other partition that come before it gives its place *y* in the merge of partitions 2 and 3. Entry *x* of the first pair comes before entry *y* of the second exactly when more than *x* slots of partitions 0 and 1 come before the slot at place *y*. At *T* + 38 ``stub_merge`` moves the slots through the seven levels, adds the crossing offset to each key, keeps the first 15 slots, and counts the stubs and the tag mismatches. The stub count takes all 16 slots, the dropped one included, and a frame's excess over 15 stubs is what its close records for ``TRUNC_COUNT``. The merged crossing stays in the output registers of ``stub_merge`` until *T* + 41.
+
+The merged crossing and the kept list both hold from *T* + 38 to *T* + 41. ``frame_select`` registers their comparisons at *T* + 39 and the 43 decisions at *T* + 40, and writes the merged list at *T* + 41 through the five levels. The kept list of the previous crossing was written at its *T* + 41, which is this crossing's *T* + 38, so the loop from the kept list through the next crossing's comparisons back to the kept list closes in three cycles. Writing the list at *T* + 41 rather than earlier keeps a closed frame there until its packing register loads (see Writer). Every register-to-register path of both units is timed as a single cycle.
+
+The RTL asserts once a crossing that the merged crossing and the kept list are in the stub order, with empty slots last.
 
 The header itself is built from the frame table at edge *T* + 48 and has six cycles in hand. The path through the buffer has none in the worst phase of the read slots: when the slot falls at edge *T* + 44, word 0 must be written at edge *T* + 43, the first edge after the close. When the slot falls at edge *T* + 43, the writer skips it and writes at edge *T* + 44, and the read then comes at edge *T* + 47. Either way the read data register at the macro pins holds word 0 before edge *T* + 49, when the first stub word is sent.
 

@@ -25,15 +25,58 @@ module frame_select (
 
   logic        first_take;
   logic        second_take;
-  logic        first_start;
-  logic [14:0][4:0] kept_rank_key;
-  logic [14:0][4:0] new_rank_key;
-  logic [14:0][14:0] new_ahead;
-  logic [14:0][14:0] compared;
+  logic [14:0][14:0] kept_ahead;
+  logic [14:0][14:0] ahead;
   logic        compare_clk;
-  logic [14:0][14:0] kept_before;
+  logic [15:0][15:0] split;
+  logic [4:0][15:0] swap;
+  logic [4:0][15:0] decided;
+  logic        decide_clk;
+  logic [4:0][15:0][24:0] level;
   logic [14:0][24:0] merged;
   logic        kept_clk;
+
+  // two empty slots tie, as if their magnitudes were all ones
+  function automatic logic comes_first(input logic [24:0] first, input logic [24:0] second);
+    return (first[24] && second[24]) || first[24:20] <= second[24:20];
+  endfunction
+
+  // exchanges of the selection and of the half-cleaners that find their wires
+  // out of order, by level, low wire, count k and kept stubs x among k
+  function automatic logic [4:0][15:0][15:0][15:0] exchange_table();
+    logic [15:0] value;
+    logic        kept_value;
+    logic        new_value;
+    int          distance;
+    for (int l = 0; l < 5; l++) begin
+      for (int i = 0; i < 16; i++) begin
+        exchange_table[l][i] = '0;
+      end
+    end
+    for (int k = 1; k < 16; k++) begin
+      for (int x = 0; x <= k; x++) begin
+        value[0] = 1'b0;
+        for (int j = 0; j < 15; j++) begin
+          kept_value                    = j >= x;
+          new_value                     = 14 - j >= k - x;
+          value[j+1]                    = kept_value && new_value;
+          exchange_table[0][j+1][k][x] = kept_value && !new_value;
+        end
+        for (int l = 1; l < 5; l++) begin
+          distance = 16 >> l;
+          for (int i = 1; i + distance < 16; i++) begin
+            if ((i & distance) == 0 && value[i] && !value[i+distance]) begin
+              exchange_table[l][i][k][x] = 1'b1;
+              value[i]                   = 1'b0;
+              value[i+distance]          = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  localparam logic [4:0][15:0][15:0][15:0] EXCHANGE_TABLE = exchange_table();
 
   // frame bookkeeping
   // every slot reaches this stage, so the open frame is closed by the record
@@ -74,76 +117,105 @@ module frame_select (
   end
 
   // merge of the kept list and the crossing
-  // kept stubs belong to earlier crossings of the frame, so a kept stub and
-  // a new one are ordered by {empty, magnitude} alone and a tie goes to the
-  // kept stub. The merge's outputs and the kept list both hold until the
-  // next crossing, three cycles later, so the comparisons are registered at
-  // the second edge and the list is written at the third. A closed frame
-  // then stays in the kept list until its packing register loads.
+  // Kept stubs belong to earlier crossings of the frame, so a kept stub comes
+  // before a new one when its {empty, magnitude} is not greater, with the
+  // magnitude of an empty slot read as all ones. A crossing that starts a
+  // frame puts every new stub, empty slots included, ahead of the kept list.
+
+  // The kept list against the crossing reversed leaves the 15 that come first,
+  // as a bitonic sequence on wires 1 to 15, which a bitonic merger of 16
+  // (half-cleaners at distances 8, 4, 2 and 1) sorts. Wire 0 would hold a pad
+  // ahead of every stub, which no exchange moves, so it is left out. No level
+  // compares. The comparisons on one diagonal give how many kept stubs are
+  // among the k that come first, and an exchange swaps for exactly those
+  // splits in which the same network, run on zeros and ones, brings its two
+  // wires out of order.
   always_comb begin
-    for (int i = 0; i < 15; i++) begin
-      kept_rank_key[i] = kept[i][24] ? 5'h10 : {1'b0, kept[i][23:20]};
-      new_rank_key[i]  = in_keys[i][24] ? 5'h10 : {1'b0, in_keys[i][23:20]};
+    for (int x = 0; x < 15; x++) begin
+      for (int y = 0; y < 15; y++) begin
+        kept_ahead[x][y] = x + y < 15 && !in_start && comes_first(kept[x], in_keys[y]);
+      end
     end
-    for (int i = 0; i < 15; i++) begin
-      for (int j = 0; j < 15; j++) begin
-        new_ahead[i][j] = new_rank_key[j] < kept_rank_key[i];
+  end
+
+  // the inputs hold until the next crossing, three cycles later, so they are
+  // compared at the first edge, the exchanges are decided at the second and
+  // made at the third, when the list is written. A closed frame then stays in
+  // the kept list until its packing register loads.
+  cse_clock_gate u_compare_gate (
+    .clk      (clk),
+    .enable   (take),
+    .scan_en  (scan_en),
+    .gated_clk(compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    ahead <= kept_ahead;
+  end
+
+  always_comb begin
+    logic [16:0] at_least;
+    split = '0;
+    for (int k = 1; k < 16; k++) begin
+      for (int x = 0; x < 17; x++) begin
+        if (x == 0) begin
+          at_least[x] = 1'b1;
+        end else if (x > k) begin
+          at_least[x] = 1'b0;
+        end else begin
+          at_least[x] = ahead[x-1][k-x];
+        end
+      end
+      for (int x = 0; x < 16; x++) begin
+        split[k][x] = at_least[x] && !at_least[x+1];
+      end
+    end
+    for (int l = 0; l < 5; l++) begin
+      for (int i = 0; i < 16; i++) begin
+        swap[l][i] = |(EXCHANGE_TABLE[l][i] & split);
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_take   <= 1'b0;
-      second_take  <= 1'b0;
-      first_start  <= 1'b0;
+      first_take  <= 1'b0;
+      second_take <= 1'b0;
     end else begin
-      first_take   <= take;
-      second_take  <= first_take;
-      first_start  <= in_start;
+      first_take  <= take;
+      second_take <= first_take;
     end
   end
 
-  cse_clock_gate u_compare_gate (
+  cse_clock_gate u_decide_gate (
     .clk      (clk),
     .enable   (first_take),
     .scan_en  (scan_en),
-    .gated_clk(compare_clk)
+    .gated_clk(decide_clk)
   );
 
-  // a crossing that starts a frame puts every new stub ahead of the kept list
-  always_ff @(posedge compare_clk) begin
-    compared <= first_start ? '1 : new_ahead;
+  always_ff @(posedge decide_clk) begin
+    decided <= swap;
   end
 
-  // both lists are sorted, so each row of comparisons is a thermometer code
-  // and a stub lands in slot s when exactly s minus its own position of the
-  // other list's stubs come before it
   always_comb begin
-    logic kept_lands;
-    logic new_lands;
-    for (int i = 0; i < 15; i++) begin
-      for (int j = 0; j < 15; j++) begin
-        kept_before[j][i] = !compared[i][j];
+    int distance;
+    level[0] = '0;
+    for (int j = 0; j < 15; j++) begin
+      level[0][j+1] = decided[0][j+1] ? in_keys[14-j] : kept[j];
+    end
+    for (int l = 1; l < 5; l++) begin
+      distance = 16 >> l;
+      level[l] = level[l-1];
+      for (int i = 1; i + distance < 16; i++) begin
+        if ((i & distance) == 0 && decided[l][i]) begin
+          level[l][i]          = level[l-1][i+distance];
+          level[l][i+distance] = level[l-1][i];
+        end
       end
     end
     for (int s = 0; s < 15; s++) begin
-      merged[s] = '0;
-      for (int i = 0; i <= s; i++) begin
-        if (s == i) begin
-          kept_lands = !compared[i][0];
-          new_lands  = !kept_before[i][0];
-        end else begin
-          kept_lands = compared[i][s-i-1] && !compared[i][s-i];
-          new_lands  = kept_before[i][s-i-1] && !kept_before[i][s-i];
-        end
-        if (kept_lands) begin
-          merged[s] = merged[s] | kept[i];
-        end
-        if (new_lands) begin
-          merged[s] = merged[s] | in_keys[i];
-        end
-      end
+      merged[s] = level[4][s+1];
     end
   end
 
@@ -157,5 +229,32 @@ module frame_select (
   always_ff @(posedge kept_clk) begin
     kept <= merged;
   end
+
+  // The kept list is checked in the stub order after each write. The check
+  // waits for a reset, since the start state is random before one has acted.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  logic kept_written;
+  logic kept_sorted;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen   <= 1'b1;
+      kept_written <= 1'b0;
+    end else begin
+      kept_written <= second_take;
+    end
+  end
+
+  always_comb begin
+    kept_sorted = 1'b1;
+    for (int s = 0; s < 14; s++) begin
+      kept_sorted &= kept[s+1][24] || (!kept[s][24] && kept[s] <= kept[s+1]);
+    end
+  end
+
+  a_kept_sorted: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !kept_written || kept_sorted);
+`endif
 
 endmodule

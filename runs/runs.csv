@@ -49,3 +49,12 @@ top_route_09,cse_top,detailed route (pass 0 only),clk_core,,,,102,46911,,,"on to
 top_grt_10,cse_top,global route and router pass 0,clk_core,-0.629,-6.7,-0.006,4661,39813,541923,,"placement density 0.27 (0.24 and 0.25 diverged in global placement), half of Metal2 held back; router pass 0 by hand 39,813 against 46,911, Metal4 shorts up from 6,045 to 10,911; not routed further"
 pair_route_07,cse_pair,detailed route and eco,clk_core,-0.231,-0.3,-0.055,636,0,,,"repeaters on nets over 800 um after global-route setup repair (156 buffers, estimate -0.794); eco reroute -0.443 / -0.030, routed database kept"
 pair_final_07,cse_pair,final (sign-off),clk_core,-0.573,-31.7,-0.051,n/a,0,371500,,"routed database of pair_route_07; DRC and LVS clean, no antenna net; 14 slew and 2 capacitance pins over; hold misses at every corner on one SRAM data pin"
+pair_eco_06,cse_pair,eco on pair_route_07 (incremental),clk_core,-0.374,-17.5,0.050,n/a,0,,,"only the 946 nets whose pins changed routed again, every other wire kept; SRAM inputs given delay cells to 0.15 ns; routed -0.566 / -0.051 on the scaled extraction; eco kept"
+pair_place_09,cse_pair,detailed placement,clk_core,-2.571,-303.4,-0.696,n/a,n/a,,,"lanes fenced side by side at 70%, entry registers chosen on the data side, wires fitted to sign-off; 40 buffers in a row from placement repair (4.2 ns)"
+pair_place_10,cse_pair,detailed placement,clk_core,-0.736,-99.6,-0.696,n/a,n/a,,,"as pair_place_09 with stacked buffers taken out after setup repair (84)"
+pair_cts_03,cse_pair,clock tree (stopped),clk_core,-15.626,-2567.9,0.042,n/a,n/a,410604,,"lane fences at 70% overfilled the channel: legalization moved cells up to 229 um, merge nets of 0.1 to 0.2 pF; stopped"
+pair_grt_09,cse_pair,global route (stopped),clk_core,-1.934,,0.041,4781,n/a,397228,,"lanes fenced stacked at 55%: placement -0.602, tree -0.972; channel density 0.82 over the SRAM height, cells pushed across the ping SRAM; stopped in repair"
+pair_place_11,cse_pair,detailed placement,clk_core,-0.234,-34.4,-0.699,n/a,n/a,,,"lanes unfenced in the channel widened from 147 to 185 um; SRAM outputs buffered at their pins; scan inputs with port buffers; 1.2 ns data and 0.22 ns clock transition limits"
+pair_cts_04,cse_pair,clock tree,clk_core,-0.252,-4.6,0.041,n/a,n/a,389590,,"registers 1.895 to 2.149 ns slow (mean 2.014); 180 hold buffers"
+pair_grt_10,cse_pair,global route,clk_core,-1.085,-161.5,0.031,1097,n/a,,,"-0.421 after the first repair, -0.789 after 73 stacked buffers were taken out, then repeaters, hold repair and 72 delay cells at SRAM inputs"
+top_grt_11,cse_top,global route,clk_core,-1.761,-148.6,0.027,7,n/a,,,"merge and selection as compare-exchange networks (20,549 logic cells), fences at 0.45, density 0.55, on pair_final_07 views; placement -3.679 on the four-level merge stage"

@@ -72,19 +72,25 @@ set chain_end flop
 # partition (pair_extraction_01), and the estimates keep the platform's wires
 set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
+# clock tree
+# The top's registers are brought up to the partitions' registers (pin arrival plus the view's
+# insertion delay, 3.147 ns at the slow corner in top_grt_11) but no later than this mean, so that
+# with their spread they stay within the level's 3.0 ns and within 0.8 ns of the partitions'.
+set top_register_latency 2.80
+
 # placement
-# the merge and frame selection are wired more densely than their cell area shows, mostly by the
-# select lines of their slot crossbars, so their cells are spread thin: overflow 204,586 at a
-# density of 0.62, 93,806 at 0.40 and 82,768 at 0.30 (top_place_07)
-set place_density 0.30
+# With the merge and frame selection as slot crossbars, their select lines needed a density of
+# 0.30 and fences at 0.14 and 0.15 (top_place_07, top_grt_08) and still did not route in detail.
+# As compare-exchange networks they routed globally with an overflow of 7 at 0.55 and 0.45
+# (top_grt_11).
+set place_density 0.55
 # The merge and the frame selection are fenced at global placement as blocks stacked across the
 # strip under the frame buffers, since side by side their select lines overflowed the vertical
-# layers (top_grt_03). The selection, wired the densest, is sized at a lower utilization. A lane at
-# the partitions' edge stays free for the stub input and configuration registers. The frame
-# buffers' logic, the formatter and the output registers are fenced beside the buffers, and the
-# fast-command decode at the channel mouth (top_grt_04 to 08). Each fence's utilization, pin
-# density included, must stay under the placement density.
-set fence_stack {u_select 0.14 u_merge 0.15}
+# layers (top_grt_03). A lane at the partitions' edge stays free for the stub input and
+# configuration registers. The frame buffers' logic, the formatter and the output registers are
+# fenced beside the buffers, and the fast-command decode at the channel mouth (top_grt_04 to 08).
+# Each fence's utilization, pin density included, must stay under the placement density.
+set fence_stack {u_select 0.45 u_merge 0.45}
 set frame_fence {u_buffer u_formatter ser_data ser_strobe}
 set command_fence u_fcmd
 set fence_utilization 0.22

@@ -297,6 +297,8 @@ foreach clock {clk_core clk_bx clk_ring} {
     } else {
       set target [mean_arrival $arrivals [list $clock slow partition] */$clock]
     }
+    # the top's registers stay within the level's insertion limit, below the partitions' mean
+    set target [expr {min($target, $top_register_latency)}]
     puts [format "%s root: top registers %.3f ns, target %.3f ns" $clock $top $target]
     list $target $top
   } {
