@@ -8,6 +8,13 @@ file mkdir $reports
 # plain fill only, since decap cells break Metal1 spacing in the kit's deck
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
+# global_connect passes over cells set dont_touch, such as the macro output buffers, and nothing
+# is resized from here on
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 
 # verilog gives cells and nets one namespace, so a net named like a cell is renamed
