@@ -23,8 +23,7 @@ PAIR_ENV := LEVEL=cse_pair LEVEL_SETTINGS=flow/cse_pair/settings.tcl FLOW_SCRIPT
   NETLIST=$(PAIR)/synth/1_synth.v SDC=constraints/cse_pair_flow.sdc \
   STAGE_DIR=$(PAIR)/place REPORTS=$(PAIR)/reports
 PAIR_RTL := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('designs/cse_pair.json'))['files']))")
-PAIR_CONFIG := flow/cse_pair/settings.tcl $(COMMON) constraints/cse_pair_flow.sdc \
-  $(SCRIPTS)/membership.tcl $(SCRIPTS)/pair_fences.tcl
+PAIR_CONFIG := flow/cse_pair/settings.tcl $(COMMON) constraints/cse_pair_flow.sdc
 
 .PHONY: pair-synth pair-floorplan pair-scan pair-pdn pair-gpl pair-stitch pair-place pair-check pair-check-bad pair-picture
 

@@ -81,9 +81,6 @@ set wire_rc {signal 1.42e-3 2.07e-4 clock 1.48e-3 1.69e-4}
 
 # placement
 set place_density 0.62
-# each row-merge lane fenced in the channel between the segment srams, one above the other
-set split_modules {u_row_merge}
-# set lane_utilization 0.55
 set macro_output_buffer sg13g2_buf_4
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5

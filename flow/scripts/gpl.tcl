@@ -47,15 +47,12 @@ puts "gpl: [llength $proxies] macro pins stood in for"
 if {[info exists fence_stack]} {
   source $::env(FLOW_SCRIPTS)/top_fences.tcl
 }
-if {[info exists lane_utilization]} {
-  source $::env(FLOW_SCRIPTS)/pair_fences.tcl
-}
 
 # timing-driven placement is left off, since with scan flops on IHP it stalls
 global_placement -density $place_density -routability_driven
 
 # fences bind global placement only, so that repair and legalization may put new buffers inside them
-if {[info exists fence_stack] || [info exists lane_utilization]} {
+if {[info exists fence_stack]} {
   release_fences
 }
 

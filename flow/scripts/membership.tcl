@@ -5,11 +5,7 @@ interp recursionlimit {} 20000
 # module of every cell
 # The flat netlist keeps a module's name only on its registers, so a cell without one takes the
 # modules of the registers, macros and ports that its output cone reaches. The top's own
-# registers go by their own names (ser_data), and the modules in split_modules are taken apart
-# one level down (u_row_merge.lane[0]).
-if {![info exists split_modules]} {
-  set split_modules {}
-}
+# registers go by their own names (ser_data).
 set cells [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -17,11 +13,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^_[0-9]+_$} $name]} {
     set label ""
   } elseif {[string first . $name] > 0} {
-    set parts [split $name .]
-    set label [lindex $parts 0]
-    if {[lsearch -exact $split_modules $label] >= 0 && [llength $parts] > 2} {
-      set label [join [lrange $parts 0 1] .]
-    }
+    set label [lindex [split $name .] 0]
   } elseif {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
     set label fixed
   } else {
