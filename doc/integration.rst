@@ -151,7 +151,7 @@ Positions are pin centres from the partition's lower-left corner in the LEF of `
 Blockages and halos
 -------------------
 
-The partition's LEF obstructs Metal1 to TopMetal1 over the whole outline apart from the pins, so the top routes no wire over a partition, and Metal1 to Metal5 are its only signal layers. Inside the partition every SRAM has a halo of 10 um in which rows are cut. At the top, rows stop 10.08 um short of each partition's north and south edges, each frame buffer has a placement blockage reaching 10 um beyond its outline, and the core keeps a margin of 3.78 um to the die edge. The top routes its signals on Metal1 to Metal5 and its grid on TopMetal1 and TopMetal2, so the chip must route nothing over its outline. A LEF of the top, which would carry that obstruction, is not yet built.
+The partition's LEF obstructs Metal1 to TopMetal1 over the whole outline apart from the pins, so the top routes no wire over a partition, and Metal1 to Metal5 are its only signal layers. Inside the partition every SRAM has a halo of 10 um in which rows are cut. At the top, rows stop 10.08 um short of each partition's north and south edges, each frame buffer has a placement blockage reaching 10 um beyond its outline, and the core keeps a margin of 3.78 um to the die edge. The top routes its signals on Metal1 to Metal5 and its grid on TopMetal1 and TopMetal2, so the chip must route nothing over its outline. ``make handoff-top`` writes the top's LEF, which carries that obstruction.
 
 Power
 -----

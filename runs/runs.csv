@@ -58,3 +58,9 @@ pair_place_11,cse_pair,detailed placement,clk_core,-0.234,-34.4,-0.699,n/a,n/a,,
 pair_cts_04,cse_pair,clock tree,clk_core,-0.252,-4.6,0.041,n/a,n/a,389590,,"registers 1.895 to 2.149 ns slow (mean 2.014); 180 hold buffers"
 pair_grt_10,cse_pair,global route,clk_core,-1.085,-161.5,0.031,1097,n/a,,,"-0.421 after the first repair, -0.789 after 73 stacked buffers were taken out, then repeaters, hold repair and 72 delay cells at SRAM inputs"
 top_grt_11,cse_top,global route,clk_core,-1.761,-148.6,0.027,7,n/a,,,"merge and selection as compare-exchange networks (20,549 logic cells), fences at 0.45, density 0.55, on pair_final_07 views; placement -3.679 on the four-level merge stage"
+pair_route_08,cse_pair,detailed route and eco,clk_core,-0.371,-17.5,0.050,1097,0,,,"from pair_grt_10: routed -0.591 / -0.005 on the scaled extraction (sign-off's), eco rerouted 996 nets and added 25 SRAM delay cells, eco kept"
+pair_final_08,cse_pair,final (sign-off),clk_core,-0.371,-18.5,0.057,n/a,0,408445,,"grid and IR failed on 352 supply pins of the SRAM output buffers, which global_connect passed over as dont_touch"
+pair_final_09,cse_pair,final (sign-off),clk_core,-0.371,-18.5,0.057,n/a,0,408445,56.5,"27 checks pass; setup the only miss; hold, slew, capacitance, DRC, LVS, antenna, grid and IR met; utilization over 52%"
+top_grt_12,cse_top,global route,clk_core,-0.372,-0.7,-0.110,22,n/a,,,"compare-exchange networks decided a cycle ahead (20,295 logic cells), top registers capped at 2.80 ns: 2.360 to 3.370 ns slow"
+top_route_10,cse_top,detailed route,clk_core,-2.267,-86.8,-0.091,22,0,480789,15.4,"first complete route: markers 20,888 to 0 in 8 passes, antenna round 3,809 to 0; 32 minutes"
+top_final_10,cse_top,final (sign-off),clk_core,-11.269,-288.5,-0.365,n/a,0,,,"on pair_final_09 views: routing, grid, IR, crossings, clocks, equivalence, gate-level pass; setup on func scan paths, 70 slew and 69 capacitance pins, 5 antenna nets, LVS at the frame buffers' edge open"

@@ -44,3 +44,10 @@ The worst setup paths run from the partitions' scan outputs into the scan data p
 stub registers, which the func mode still times. Hold misses by 0.091 ns (slow, func) and by up
 to 0.365 ns in shift on ``fe3_word[71]`` into ``u_pair3``. The kit's DRC deck result is in
 signoff/pending.
+
+A trial exception on the func mode's scan data pins (``set_false_path -to [get_pins */SCD]``,
+backed by the sign-off's equivalence at scan_en 0) took the worst func setup from -11.269 to
+-3.248 ns, which is then the partition-to-partition scan link ``u_pair3/scan_out[1]`` to
+``u_pair2/scan_in[1]``, but it also removed the bound on the ring's crossings into scan data
+pins (``constrained`` failed), so it was not kept (``top_final_10`` with ``--only slack,sdc,
+exceptions,constrained,electrical``).
