@@ -56,8 +56,8 @@ Figures of the final layouts come from the sign-off command's runs or from the p
 | | | flat func setup -5.867 ns (a reset release into the ring controller), hold -0.091 ns func and -0.418 ns shift (slow) | `make measure` | 2faa691 |
 | static IR drop | 3% per rail (1.5% a level) | partition 0.07%, top passes | `pair_final_09`, `top_final_10` | 3961b7d, 2faa691 |
 | DRC and LVS | clean | partition: LVS clean, DRC clean | `pair_final_09` | 3961b7d |
-| | | top: LVS open (414 wires at the frame buffers' edge), DRC TOP_DRC | `top_final_10` | 2faa691 |
-| scan shift, capture and four-state | every chain, no unknown control output | CHECKS | `make checks` | 2faa691 |
+| | | top: LVS open (414 wires at the frame buffers' edge), DRC deck not finished | `top_final_10` | 2faa691 |
+| scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the placed netlists of `pair_final_09` and `top_route_10`, and each bad case fails | `make checks` | 2faa691 |
 
 ## Sign-off tool
 
