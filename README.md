@@ -12,7 +12,7 @@ Neither level is signed off. Both are routed with no router marker, and the bloc
 
 The partition (`pair_final_09`) passes 27 of the sign-off's checks, among them LVS, the kit's DRC deck with no marker, antennas, grid, IR drop, equivalence, the gate-level runs, crossings, clocks and mutants. Hold, slew and capacitance are now met at every corner. Setup misses by 0.371 ns at the slow corner (151 of 5,222 endpoints) on the row merge's one-cycle label merge, from a lane's `segment_word` registers to its entry registers. Utilization is 56.5% against 52%, because the core is held at the outline of the RTL freeze while the data-side entry select, the SRAM output buffers and the tighter transition limits added cells.
 
-The top routes for the first time (`top_route_10`): the merge and frame selection are now compare-exchange networks, and global routing overflows by 22 where the crossbars overflowed by 92,609. Its sign-off (`top_final_10`) passes routing, grid, IR, crossings, clocks, equivalence, the gate-level runs and the bench. It misses setup in func on the partitions' scan outputs into the scan data pins of the top's stub registers (-11.269 ns), hold by up to 0.365 ns in shift, and has 70 slew and 69 capacitance pins over their limits, five antenna nets, and 414 wires touching the frame buffers' inner metal. The top's registers spread over 1.01 ns of clock arrival. Every open item stands in `signoff/pending` with its figure and cause, and the mutant check at the top catches 24 of 30 against a bar of 26.
+The top routes for the first time (`top_route_10`): the merge and frame selection are now compare-exchange networks, and global routing overflows by 22 where the crossbars overflowed by 92,609. Its sign-off (`top_final_10`) passes routing, grid, IR, crossings, clocks, equivalence, the gate-level runs and the bench. It misses setup in func on the partitions' scan outputs into the scan data pins of the top's stub registers (-11.269 ns), hold by up to 0.365 ns in shift, and has 70 slew and 69 capacitance pins over their limits, five antenna nets, and 414 wires touching the frame buffers' inner metal. The top's own `clk_core` registers spread over 0.760 ns at the slow corner and reach 3.178 ns, and the flat skew is 1.439 ns (`make measure`). Every open item stands in `signoff/pending` with its figure and cause, and the mutant check at the top catches 24 of 30 against a bar of 26.
 
 `NUM_LABELS` is 24, the value from 24 to 48 whose first synthesis came nearest 17,000 cells (17,213 at 24, 18,746 at 32). A crossing opens at most four clusters, so a lane never holds more than four live labels, and the table's size changes the cell count but not the result (review finding R26). The split path is reached through the `LABEL_LIMIT` register.
 
