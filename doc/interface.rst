@@ -44,7 +44,7 @@ bits      field        meaning
 2:0       width        width in strips minus 1
 ========  ===========  ============================================
 
-The width is carried but not used by the correlation.
+The width is carried only for the record. The strip store keeps each crossing's 48-bit strip word as it was received, so the width is written to the strip SRAM and read back with the centre, but no stub, counter or other output depends on it.
 
 Front-end word (112 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
