@@ -96,3 +96,14 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 21.948 -ignore_clock_latency -from [get_ports rst_bx_n]
 # no hold check on the asynchronous rst_bx_n
 set_false_path -hold -from [get_ports rst_bx_n]
+
+# lockup latches
+# each chain ends on a lockup latch clocked by the inverse of its last register's clock: the register launches
+# on the rising edge and the latch opens on the falling edge, so the latch never borrows. Without this bound,
+# write_timing_model takes the whole borrow window into the views' arcs to scan_out from the functional
+# clocks (14.4 ns from clk_bx for 2.9, pair_final_09), and the top times its scan links against that.
+# The latches come with scan insertion, so the netlist ahead of it has none.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  set_max_time_borrow 0 $lockup_latches
+}

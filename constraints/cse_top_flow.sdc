@@ -36,6 +36,13 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# transitions
+# Both levels are built to 1.2 ns on data nets and 0.22 ns on clock nets at the slow corner (the plan,
+# section "Transitions"). Held only to the library's 2.5 ns, the strip's long nets reached 3.49 ns
+# once routed and extracted (top_final_10).
+set_max_transition 1.2 [current_design]
+set_max_transition -clock_path 0.22 [all_clocks]
+
 # west: front-end words and fast command
 set bx_outside [at_mean_arrival clk_bx]
 set scan_outside [at_mean_arrival clk_scan]

@@ -85,6 +85,21 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 # scan_en at 0 leaves the chains idle, so scan_out carries nothing in this mode and its paths are not timed.
 set_false_path -to [get_ports {scan_out[*]}]
 
+# scan links between unrelated clocks
+# Where a chain passes between a clk_ring register and a clk_core or clk_bx register, the lockup latch at the end of
+# the first domain drives the next register's scan data pin. scan_en at 0 leaves those links idle in this mode.
+# They are bounded like the ring's other crossings, to one core period, without a hold check. Without a bound
+# they were timed at the clocks' closest edges, 0.21 ns apart (top_final_10).
+# The latches come with scan insertion, so a netlist from before it has no such link.
+set ring_scan_links [get_pins -quiet {scan_lockup_*/Q}]
+if {[llength $ring_scan_links]} {
+  set_max_delay 8.316 -ignore_clock_latency -from [get_clocks clk_ring] -through $ring_scan_links -to [get_clocks {clk_core clk_bx}]
+  set_max_delay 8.316 -ignore_clock_latency -from [get_clocks {clk_core clk_bx}] -through $ring_scan_links -to [get_clocks clk_ring]
+  # no hold check on the idle links between unrelated clocks
+  set_false_path -hold -from [get_clocks clk_ring] -through $ring_scan_links -to [get_clocks {clk_core clk_bx}]
+  set_false_path -hold -from [get_clocks {clk_core clk_bx}] -through $ring_scan_links -to [get_clocks clk_ring]
+}
+
 # resets
 # rst_core_n reaches only the synchronizers of the top and of each partition here, so the release is bounded to one core period without a hold check.
 # the partitions' views hold their share as the setup of their reset pins, 8.316 ns = 3.0 ns at the top + 5.316 ns in the partition.

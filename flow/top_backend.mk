@@ -10,7 +10,7 @@ TOP_BACKEND_CONFIG := $(TOP_CONFIG) flow/top_backend.mk
 TOP_PAIR_FILES := $(PAIR)/views/cse_pair.lef $(PAIR)/views/cse_pair_slow.lib $(PAIR)/views/cse_pair_typ.lib \
   $(PAIR)/views/cse_pair_fast.lib
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-signoff
+.PHONY: top-cts top-grt top-route top-eco top-antenna top-final top-gds top-signoff
 
 top-cts: top-place
 	@$(STAGE) $(TOP)/stamps/4_cts.stamp $(TOP)/logs/4_cts.log \
@@ -34,16 +34,32 @@ top-route: top-grt
 	  $(TOP_BACKEND_OPENROAD) $(SCRIPTS)/top_route.tcl
 	@cat $(TOP)/reports/route_drc_count.rpt $(TOP)/reports/route_hold_buffers.rpt $(TOP)/reports/route_wns.rpt
 
+# the eco repairs the last misses on the routed database and routes only the nets that it changes,
+# and the antenna stage puts diodes on the nets that the eco routed again
+top-eco: top-route
+	@$(STAGE) $(TOP)/stamps/5_3_eco.stamp $(TOP)/logs/5_3_eco.log \
+	  $(TOP)/stamps/5_2_route.stamp $(TOP_BACKEND_CONFIG) $(SCRIPTS)/eco.tcl -- \
+	  env $(TOP_BACKEND_ENV) ROUTED_DB=$(TOP)/route/5_2_route.odb STAGE_DIR=$(TOP)/route \
+	  $(TOP_BACKEND_OPENROAD) $(SCRIPTS)/eco.tcl
+	@cat $(TOP)/reports/eco_wns_before.rpt $(TOP)/reports/eco_kept.rpt
+
+top-antenna: top-eco
+	@$(STAGE) $(TOP)/stamps/5_4_antenna.stamp $(TOP)/logs/5_4_antenna.log \
+	  $(TOP)/stamps/5_3_eco.stamp $(TOP_BACKEND_CONFIG) $(SCRIPTS)/antenna.tcl -- \
+	  env $(TOP_BACKEND_ENV) ECO_DB=$(TOP)/route/5_3_eco.odb STAGE_DIR=$(TOP)/route \
+	  $(TOP_BACKEND_OPENROAD) $(SCRIPTS)/antenna.tcl
+	@cat $(TOP)/reports/antenna_drc_count.rpt
+
 # fill, final database, def, netlist and gds
 TOP_GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(PAIR)/final/6_final.gds
 TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PAIR)/views/cse_pair.lef
 
-top-final: top-route
+top-final: top-antenna
 	@$(STAGE) $(TOP)/stamps/6_final.stamp $(TOP)/logs/6_final.log \
-	  $(TOP)/stamps/5_2_route.stamp $(TOP_BACKEND_CONFIG) $(SCRIPTS)/finish.tcl -- \
-	  env $(TOP_BACKEND_ENV) ROUTED_DB=$(TOP)/route/5_2_route.odb STAGE_DIR=$(TOP)/final \
+	  $(TOP)/stamps/5_4_antenna.stamp $(TOP_BACKEND_CONFIG) $(SCRIPTS)/finish.tcl -- \
+	  env $(TOP_BACKEND_ENV) ROUTED_DB=$(TOP)/route/5_4_antenna.odb STAGE_DIR=$(TOP)/final \
 	  $(TOP_BACKEND_OPENROAD) $(SCRIPTS)/finish.tcl
 	@$(STAGE) $(TOP)/stamps/6_gds.stamp $(TOP)/logs/6_gds.log \
 	  $(TOP)/stamps/6_final.stamp $(PAIR)/final/6_final.gds flow/top_backend.mk -- \

@@ -98,6 +98,8 @@ set grt_setup_margin 0.05
 # macro inputs keep this much hold slack at global route, by delay cells beside their pins
 set macro_hold_margin 0.15
 set macro_hold_cell sg13g2_dlygate4sd1_1
+# rounds of antenna diodes and detailed route after the route and after the eco
+set antenna_rounds 3
 
 # global routing
 # Metal2 carries the cells' pin access, and with 15% of it held back the detailed router was left

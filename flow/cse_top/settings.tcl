@@ -68,9 +68,20 @@ set chain_direction north
 set chain_end flop
 
 # parasitics
-# the kit's extraction is nominal; the corners carry the capacitance scales measured on the
-# partition (pair_extraction_01), and the estimates keep the platform's wires
+# The kit's extraction is nominal; the corners carry the capacitance scales measured on the
+# partition (pair_extraction_01). The estimates take the partition's wires, fitted net by net on the
+# same layers (pair_extraction_01). The platform's placement estimate gives 16% less capacitance per
+# um of net, and its Metal4 and Metal5 19% and 45% less; with it the top read -0.372 ns at global
+# route and -2.267 ns routed (top_route_10). The top's own fit is not measured.
 set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+set layer_rc {
+  Metal2 4.40e-4 1.678e-4
+  Metal3 4.40e-4 1.826e-4
+  Metal4 4.40e-4 2.049e-4
+  Metal5 4.40e-4 1.548e-4
+}
+set via_resistance {Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3}
+set wire_rc {signal 1.42e-3 2.07e-4 clock 1.48e-3 1.69e-4}
 
 # clock tree
 # The top's registers are brought up to the partitions' registers (pin arrival plus the view's
@@ -97,6 +108,17 @@ set fence_utilization 0.22
 set fence_west_lane 50.0
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
+
+# repair
+# macro inputs, the partitions' and the frame buffers', keep this much hold slack at global route, by
+# delay cells beside their pins: the partitions' inputs lost up to 0.46 ns of hold from the tree to the
+# routed extraction (top_final_10). The eco keeps the same margin.
+set macro_hold_margin 0.3
+set macro_hold_cell sg13g2_dlygate4sd1_1
+# rounds of antenna diodes and detailed route after the route and after the eco
+set antenna_rounds 3
+# the kit's fanout limit of 8 binds clock nets, and the tree builder left a root at 32 (top_final_10)
+set clock_fanout_limit 8
 
 # global routing
 set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.0 Metal5 0.0}

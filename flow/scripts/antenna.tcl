@@ -10,11 +10,19 @@ file mkdir $reports
 # stopped on its congested guides (DRT-0352), so they come in a session of their own, as after the
 # first detailed route.
 check_antennas -report_file $reports/eco_antennas.rpt
+# A route after diodes can leave new nets over the ratio (5 at top_route_10), so diodes and route
+# go in rounds until a round adds none.
 set channel [open $reports/antenna_drc_count.rpt w]
-if {[repair_antennas -ratio_margin 10 -iterations 3]} {
+set routed 0
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  if {![repair_antennas -ratio_margin 10 -iterations 1]} {
+    break
+  }
   detailed_route -output_drc $reports/antenna_drc.rpt -verbose 1
-  puts $channel "router violations [detailed_route_num_drvs]"
-} else {
+  puts $channel "round $round: router violations [detailed_route_num_drvs]"
+  incr routed
+}
+if {!$routed} {
   puts $channel "no diodes added, no route in this stage"
 }
 close $channel

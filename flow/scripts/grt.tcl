@@ -54,48 +54,9 @@ repair_design -max_wire_length $max_wire_length
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 
 # Hold at the segment sram's data pins fell by 0.085 ns from this estimate to the routed
-# extraction (pair_route_07), more than anywhere else. Each macro input with less than
-# macro_hold_margin of hold slack gets a delay cell beside its pin, in the room kept for them
-# outside the halo, as long as its setup slack can pay for it.
-set delay_master [[ord::get_db] findMaster $macro_hold_cell]
-set delay_cells 0
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -global_routing
-  set added 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set outline [$inst getBBox]
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set sta_pin [get_pins "[$inst getName]/[[$pin getMTerm] getName]"]
-      set hold [get_property $sta_pin slack_min]
-      set setup [get_property $sta_pin slack_max]
-      if {![string is double -strict $hold] || $hold >= $macro_hold_margin || $setup < 1.0} {
-        continue
-      }
-      set shape [$pin getBBox]
-      set y [expr {([$shape yMin] + [$shape yMax] - [$delay_master getHeight]) / 2}]
-      if {([$shape xMin] + [$shape xMax]) / 2 < ([$outline xMin] + [$outline xMax]) / 2} {
-        set x [expr {[$outline xMin] - round($macro_halo * $dbu) - [$delay_master getWidth]}]
-      } else {
-        set x [expr {[$outline xMax] + round($macro_halo * $dbu)}]
-      }
-      insert_buffer -buffer_cell $macro_hold_cell -load_pins $sta_pin \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name sram_hold_$delay_cells -net_name sram_hold_${delay_cells}_net
-      incr delay_cells
-      incr added
-    }
-  }
-  if {$added == 0} {
-    break
-  }
-}
+# extraction (pair_route_07), more than anywhere else, so every macro input keeps
+# macro_hold_margin of hold slack here.
+set delay_cells [repair_macro_input_hold $macro_hold_margin $macro_hold_cell sram_hold]
 puts "grt: $delay_cells delay cells at macro inputs"
 
 global_route -start_incremental

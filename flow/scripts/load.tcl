@@ -131,3 +131,53 @@ proc remove_stacked_buffers {} {
   return $stacked
 }
 
+
+# Hold at a macro's inputs (an sram, or a partition at the top) is mended by delay cells beside the
+# macro pin, in the room kept for them outside the halo, so that the shared path upstream keeps its
+# timing. Each round gives every input with less than margin of hold slack, and at least 1 ns of
+# setup slack to pay for it, one more cell of the given master. Returns the number of cells added.
+proc repair_macro_input_hold {margin master prefix {rounds 3}} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set delay_master [[ord::get_db] findMaster $master]
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set added 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set outline [$inst getBBox]
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set sta_pin [get_pins "[$inst getName]/[[$pin getMTerm] getName]"]
+        set hold [get_property $sta_pin slack_min]
+        set setup [get_property $sta_pin slack_max]
+        if {![string is double -strict $hold] || $hold >= $margin || $setup < 1.0} {
+          continue
+        }
+        set shape [$pin getBBox]
+        set y [expr {([$shape yMin] + [$shape yMax] - [$delay_master getHeight]) / 2}]
+        if {([$shape xMin] + [$shape xMax]) / 2 < ([$outline xMin] + [$outline xMax]) / 2} {
+          set x [expr {[$outline xMin] - round($macro_halo * $dbu) - [$delay_master getWidth]}]
+        } else {
+          set x [expr {[$outline xMax] + round($macro_halo * $dbu)}]
+        }
+        insert_buffer -buffer_cell $master -load_pins $sta_pin \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net
+        incr count
+        incr added
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  return $count
+}

@@ -198,6 +198,55 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 500 -repair_clock_nets
 
+# clock nets over the fanout limit
+# The tree builder left a root driving 32 leaf buffers behind the frame selection's gate, and one at 16
+# (top_final_10), against the kit's limit of 8. The loads of such a net are split by height into as few
+# groups as the limit allows, each behind a buffer of the tree's kind at the group's centre, until no
+# clock net is over the limit.
+proc split_clock_fanout {limit master} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set split 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [driver_of $net] eq "NULL"} {
+        continue
+      }
+      set loads [loads_of $net]
+      set count [llength $loads]
+      if {$count <= $limit} {
+        continue
+      }
+      set groups [expr {int(ceil($count / double($limit)))}]
+      set size [expr {int(ceil($count / double($groups)))}]
+      set placed {}
+      foreach pin $loads {
+        lassign [[$pin getInst] getLocation] x y
+        lappend placed [list $y $x $pin]
+      }
+      set placed [lsort -integer -index 0 [lsort -integer -index 1 $placed]]
+      for {set first 0} {$first < $count} {incr first $size} {
+        set group [lrange $placed $first [expr {$first + $size - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $group {
+          set sum_x [expr {$sum_x + [um [lindex $load 1]]}]
+          set sum_y [expr {$sum_y + [um [lindex $load 0]]}]
+        }
+        buffer_pins [lmap load $group {lindex $load 2}] $master clock_split_[incr added] \
+          [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      }
+      incr split
+    }
+    if {!$split} {
+      break
+    }
+  }
+  return $added
+}
+puts "clock nets: [split_clock_fanout $clock_fanout_limit sg13g2_buf_16] buffers under nets over the fanout limit"
+detailed_placement
+
 # trunks
 # every partition has a branch of its own from the root for each of its three clock pins. The branches
 # of one partition have their buffers at the same places, so clk_scan leaves the trunk where clk_core

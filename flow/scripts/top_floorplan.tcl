@@ -103,11 +103,32 @@ foreach inst $frame_buffers {
 
 # rows stop at the partitions' edges, so the west band keeps its rows and the channels have none
 cut_rows -halo_width_x 0 -halo_width_y [expr {$partition_channel / 2}]
+# Beside the frame buffers the rows stop at the halo, not at the macro's edge. Rows cut at the
+# edge carried their Metal1 rails onto the buffers' own Metal1 at their west edge, 414 faults in
+# LVS (top_final_10). A row that reaches into a buffer's halo is made again, ending a site short of it.
 foreach inst $frame_buffers {
   set box [$inst getBBox]
   set halo [dbu $macro_halo]
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  set west [expr {[$box xMin] - $halo}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= $west || [$row_box xMin] >= [$box xMax] + $halo
+        || [$row_box yMax] <= [$box yMin] - $halo || [$row_box yMin] >= [$box yMax] + $halo} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set sites [expr {($west - $origin_x) / $site_width - 1}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $site_width
+    }
+  }
 }
 
 # front-end words at the height of their partition's own pins

@@ -87,6 +87,11 @@ report_corner_slack $reports/grt_wns_before.rpt
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+# Hold at the partitions' inputs fell by up to 0.46 ns from the tree's estimate to the routed
+# extraction (fe3_word to u_pair3, top_final_10), as the trunks to the partitions' clock pins grew,
+# so every macro input keeps macro_hold_margin of hold slack here.
+set delay_cells [repair_macro_input_hold $macro_hold_margin $macro_hold_cell macro_hold]
+puts "grt: $delay_cells delay cells at macro inputs"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt -allow_congestion
