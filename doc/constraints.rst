@@ -177,6 +177,12 @@ Transfers between clocks
    * - ``set_false_path -hold``, the same paths
      - ``cse_top_func``, ``cse_top_flow``
      - The answer is held from before the acknowledge rises until the next access.
+   * - ``set_max_delay 8.316 -ignore_clock_latency`` from ``clk_ring`` through a lockup latch's ``Q`` (``scan_lockup_*/Q``) to ``clk_core`` and ``clk_bx``, and from ``clk_core`` and ``clk_bx`` through the same pins to ``clk_ring``
+     - ``cse_top_func``
+     - Where a chain passes between a ``clk_ring`` register and a core register, the lockup latch at the end of the first domain drives the next register's scan data pin. With ``scan_en`` at 0 these links are idle, and they are bounded like the ring's other crossings, to one core period. Without a bound they were timed at the two clocks' closest edges, 0.21 ns apart, and missed by 5.867 ns (``top_final_10``). The flow file leaves them out with its other scan data pins. The bound applies only where scan insertion has made the latches.
+   * - ``set_false_path -hold``, the same paths
+     - ``cse_top_func``
+     - The two clocks are unrelated, and the links are idle in this mode.
 
 The ``clk_bx`` multicycle lies between two clocks, but they are synchronous, so it is backed like an exception within one clock. The assertions ``a_load_once``, ``a_source_on_bx_edge`` and ``a_valid_toggles`` in ``rtl/pair_capture.sv`` check in every bench run that each toggle change is loaded exactly once, that the source word changes only on ``clk_bx`` edges, and that the toggle changes with every valid crossing. They start three core cycles after the first core reset and are off while ``scan_mode`` is 1. The reset runs (``cse_pair_tb +test=reset_core`` and ``+test=reset_bx``) place resets at each core phase in mid-traffic, so the assertions also cover the cycles after every reset.
 
@@ -211,6 +217,10 @@ Exceptions within one clock
      - ``cse_top_flow``
      - These pins carry data only while shifting, when they are timed against ``clk_scan``. Their hold checks remain under every clock, so hold repair still covers ``shift``.
      - Unbacked. No assertion or proof backs it. It is in the flow file only, and the sign-off files time these pins without it.
+   * - ``set_max_time_borrow 0`` on the lockup latches (``scan_lockup_*``)
+     - ``cse_pair_flow``
+     - Each chain ends on a latch clocked by the inverse of its last register's clock: the register launches on the rising edge and the latch opens on the falling edge, so the latch never needs to borrow. The partition's views are written from this file, and without the bound ``write_timing_model`` took the whole borrow window into the arcs from the functional clocks to ``scan_out``: 14.4 ns from ``clk_bx`` where the latch's own path gives 2.9 ns (``pair_final_09``), which the top then timed as a 3.25 ns miss on the links between partitions. Only the arcs to ``scan_out`` changed in the views.
+     - The bound removes no check. The latches' setup at ``D`` is met in the partition's timing with 11.5 ns to spare from ``clk_bx`` and 3.4 ns from ``clk_core`` at the slow corner (``pair_final_09``), so no borrow is taken.
    * - ``set_false_path -from [get_ports scan_mode]``
      - ``cse_pair_flow``, ``cse_top_flow``
      - ``scan_mode`` is static in every mode, so its paths to the clock muxes and reset bypasses are not timed.

@@ -24,7 +24,7 @@ proc report_hold_buffers {file} {
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     lset cells 0 [expr {[lindex $cells 0] + 1}]
     lset cells 1 [expr {[lindex $cells 1] + $area}]
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {^(hold|sram_hold_|macro_hold_|eco_macro_hold_)[0-9]+$} [$inst getName]]} {
       lset hold 0 [expr {[lindex $hold 0] + 1}]
       lset hold 1 [expr {[lindex $hold 1] + $area}]
     }
