@@ -89,15 +89,19 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Where a chain passes between a clk_ring register and a clk_core or clk_bx register, the lockup latch at the end of
 # the first domain drives the next register's scan data pin. scan_en at 0 leaves those links idle in this mode.
 # They are bounded like the ring's other crossings, to one core period, without a hold check. Without a bound
-# they were timed at the clocks' closest edges, 0.21 ns apart (top_final_10).
-# The latches come with scan insertion, so a netlist from before it has no such link.
-set ring_scan_links [get_pins -quiet {scan_lockup_*/Q}]
-if {[llength $ring_scan_links]} {
-  set_max_delay 8.316 -ignore_clock_latency -from [get_clocks clk_ring] -through $ring_scan_links -to [get_clocks {clk_core clk_bx}]
-  set_max_delay 8.316 -ignore_clock_latency -from [get_clocks {clk_core clk_bx}] -through $ring_scan_links -to [get_clocks clk_ring]
-  # no hold check on the idle links between unrelated clocks
-  set_false_path -hold -from [get_clocks clk_ring] -through $ring_scan_links -to [get_clocks {clk_core clk_bx}]
-  set_false_path -hold -from [get_clocks {clk_core clk_bx}] -through $ring_scan_links -to [get_clocks clk_ring]
+# they were timed at the clocks' closest edges, 0.21 ns apart (top_final_10). The top's only latches are the
+# lockup latches, which come with scan insertion, so a netlist from before it has none.
+set ring_lockups [all_registers -level_sensitive -clock [get_clocks clk_ring]]
+set core_lockups [all_registers -level_sensitive -clock [get_clocks {clk_core clk_bx}]]
+if {[llength $ring_lockups]} {
+  set_max_delay 8.316 -ignore_clock_latency -from $ring_lockups -to [get_clocks {clk_core clk_bx}]
+  # no hold check on the idle links from clk_ring
+  set_false_path -hold -from $ring_lockups -to [get_clocks {clk_core clk_bx}]
+}
+if {[llength $core_lockups]} {
+  set_max_delay 8.316 -ignore_clock_latency -from $core_lockups -to [get_clocks clk_ring]
+  # no hold check on the idle links into clk_ring
+  set_false_path -hold -from $core_lockups -to [get_clocks clk_ring]
 }
 
 # resets

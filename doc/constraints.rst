@@ -177,9 +177,9 @@ Transfers between clocks
    * - ``set_false_path -hold``, the same paths
      - ``cse_top_func``, ``cse_top_flow``
      - The answer is held from before the acknowledge rises until the next access.
-   * - ``set_max_delay 8.316 -ignore_clock_latency`` from ``clk_ring`` through a lockup latch's ``Q`` (``scan_lockup_*/Q``) to ``clk_core`` and ``clk_bx``, and from ``clk_core`` and ``clk_bx`` through the same pins to ``clk_ring``
+   * - ``set_max_delay 8.316 -ignore_clock_latency`` from the lockup latches of ``clk_ring`` (``all_registers -level_sensitive -clock clk_ring``) to ``clk_core`` and ``clk_bx``, and from the lockup latches of ``clk_core`` and ``clk_bx`` to ``clk_ring``
      - ``cse_top_func``
-     - Where a chain passes between a ``clk_ring`` register and a core register, the lockup latch at the end of the first domain drives the next register's scan data pin. With ``scan_en`` at 0 these links are idle, and they are bounded like the ring's other crossings, to one core period. Without a bound they were timed at the two clocks' closest edges, 0.21 ns apart, and missed by 5.867 ns (``top_final_10``). The flow file leaves them out with its other scan data pins. The bound applies only where scan insertion has made the latches.
+     - Where a chain passes between a ``clk_ring`` register and a core register, the lockup latch at the end of the first domain drives the next register's scan data pin. With ``scan_en`` at 0 these links are idle, and they are bounded like the ring's other crossings, to one core period. Without a bound they were timed at the two clocks' closest edges, 0.21 ns apart, and missed by 5.867 ns (``top_final_10``). The top's only latches are the lockup latches, and paths from them to a clock other than their own are these links alone. The flow file leaves them out with its other scan data pins. The bound applies only where scan insertion has made the latches. A first form, ``-through`` the latches' ``Q`` pins, timed the same paths, but the sign-off command's exception check found no path under it.
    * - ``set_false_path -hold``, the same paths
      - ``cse_top_func``
      - The two clocks are unrelated, and the links are idle in this mode.

@@ -415,7 +415,7 @@ In the partition the Metal5 and TopMetal1 straps are at a pitch of 75.6 um (20 r
 Clock tree
 ----------
 
-Clock ports, ``clk_scan`` included, enter at mid-height on the east edge. A trunk runs north-south along the strip to each partition's clock pins and to the top's own trees. Each partition's ``clk_scan`` pin is fed from the same trunk tap as its ``clk_core``, so ``shift`` is balanced like ``func``. The longest trunk branch, from the ports to the clock pins of ``u_pair0`` and ``u_pair3``, is about 2.4 mm. On Metal4 (0.63 ohm and 0.17 fF per um) with an ``sg13g2_buf_8`` every 800 um, a segment takes about 0.28 ns at the slow corner, so that branch takes about 0.9 ns, and the nearer branches are delayed to match it within the trunk budget below. The kit's fanout limit of 8 binds the tree. A partition has about 3,500 clock sinks, so its tree has a root buffer, the clock gates and four buffer levels below them. With the mux (0.30 ns slow), the gate (0.24 ns slow) and about 0.23 ns for each of the five buffer levels with wire, the partition's insertion delay is about 1.7 ns at the slow corner.
+Clock ports, ``clk_scan`` included, enter at mid-height on the east edge. A trunk runs north-south along the strip to each partition's clock pins and to the top's own trees. Each partition's ``clk_scan`` pin is fed from the same trunk tap as its ``clk_core``, so ``shift`` is balanced like ``func``. The longest trunk branch, from the ports to the clock pins of ``u_pair0`` and ``u_pair3``, is about 2.4 mm. On Metal4 (0.63 ohm and 0.17 fF per um) with an ``sg13g2_buf_8`` every 800 um, a segment takes about 0.28 ns at the slow corner, so that branch takes about 0.9 ns, and the nearer branches are delayed to match it within the trunk budget below. As built, every branch of a partition has the same number of buffers, spaced evenly, so the near branches differ from the far ones only by wire. With an ``sg13g2_buf_8`` every 400 um the tree's estimate reached the partitions' ``clk_core`` pins at 1.428 to 1.799 ns at the slow corner (``top_route_13``); with an ``sg13g2_buf_16`` every 800 um, at 1.076 to 1.420 ns (``top_route_14``), which the top now uses. Both miss the trunk budget at the far branches. The kit's fanout limit of 8 binds the tree. A partition has about 3,500 clock sinks, so its tree has a root buffer, the clock gates and four buffer levels below them. With the mux (0.30 ns slow), the gate (0.24 ns slow) and about 0.23 ns for each of the five buffer levels with wire, the partition's insertion delay is about 1.7 ns at the slow corner.
 
 Insertion-delay budget
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -87,6 +87,9 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20
 # the macro margin. The shared path upstream keeps its timing, and the data and address pins have
 # over 6 ns of setup slack. With 0.05 ns, a data pin whose flop had its output net split by the
 # repair met hold here and missed by 0.011 ns once routed.
+# A level may keep a smaller margin here than at global route, where the estimate stands in for
+# the route (eco_macro_hold_margin).
+set eco_margin [expr {[info exists eco_macro_hold_margin] ? $eco_macro_hold_margin : $macro_hold_margin}]
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set first_delay [[ord::get_db] findMaster [lindex $delay_cells 0]]
 set macro_delays 0
@@ -102,7 +105,7 @@ foreach inst [$block getInsts] {
     }
     set sta_pin [get_pins "[$inst getName]/[[$pin getMTerm] getName]"]
     set hold [get_property $sta_pin slack_min]
-    if {![string is double -strict $hold] || $hold >= $macro_hold_margin} {
+    if {![string is double -strict $hold] || $hold >= $eco_margin} {
       continue
     }
     set shape [$pin getBBox]
@@ -118,7 +121,7 @@ foreach inst [$block getInsts] {
     set delay [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $sta_pin] \
       -filter "direction == output"]]
     foreach cell [lrange $delay_cells 1 end] {
-      if {[get_property $sta_pin slack_min] >= $macro_hold_margin || [get_property $sta_pin slack_max] < 1.0} {
+      if {[get_property $sta_pin slack_min] >= $eco_margin || [get_property $sta_pin slack_max] < 1.0} {
         break
       }
       replace_cell $delay [lindex [get_lib_cells */$cell] 0]
@@ -194,13 +197,15 @@ close $channel
 write_stage 5_3_eco
 
 # The new route can lose more than the repair gained (0.146 ns in pair_eco_04), so the eco's
-# database is kept only where, extracted again, it misses by less than the routed one did, or
-# mends its hold, with no router marker.
+# database is kept only where, extracted again, it misses setup by less than the routed one did,
+# or mends its hold while setup misses by no more than 0.02 ns more than before, with no router
+# marker. Setup that stays met counts as no miss: a mended hold was thrown away for a setup slack
+# that went from 0.386 to 0.365 ns (top_route_14).
 extract_routed $::env(STAGE_DIR)/5_3_eco.spef
 set eco_setup [worst_slack -max]
 set eco_hold [worst_slack -min]
 set gained [expr {$violations == 0 && (min($eco_setup, 0) > min($routed_setup, 0)
-  || ($routed_hold < 0 && $eco_hold > $routed_hold && $eco_setup >= $routed_setup - 0.02))}]
+  || ($routed_hold < 0 && $eco_hold > $routed_hold && min($eco_setup, 0) >= min($routed_setup, 0) - 0.02))}]
 set channel [open $reports/eco_kept.rpt w]
 puts $channel [format "routed setup %.3f hold %.3f, eco setup %.3f hold %.3f, markers %d: %s kept" \
   $routed_setup $routed_hold $eco_setup $eco_hold $violations [expr {$gained ? "eco" : "routed database"}]]

@@ -251,10 +251,13 @@ detailed_placement
 # every partition has a branch of its own from the root for each of its three clock pins. The branches
 # of one partition have their buffers at the same places, so clk_scan leaves the trunk where clk_core
 # does and shift is balanced like func. Each branch has the same number of buffers, spaced evenly
-# along it, so the near partitions differ from the far ones only by wire.
+# along it, so the near partitions differ from the far ones only by wire. With an sg13g2_buf_8 every
+# 400 um the partitions' clk_core pins were reached at 1.428 to 1.799 ns at the slow corner
+# (top_route_13), and with an sg13g2_buf_16 every 800 um, half the stages, at 1.076 to 1.420 ns
+# (top_route_14), against the plan's 1.2 ns for the trunk.
 set trunk_root_buffer sg13g2_buf_16
-set trunk_buffer sg13g2_buf_8
-set trunk_buffer_distance 400.0
+set trunk_buffer sg13g2_buf_16
+set trunk_buffer_distance 800.0
 set branches {}
 set longest 0.0
 foreach name $partitions {

@@ -12,9 +12,11 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 # antenna diodes on the routed nets, then a route of the nets that they changed, in rounds, since the
 # route after one round of diodes left 5 nets over the ratio (top_route_10)
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  if {![repair_antennas -ratio_margin 10 -iterations 1]} {
+  # repair_antennas also answers true where it finds no violation, so the check decides
+  if {[check_antennas] == 0} {
     break
   }
+  repair_antennas -ratio_margin 10 -iterations 1
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/route_antennas.rpt
