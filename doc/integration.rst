@@ -3,7 +3,7 @@ Integration of cse_top and cse_pair
 
 ``cse_top`` is the cluster-and-stub engine of the concentrator as one hard block. It contains four ``cse_pair`` partitions in a column along its west edge and, in a strip along its east edge, the merge, the frame buffers, the formatter and the ring controller. Front-end words enter on the west edge, stub frames leave on the east edge, and the register ring and the scan ports are on the north edge. The partition is itself a hard block, built once and placed four times in R0. The chip team places ``cse_top``, the top's own flow places ``cse_pair``, and flat timing reads the views of both, so both blocks are described here.
 
-Neither level is signed off. The partition's last sign-off (``pair_final_07``) passes LVS, DRC, antennas, the grid and IR drop, and misses setup by 0.573 ns and hold by 0.051 ns. The top's only routed layout (``top_route_01``) stopped after one detailed-routing pass, so its figures below describe that layout and will change with the next route. Each figure names the run that made it.
+Neither level is signed off. The partition's sign-off of ``pair_final_10`` passes every check but setup, which it misses by 0.371 ns at the slow corner on 151 of 5,222 endpoints, the worst of them through the one-cycle label merge of a row-merge lane. Its hold slack is 0.057 ns. The top's sign-off of ``top_final_14``, built on the partition views of ``pair_views_10``, meets setup by 0.365 ns and hold by 0.052 ns in both modes at every corner, and passes the routing, antenna, grid, IR-drop, electrical, clock, crossing, equivalence and gate-level checks. Its LVS is open only inside the partition's cell, which counts as clean once the partition itself signs off, and its mutants are caught 24 of 30 against a bar of 26. No DRC result of ``top_final_14`` is given here, because its DRC run had not finished. Each figure names the run that made it.
 
 Hand-off views
 --------------
@@ -31,18 +31,18 @@ Hand-off views
    * - ``cse_pair_func.sdc``, ``cse_pair_shift.sdc``, ``cse_top_func.sdc``, ``cse_top_shift.sdc``
      - constraints of each mode
 
-The Liberty views are written from the final database, one corner a session, because with several corners loaded the fast view takes the slow clock-to-output. They are written from the flow's SDC without its driving cells, so the chip's own clock drivers are not counted twice. The partition's views and SPEF files are copies of those in ``build/cse_pair/views``, on which the top was built. The top's views are written with the partition's view of the same corner loaded for each instance. The slow and typical views use the kit's corners, and the fast view combines the standard cells at -40 C with the SRAMs' fast view at -55 C.
+The Liberty views are written from the final database, one corner a session, because with several corners loaded the fast view takes the slow clock-to-output. They are written from the flow's SDC without its driving cells, so the chip's own clock drivers are not counted twice. That SDC bounds the partition's 16 lockup latches to no borrow (``set_max_time_borrow 0``), so each arc from ``clk_core`` or ``clk_bx`` to ``scan_out`` is the latch's own path from the falling edge. In the slow view of ``pair_views_10`` these arcs are 2.30 to 2.63 ns from ``clk_core`` and 2.94 ns from ``clk_bx`` (``scan_out[1]``) at the smallest load. Without the bound, the timer starts the unconstrained path through the latch with the latch's whole borrow window, and the first views of ``pair_final_09`` carried 14.38 ns from ``clk_bx`` to ``scan_out[1]``. The partition's views and SPEF files are copies of those in ``build/cse_pair/views``, on which the top was built. The top's views are written with the partition's view of the same corner loaded for each instance. The slow and typical views use the kit's corners, and the fast view combines the standard cells at -40 C with the SRAMs' fast view at -55 C.
 
-Each SPEF file is the flow's extraction of the final database with the kit's nominal rules. The slow file carries a capacitance unit of 1.12 pF and the fast file one of 0.88 pF, which scales ground and coupling capacitance alike, as the sign-off's extraction does. For ``pair_final_07`` and ``top_route_01`` the files equal the sign-off's at every corner, apart from the date line. The top's SPEF holds no partition wiring, so flat timing reads the partition's SPEF into each of ``u_pair0`` to ``u_pair3``. Fill cells have no signal pin and no device, so both netlists leave them out, as the sign-off's own netlists do.
+Each SPEF file is the flow's extraction of the final database with the kit's nominal rules. The slow file carries a capacitance unit of 1.12 pF and the fast file one of 0.88 pF, which scales ground and coupling capacitance alike, as the sign-off's extraction does. For ``pair_final_10`` the partition's files equal the sign-off's at every corner, apart from the date line. The top's hand-off files of ``top_final_14`` have not been written yet. The flow's own extraction of its final database, made with the same rules, equals the sign-off's at every corner in the same way. The top's SPEF holds no partition wiring, so flat timing reads the partition's SPEF into each of ``u_pair0`` to ``u_pair3``. Fill cells have no signal pin and no device, so both netlists leave them out, as the sign-off's own netlists do.
 
-The SDC files are the effective constraints, written by ``write_sdc`` once the final database and the SPEF of all three corners are read. The sources in ``constraints`` count every port budget from the mean clock arrival at the block's registers, through a helper script of the sign-off machine. In the hand-off that arrival is fixed as ``-reference_pin`` of one register, the one nearest the mean at all three corners together. For ``pair_final_07`` that register's arrival is within 0.011 ns of the mean at every corner. The sign-off picks its register at each corner alone and writes its own effective SDC of each mode and corner under its output folder, as ``timing/func/slow_1p08V_125C/effective.sdc``. ``write_sdc`` keeps no comments, so the reason for every exception is in the source files and in *Timing constraints of cse_pair and cse_top*.
+The SDC files are the effective constraints, written by ``write_sdc`` once the final database and the SPEF of all three corners are read. The sources in ``constraints`` count every port budget from the mean clock arrival at the block's registers, through a helper script of the sign-off machine. In the hand-off that arrival is fixed as ``-reference_pin`` of one register, the one nearest the mean at all three corners together. For ``pair_final_07`` that register's arrival is within 0.011 ns of the mean at every corner. The hand-off SDC of ``pair_final_10`` has not been written, so this figure has not been measured again. The sign-off picks its register at each corner alone and writes its own effective SDC of each mode and corner under its output folder, as ``timing/func/slow_1p08V_125C/effective.sdc``. ``write_sdc`` keeps no comments, so the reason for every exception is in the source files and in *Timing constraints of cse_pair and cse_top*.
 
 Accuracy of the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make measure-views`` times the partition's slow and fast views, each alone in a wrapper with the partition's ports, against flat timing of the partition's netlist with the sign-off's parasitics. Both sides read the ``func`` constraints, with every port budget turned into a delay from the clock port by the reference register's arrival in flat timing. For each port with a budget, the worst setup and the worst hold slack through it are compared. The check fails where the two differ by more than 50 ps, the hold uncertainty, since a larger error can hide a whole hold allowance at the top. ``make measure-views-bad`` times the fast view at the slow corner, which must fail.
 
-The views of ``pair_final_07``, written from its final database with the flow's present extraction, give the differences below. A positive difference is a view more optimistic than flat timing.
+The views of ``pair_final_07``, written from its final database with the flow's present extraction, give the differences below. The present views (``pair_final_10``, as written in ``pair_views_10``) have not been measured in this way, so every figure in this section is that of ``pair_final_07``. A positive difference is a view more optimistic than flat timing.
 
 ======  =====  ============================  ==========================
 corner  check  with the SDC's derates (ns)   without derates (ns)
@@ -61,17 +61,17 @@ Outlines and placement
 ============  ======================  ==========================================================  ==============
 block         outline (um)            placement                                                   run
 ============  ======================  ==========================================================  ==============
-``cse_top``   1474.08 x 5299.56       R0 on the chip, west edge towards the e-link receivers      ``top_route_01``
-``cse_pair``  822.72 x 1307.88        R0, lower-left corners at x 15.84 um and y 3.78, 1331.82,   ``pair_final_07``,
-                                      2659.86 and 3987.90 um (``u_pair0`` to ``u_pair3``)         ``top_route_01``
+``cse_top``   1474.08 x 5322.24       R0 on the chip, west edge towards the e-link receivers      ``top_final_14``
+``cse_pair``  822.72 x 1307.88        R0, lower-left corners at x 15.84 um and y 15.12, 1343.16,  ``pair_final_10``,
+                                      2671.20 and 3999.24 um (``u_pair0`` to ``u_pair3``)         ``top_final_14``
 ============  ======================  ==========================================================  ==============
 
-The partitions are 20.16 um apart, and the channels between them hold no cells or rows. A band of 12 um between the west die edge and the column holds the port buffers and antenna diodes of the west inputs.
+The partitions are 20.16 um apart, and the channels between them hold no cells or rows. A band of rows 12 um wide, between the west edge of the core and the column, holds the port buffers and antenna diodes of the west inputs.
 
 Pins of cse_top
 ~~~~~~~~~~~~~~~
 
-The clock, front-end, fast-command and ``scan_in`` pins are 0.3 x 0.6 um, and the others 0.72 um long and 0.2 um wide. Positions are pin centres from the die's lower-left corner in ``top_route_01``.
+The clock, front-end, fast-command and ``scan_in`` pins are 0.3 x 0.6 um, and the others 0.72 um long and 0.2 um wide. Positions are pin centres from the die's lower-left corner in ``top_final_14``.
 
 .. list-table::
    :header-rows: 1
@@ -84,23 +84,23 @@ The clock, front-end, fast-command and ``scan_in`` pins are 0.3 x 0.6 um, and th
    * - ``fe0_word[111:0]`` to ``fe3_word[111:0]``
      - west
      - Metal3
-     - each in line with its partition's ``fe_word`` pins, y 268.80 to 1046.64 um for ``fe0_word``, 1596.84 to 2374.68 for ``fe1_word``, 2924.88 to 3702.72 for ``fe2_word`` and 4252.92 to 5030.76 for ``fe3_word``
+     - each in line with its partition's ``fe_word`` pins, y 280.14 to 1057.98 um for ``fe0_word``, 1608.18 to 2386.02 for ``fe1_word``, 2936.22 to 3714.06 for ``fe2_word`` and 4264.26 to 5042.10 for ``fe3_word``
    * - ``fe_fcmd[7:0]``
      - west
      - Metal3
-     - y 2640.96 to 2658.60 um, at the mouth of the channel between ``u_pair1`` and ``u_pair2``
+     - y 2652.30 to 2669.94 um, at the mouth of the channel between ``u_pair1`` and ``u_pair2``
    * - ``clk_core``, ``clk_bx``, ``clk_ring``, ``clk_scan``
      - east
      - Metal3
-     - y 2644.74, 2647.26, 2649.78 and 2652.30 um
+     - y 2656.08, 2658.60, 2661.12 and 2663.64 um
    * - ``rst_core_n``, ``rst_bx_n``, ``rst_ring_n``
      - east
      - Metal3
-     - y 2386.44, 2385.60 and 2640.12 um
+     - y 2396.52, 2395.68 and 2651.88 um
    * - ``ser_data[15:0]``, ``ser_strobe``
      - east
      - Metal3
-     - y 2639.28 to 2660.28 um
+     - y 2652.72 to 2669.52 um
    * - ``scan_in[15:0]``
      - north
      - Metal2
@@ -113,7 +113,7 @@ The clock, front-end, fast-command and ``scan_in`` pins are 0.3 x 0.6 um, and th
 Pins of cse_pair
 ~~~~~~~~~~~~~~~~
 
-Positions are pin centres from the partition's lower-left corner in the LEF of ``pair_final_07``. The clock, ``fe_word`` and scan pins are 0.3 x 0.6 um, and the others 0.72 um long and 0.2 um wide.
+Positions are pin centres from the partition's lower-left corner in the LEF of ``pair_final_10``. The clock, ``fe_word`` and scan pins are 0.3 x 0.6 um, and the others 0.72 um long and 0.2 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ Positions are pin centres from the partition's lower-left corner in the LEF of `
 Blockages and halos
 -------------------
 
-The partition's LEF obstructs Metal1 to TopMetal1 over the whole outline apart from the pins, so the top routes no wire over a partition, and Metal1 to Metal5 are its only signal layers. Inside the partition every SRAM has a halo of 10 um in which rows are cut. At the top, rows stop 10.08 um short of each partition's north and south edges, each frame buffer has a placement blockage reaching 10 um beyond its outline, and the core keeps a margin of 3.78 um to the die edge. The top routes its signals on Metal1 to Metal5 and its grid on TopMetal1 and TopMetal2, so the chip must route nothing over its outline. ``make handoff-top`` writes the top's LEF, which carries that obstruction.
+The partition's LEF obstructs Metal1 to TopMetal1 over the whole outline apart from the pins, so the top routes no wire over a partition, and Metal1 to Metal5 are its only signal layers. Inside the partition every SRAM has a halo of 10 um in which rows are cut. At the top, rows lie only in the west band (x 3.84 to 15.84 um) and in the strip east of the column (from x 838.56 um), over the whole height of the core, so no partition or channel holds a row. Each frame buffer has a placement blockage reaching 10 um beyond its outline, and the rows beside the buffers end at x 1268.16 um, short of that blockage at x 1268.72 um, so that their Metal1 rails stay off the buffers. The core keeps a margin of 3.84 um to the west and east die edges and 15.12 um to the south and north edges (``top_final_14``). The top routes its signals on Metal1 to Metal5 and its grid on TopMetal1 and TopMetal2, so the chip must route nothing over its outline. ``make handoff-top`` writes the top's LEF, which carries that obstruction.
 
 Power
 -----
@@ -166,10 +166,10 @@ Both levels have one supply, ``VDD`` and ``VSS``, and every SRAM's ``VDDARRAY`` 
      - supply pins
      - grid that must join them
    * - ``cse_pair``
-     - 27 ``VDD`` and 27 ``VSS`` TopMetal1 straps, vertical, 2.2 um wide, 29.64 um apart on each net, alternating, from y 10.7 to 1297.2 um (``pair_final_07``)
+     - 27 ``VDD`` and 27 ``VSS`` TopMetal1 straps, vertical, 2.2 um wide, 29.64 um apart on each net, alternating, from y 10.7 to 1297.2 um (``pair_final_10``)
      - The top's TopMetal2 straps cross every partition and are joined to each TopMetal1 pin they cross.
    * - ``cse_top``
-     - 70 ``VDD`` and 70 ``VSS`` TopMetal2 straps, horizontal, 4.0 um wide, 75.6 um apart on each net, alternating, from x 3.84 to 1470.24 um (``top_route_01``)
+     - 70 ``VDD`` and 70 ``VSS`` TopMetal2 straps, horizontal, 4.0 um wide, 75.6 um apart on each net, alternating, from x 3.84 to 1470.24 um (``top_final_14``)
      - The chip's grid must join every strap at its west or east end on TopMetal2, which is the kit's highest metal.
 
 Inside the partition the grid is made of Metal1 followpins, Metal5 horizontal straps (1.6 um wide, a ``VDD`` and ``VSS`` pair every 75.6 um) and the TopMetal1 straps, and the rotated SRAMs' Metal4 supply pins are reached from TopMetal1 by stacked vias. At the top, Metal1 followpins and TopMetal1 vertical straps (2.2 um wide, a pair every 29.64 um) run in the strip and the west band, and Metal5 carries no strap, so that it stays free for signals over the frame buffers.
@@ -179,28 +179,39 @@ The static IR-drop limit of 3% per rail is shared out between the two levels, be
 ============  ======  =========  ==========================  =================
 level         share   at 1.20 V  measured at typical         run
 ============  ======  =========  ==========================  =================
-``cse_pair``  1.5%    18.0 mV    1.385 mV (0.115%)           ``pair_final_07``
-``cse_top``   1.5%    18.0 mV    1.684 mV (0.140%)           ``top_route_01``
+``cse_pair``  1.5%    18.0 mV    0.803 mV (0.067%), VDD      ``pair_final_10``
+``cse_top``   1.5%    18.0 mV    0.807 mV (0.067%), VSS      ``top_final_14``
 ============  ======  =========  ==========================  =================
 
-Each level's drop is measured by its sign-off from its own supply pins, so neither figure includes the drop in the chip's grid up to the top's strap ends.
+Each figure is the worse rail of the level. The other rail drops 0.717 mV (``VSS``) in the partition and 0.716 mV (``VDD``) at the top. Each level's drop is measured by its sign-off from its own supply pins, so neither figure includes the drop in the chip's grid up to the top's strap ends.
 
 Clocks
 ------
 
-``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The trees are built to keep ``clk_bx`` within 0.3 ns of ``clk_core`` at the crossing flops (0.080 ns at the slow corner in ``pair_eco_01``), against a limit of 0.4 ns, so the chip must keep the difference between the two ports within 0.1 ns. ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
+``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The trees are built to keep ``clk_bx`` within 0.3 ns of ``clk_core`` at the crossing flops, against a limit of 0.4 ns, so the chip must keep the difference between the two ports within 0.1 ns. The partition's crossing flops differ by at most 0.141 ns at the slow corner, as measured on the layout of ``pair_final_09``, which ``pair_final_10`` repeats. The top's crossing flops do not yet meet the limit: in ``top_final_14`` the worst pair, from the lockup latch ``scan_lockup_1`` to the fast-command register ``u_fcmd.bx_tag[0]``, differs by 0.521 ns at the slow corner and 0.282 ns at the typical corner. ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
 
-The partition's Liberty views carry the latency from each clock pin to the registers as minimum and maximum clock-tree paths. The figures below are the rising edges of the views of ``pair_final_07``, and the falling edges are up to 0.14 ns later.
+The partition's Liberty views carry the latency from each clock pin to the registers as minimum and maximum clock-tree paths. The figures below are the rising edges of the views of ``pair_final_10``, and the falling edges are up to 0.14 ns later.
 
 ===========  =======================  =======================  =======================
 view         ``clk_core`` (ns)        ``clk_bx`` (ns)          ``clk_scan`` (ns)
 ===========  =======================  =======================  =======================
-slow         1.430 to 1.829           1.623 to 1.713           1.625 to 2.023
-typical      0.928 to 1.188           1.038 to 1.108           1.052 to 1.312
-fast         0.650 to 0.864           0.719 to 0.778           0.738 to 0.953
+slow         1.509 to 1.946           1.650 to 1.764           1.706 to 2.143
+typical      0.962 to 1.271           1.049 to 1.135           1.089 to 1.398
+fast         0.662 to 0.896           0.723 to 0.791           0.753 to 0.987
 ===========  =======================  =======================  =======================
 
-The ``clk_core`` range includes the SRAM clock pins, which are tapped ahead of the registers. The pin capacitance is 0.074 pF for ``clk_core``, 0.061 pF for ``clk_bx`` and 0.078 to 0.081 pF for ``clk_scan``. With the sign-off extraction, the sign-off of ``pair_final_07`` gives a clock latency of 2.079 ns and a skew of 0.348 ns, and its port registers' mean arrival, from which the partition's budgets count, is 1.872, 1.195 and 0.809 ns for ``clk_core`` and 1.812, 1.136 and 0.767 ns for ``clk_bx`` at the slow, typical and fast corners. The top has no Liberty view. Its sign-off of ``top_route_01`` gives 4.811 ns of clock latency and 1.576 ns of skew, over the limits of 3.0 ns and 0.6 ns per level.
+The ``clk_core`` range includes the SRAM clock pins, which are tapped ahead of the registers. The pin capacitance, from the fast view to the slow one, is 0.072 to 0.090 pF for ``clk_core``, 0.073 to 0.092 pF for ``clk_bx`` and 0.073 to 0.085 pF for ``clk_scan``. With the sign-off extraction, the sign-off of ``pair_final_10`` gives a clock latency of 2.175 ns and a skew of 0.298 ns, and its port registers' mean arrival, from which the partition's budgets count, is 1.989, 1.258 and 0.847 ns for ``clk_core`` and 1.893, 1.188 and 0.801 ns for ``clk_bx`` at the slow, typical and fast corners.
+
+The top's Liberty views of ``top_final_14`` have not been written yet. The sign-off of ``top_final_14`` gives 3.043 ns of clock latency and 0.750 ns of skew, both over the limits of 3.0 ns and 0.6 ns per level. The project's own measurement of the same layout gives the slow-corner figures below, in which every insertion delay is over its limit and so is the skew of ``clk_core`` and ``clk_scan``. Insertion delay is the latest late arrival, and skew is taken between arrivals midway between early and late, so the derates cancel. At the typical and fast corners every figure is within its limit, the worst being 2.141 ns and 0.403 ns (``clk_scan`` at the typical corner).
+
+============  =========  =====================  ==========
+clock         mode       insertion delay (ns)   skew (ns)
+============  =========  =====================  ==========
+``clk_core``  ``func``   3.028                  0.621
+``clk_bx``    ``func``   3.171                  0.004
+``clk_ring``  ``func``   3.233                  0.065
+``clk_scan``  ``shift``  3.448                  0.720
+============  =========  =====================  ==========
 
 Port budgets
 ------------
@@ -255,18 +266,18 @@ At power-up all three resets are held low while every clock runs, for at least t
 Scan
 ----
 
-The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at up to 25 MHz. Chain *k* enters ``u_pair3`` at its ``scan_in[k]``, runs through ``u_pair3``, ``u_pair2``, ``u_pair1`` and ``u_pair0`` from north to south, and returns north through the top's own segment to ``scan_out[k]``. Inside a partition, chain *k* takes the *k*-th column of flops from the west, ordered from north to south, and ends on a lockup latch (``sg13g2_dllrq_1``) before ``scan_out[k]``. At the top, each segment runs from ``u_pair0``'s ``scan_out[k]`` northwards through the strip, with a lockup latch at every change of clock tree.
+The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at up to 25 MHz. Chain *k* enters ``u_pair3`` at its ``scan_in[k]``, runs through ``u_pair3``, ``u_pair2``, ``u_pair1`` and ``u_pair0`` from north to south, and returns north through the top's own segment to ``scan_out[k]``. Inside a partition, chain *k* takes the *k*-th column of flops from the west, ordered from north to south, and ends on a lockup latch (``sg13g2_dllrq_1``) before ``scan_out[k]``. The latches are bounded to no borrow in the partition's views, so the arc to ``scan_out[k]`` from the functional clock of the chain is the latch's own path (see Hand-off views). At the top, each segment runs from ``u_pair0``'s ``scan_out[k]`` northwards through the strip, with a lockup latch at every change of clock tree.
 
 ===================  =========================================================  ================================  ===============
 segment              flops                                                      lockup latches                    run
 ===================  =========================================================  ================================  ===============
-each partition       2,472 in all, 124 in chain 1 (``clk_bx``) and 156 to 158   one before each ``scan_out``      ``pair_final_07``
+each partition       2,472 in all, 124 in chain 1 (``clk_bx``) and 156 to 158   one before each ``scan_out``      ``pair_final_10``
                      in every other chain (``clk_core``)
-top's own            3,426 in all, 213 to 218 a chain                           up to two a chain                 ``top_route_01``
-whole chain          13,314 in all, 710 (chain 1) to 846 (chain 15)             4 to 6 a chain                    ``top_route_01``
+top's own            3,373 in all, 210 to 213 a chain                           up to three a chain, 13 in all    ``top_final_14``
+whole chain          13,261 in all, 707 (chain 1) to 843 (chain 15)             4 to 7 a chain                    ``top_final_14``
 ===================  =========================================================  ================================  ===============
 
-A load of the longest chain takes 846 cycles, 33.8 us at 25 MHz. No chain ends on a synchronizer's first stage. In ``top_route_01`` some chains end on ``clk_ring`` flops of the ring controller beside ``scan_out``. The stitching now ends every top chain on a ``clk_core`` flop, which no routed top has shown yet.
+A load of the longest chain takes 843 cycles, 33.7 us at 25 MHz. No chain ends on a synchronizer's first stage, and in ``top_final_14`` every top chain ends on a ``clk_core`` flop.
 
 Patterns are shifted with ``scan_mode`` and ``scan_en`` at 1 and captured in ``func``, one clock domain at a time:
 

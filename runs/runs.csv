@@ -64,3 +64,10 @@ pair_final_09,cse_pair,final (sign-off),clk_core,-0.371,-18.5,0.057,n/a,0,408445
 top_grt_12,cse_top,global route,clk_core,-0.372,-0.7,-0.110,22,n/a,,,"compare-exchange networks decided a cycle ahead (20,295 logic cells), top registers capped at 2.80 ns: 2.360 to 3.370 ns slow"
 top_route_10,cse_top,detailed route,clk_core,-2.267,-86.8,-0.091,22,0,480789,15.4,"first complete route: markers 20,888 to 0 in 8 passes, antenna round 3,809 to 0; 32 minutes"
 top_final_10,cse_top,final (sign-off),clk_core,-11.269,-288.5,-0.365,n/a,0,,,"on pair_final_09 views: routing, grid, IR, crossings, clocks, equivalence, gate-level pass; setup on func scan paths, 70 slew and 69 capacitance pins, 5 antenna nets, LVS at the frame buffers' edge open"
+pair_views_10,cse_pair,views of pair_final_09,clk_core,,,,n/a,n/a,,,"written again one corner a session with the lockup latches bounded to no borrow: scan_out arcs from clk_bx 14.38 to 2.94 ns; the top's pair-to-pair scan links from -3.248 to +8.771 ns on top_route_10"
+top_grt_13,cse_top,global route,clk_core,0.006,0.0,0.008,2,n/a,507989,,"1.2 ns transitions, fitted wires, 1,245 delay cells at macro inputs, 12 clock buffers for nets over fanout 8, rows cut at the frame buffers' halo; trunk sg13g2_buf_8 every 400 um, partition pins 1.428 to 1.799 ns (tree)"
+top_route_13,cse_top,detailed route,clk_core,0.233,0.0,-0.018,2,0,,,"flow extraction; stopped in its eco once top_route_14 had routed with more slack and a shorter trunk"
+top_grt_14,cse_top,global route,clk_core,0.014,0.0,0.013,2,n/a,497233,,"as top_grt_13 with an sg13g2_buf_16 every 800 um on the trunk: partition pins 1.076 to 1.420 ns (tree), 530 delay cells at macro inputs"
+top_route_14,cse_top,detailed route and eco,clk_core,0.365,0.0,0.052,2,0,,,"routed +0.386 / -0.006 (flow extraction, 0 markers); eco 419 delay cells at macro inputs, 914 nets routed again, kept; antenna rounds 4, 2, 1, then the scan_in[4] port buffer resized"
+top_final_14,cse_top,final (sign-off),clk_core,0.365,0.0,0.052,n/a,,511312,16.3,"26 checks pass: slack, electrical, antenna, routing, grid, IR, crossings, clocks, exceptions, equivalence, gate-level, bench; LVS open only inside cse_pair; mutants 24 of 30; DRC in signoff/pending"
+pair_final_10,cse_pair,final (sign-off),clk_core,-0.371,-18.5,0.057,n/a,0,408445,56.5,"built again by make (flow of 0c4aa0f, with the landing commit's eco and antenna stages): layout views equal to pair_final_09's; setup the only miss"

@@ -4,15 +4,17 @@ Vaal-CSE is the cluster-and-stub engine of the pixel-strip module concentrator, 
 
 <img src="runs/cse_top_final.png" alt="cse_top routed" height="480">
 
-The routed top (`top_route_10`, supply straps hidden): the four partitions stand in a column on the west with 20 um channels between them, the two frame-buffer SRAMs at the north-east, and the top's own logic in the strip east of the column. The routed partition is in `runs/cse_pair_final.png` (`pair_final_09`).
+The routed top (`top_final_14`, supply straps hidden): the four partitions stand in a column on the west with 20 um channels between them, the two frame-buffer SRAMs at the north-east, and the top's own logic in the strip east of the column. The routed partition is in `runs/cse_pair_final.png` (`pair_final_10`).
 
 ## Status
 
-Neither level is signed off. Both are routed with no router marker, and the block has not been released.
+Neither level is signed off, and the block has not been released: release 1.0 needs SIGNOFF PASS at both levels, with nothing open.
 
-The partition (`pair_final_09`) passes 27 of the sign-off's checks, among them LVS, the kit's DRC deck with no marker, antennas, grid, IR drop, equivalence, the gate-level runs, crossings, clocks and mutants. Hold, slew and capacitance are now met at every corner. Setup misses by 0.371 ns at the slow corner (151 of 5,222 endpoints) on the row merge's one-cycle label merge, from a lane's `segment_word` registers to its entry registers. Utilization is 56.5% against 52%, because the core is held at the outline of the RTL freeze while the data-side entry select, the SRAM output buffers and the tighter transition limits added cells.
+The partition (`pair_final_10`, built again by `make` and the same as `pair_final_09` in its layout and views) passes every sign-off check but setup, which misses by 0.371 ns at the slow corner (151 of 5,222 endpoints) on the row merge's one-cycle label merge, from a lane's `segment_word` registers to its entry registers. Hold, slew, capacitance, the kit's DRC deck, LVS, antennas, grid and IR drop are met. Utilization is 56.5% against 52%, because the core is held at the outline of the RTL freeze while the data-side entry select, the SRAM output buffers and the tighter transition limits added cells.
 
-The top routes for the first time (`top_route_10`): the merge and frame selection are now compare-exchange networks, and global routing overflows by 22 where the crossbars overflowed by 92,609. Its sign-off (`top_final_10`) passes routing, grid, IR, crossings, clocks, equivalence, the gate-level runs and the bench. It misses setup in func on the partitions' scan outputs into the scan data pins of the top's stub registers (-11.269 ns), hold by up to 0.365 ns in shift, and has 70 slew and 69 capacitance pins over their limits, five antenna nets, and 414 wires touching the frame buffers' inner metal. The top's own `clk_core` registers spread over 0.760 ns at the slow corner and reach 3.178 ns, and the flat skew is 1.439 ns (`make measure`). Every open item stands in `signoff/pending` with its figure and cause, and the mutant check at the top catches 24 of 30 against a bar of 26.
+The top (`top_final_14`) passes 26 of the sign-off's checks, among them setup and hold in both modes at every corner (setup +0.365 ns, hold +0.052 ns), slew, capacitance and fanout, antennas, routing, grid, IR drop, crossings, clocks, exceptions, equivalence, the gate-level runs, the bench and coverage. Its LVS is clean but for the partition's cell, which counts as clean only once the partition passes at its own level (`cse_top:levels`). The kit's DRC deck on its GDS is recorded in `signoff/pending`. The mutant check catches 24 of 30 against a bar of 26. The fixes that brought it there are in `runs/top_route_14_closure.rst` and `runs/pair_views_10_lockup_borrow.rst`.
+
+The project's own scripts (`make measure` on `pair_final_09`'s database, the same as `pair_final_10`'s, and `top_final_14`) find flat hold met at every corner in both modes and flat setup met but for the partition's own 0.371 ns path, and hold buffers at 1.37% of the partition's cell area, 3.63% of the top's and 1.91% flat. The clock targets still miss: the top's `clk_core` registers spread over 0.621 ns against 0.6 and reach 3.028 ns against 3.0, flat `clk_core` skew is 0.910 ns against 0.8, and `clk_bx` against `clk_core` at the top's crossing flops differs by 0.521 ns against 0.4. Every open item stands in `signoff/pending` with its figure and cause.
 
 `NUM_LABELS` is 24, the value from 24 to 48 whose first synthesis came nearest 17,000 cells (17,213 at 24, 18,746 at 32). A crossing opens at most four clusters, so a lane never holds more than four live labels, and the table's size changes the cell count but not the result (review finding R26). The split path is reached through the `LABEL_LIMIT` register.
 
@@ -32,32 +34,33 @@ The partition's outline is 822.72 x 1307.88 um (1.076 mm2, goal at most 1.08 mm2
 
 ## Targets and results
 
-Figures of the final layouts come from the sign-off command's runs or from the project's own scripts (`make measure`) on the final databases with the sign-off extraction. The commit is the one whose files made the run: `pair_final_09` at 3961b7d, `top_route_10` and `top_final_10` at 2faa691 (the top on the partition views of `pair_final_09`, whose pins are those of `pair_final_07` on which it was placed).
+Figures of the final layouts come from the sign-off command's runs or from the project's own scripts (`make measure`) on the final databases with the sign-off extraction. The commit is the one whose files made the run. `pair_final_10` was built by `make` with the flow of 0c4aa0f and the eco and antenna stages of 5460e61, and its layout and views equal those of `pair_final_09` (3961b7d). `top_final_14` was built with the files of 5460e61, on the partition views of `pair_final_09` written with its lockup-latch bound (`pair_views_10`), which equal those of `pair_final_10`. The antenna rounds' exit test changed after both runs from the repair's answer to the check's count, which drops rounds that found no violation and routed nothing.
 
 | target | requirement | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| partition throughput | one crossing every 3 core cycles | 3.0 cycles, sustained | `pair_final_09` bench | 3961b7d |
-| crossings lost | 0 | 0 at both levels | `pair_final_09`, `top_final_10` bench | 3961b7d, 2faa691 |
-| partition latency | at most 14 core cycles | 14, fixed | `pair_final_09` bench | 3961b7d |
-| frame latency | at most 48 core cycles | 48, every frame | `top_final_10` bench | 2faa691 |
-| partition size | about 17,000 cells (estimate) | 19,628 logic cells, buffers apart | `pair_final_09` | 3961b7d |
-| top size | about 12,000 cells (estimate) | 20,295 logic cells, buffers apart | `top_route_10` | 2faa691 |
-| partition utilization | 52% | 56.5% routed (miss) | `pair_final_09` | 3961b7d |
-| partition aspect | about 1.6:1, long side north-south | 1.59, core 802.56 x 1285.20 um | `pair_final_09` | 3961b7d |
-| top channels | at most 25 um, plain | 20.16 um, no cells or rows | `top_route_10` | 2faa691 |
-| skew within a domain | 0.6 ns per level, 0.8 ns flat | partition `clk_core` 0.435 ns with SRAM clock pins (slow) | `pair_final_09` | 3961b7d |
-| | | top `clk_core` 0.760 ns, `clk_scan` 0.889 ns (slow, miss); flat `clk_core` 1.439 ns, `clk_scan` 1.379 ns (slow, miss) | `top_final_10` | 2faa691 |
-| insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.233 ns slow (plan's share 2.0 ns) | `pair_final_09` | 3961b7d |
-| | | top `clk_core` 3.178 ns, `clk_scan` 3.676 ns (slow, miss); flat `clk_core` 3.888 ns, `clk_scan` 4.189 ns (slow) | `top_final_10` | 2faa691 |
-| `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.141 ns, top 0.713 ns, flat 0.877 ns (slow, miss) | `pair_final_09`, `top_final_10` | 3961b7d, 2faa691 |
-| hold buffers | under 8% partition, 10% top and flat | partition 353 cells, 5,579 um2 (1.37%); top 863 cells, 14,092 um2 (2.93%); flat 36,410 um2 (1.72%); top and flat hold still negative | `pair_final_09`, `top_final_10` | 3961b7d, 2faa691 |
-| setup and hold in every mode and corner | no negative slack | partition setup -0.371 ns (slow), hold met | `pair_final_09` | 3961b7d |
-| | | top setup -11.269 ns on scan paths in func, hold -0.365 ns in shift | `top_final_10` | 2faa691 |
-| | | flat func setup -5.867 ns (a reset release into the ring controller), hold -0.091 ns func and -0.418 ns shift (slow) | `make measure` | 2faa691 |
-| static IR drop | 3% per rail (1.5% a level) | partition 0.07%, top passes | `pair_final_09`, `top_final_10` | 3961b7d, 2faa691 |
-| DRC and LVS | clean | partition: LVS clean, DRC clean | `pair_final_09` | 3961b7d |
-| | | top: LVS open (414 wires at the frame buffers' edge), DRC deck not finished | `top_final_10` | 2faa691 |
-| scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the placed netlists of `pair_final_09` and `top_route_10`, and each bad case fails | `make checks` | 2faa691 |
+| partition throughput | one crossing every 3 core cycles | 3.0 cycles, sustained | `pair_final_10` bench | 5460e61 |
+| crossings lost | 0 | 0 at both levels | `pair_final_10`, `top_final_14` bench | 5460e61 |
+| partition latency | at most 14 core cycles | 14, fixed | `pair_final_10` bench | 5460e61 |
+| frame latency | at most 48 core cycles | 48, every frame | `top_final_14` bench | 5460e61 |
+| partition size | about 17,000 cells (estimate) | 19,628 logic cells, buffers apart | `pair_final_10` | 5460e61 |
+| top size | about 12,000 cells (estimate) | 20,295 logic cells, buffers apart | `top_final_14` | 5460e61 |
+| partition utilization | 52% | 56.5% routed (miss) | `pair_final_10` | 5460e61 |
+| partition aspect | about 1.6:1, long side north-south | 1.59, core 802.56 x 1285.20 um | `pair_final_10` | 5460e61 |
+| top channels | at most 25 um, plain | 20.16 um, no cells or rows | `top_final_14` | 5460e61 |
+| skew within a domain | 0.6 ns per level, 0.8 ns flat | partition `clk_core` 0.435 ns with SRAM clock pins (slow) | `pair_final_10` | 5460e61 |
+| | | top `clk_core` 0.621 ns, `clk_scan` 0.720 ns (slow, miss); flat `clk_core` 0.910 ns, `clk_scan` 0.822 ns (slow, miss) | `top_final_14` | 5460e61 |
+| insertion delay | 3.0 ns per level, 5.1 ns flat | partition 2.233 ns slow (plan's share 2.0 ns) | `pair_final_10` | 5460e61 |
+| | | top `clk_core` 3.028 ns, `clk_bx` 3.171 ns, `clk_ring` 3.233 ns, `clk_scan` 3.448 ns (slow, miss); flat `clk_core` 3.330 ns, `clk_scan` 3.554 ns (slow) | `top_final_14` | 5460e61 |
+| trunk to the partitions' clock pins | 1.2 ns (plan) | `clk_core` 1.264 ns, `clk_scan` 1.279 ns, `clk_bx` 1.351 ns at the latest partition (slow, miss) | `top_final_14` | 5460e61 |
+| `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.141 ns, top and flat 0.521 ns (slow, miss) | `pair_final_10`, `top_final_14` | 5460e61 |
+| hold buffers | under 8% partition, 10% top and flat | partition 353 cells, 5,579 um2 (1.37%); top 18,554 um2 (3.63%); flat 40,871 um2 (1.91%) | `pair_final_10`, `top_final_14` | 5460e61 |
+| setup and hold in every mode and corner | no negative slack | partition setup -0.371 ns (slow, miss), hold met | `pair_final_10` | 5460e61 |
+| | | top setup +0.365 ns, hold +0.052 ns | `top_final_14` | 5460e61 |
+| | | flat hold met (+0.013 ns, func fast); flat setup met in shift, -0.371 ns in func on the partition's own path | `make measure` | 5460e61 |
+| static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_10`, `top_final_14` | 5460e61 |
+| DRC and LVS | clean | partition: LVS clean, DRC clean | `pair_final_10` | 5460e61 |
+| | | top: LVS clean but for the partition's cell, open until the partition passes; DRC in `signoff/pending` | `top_final_14` | 5460e61 |
+| scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the placed netlists, and each bad case fails | `make checks` on `pair_final_10` and `top_final_14` | 5460e61 |
 
 ## Sign-off tool
 
@@ -71,7 +74,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's flow through placement with its floorplan and constraint checks (and the same check on a damaged placement, which must fail), and `signoff run --early` on the placed partition and the synthesized top.
 
-`make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run` on each level, the project's measurements and their bad cases, and the scan and four-state simulations on the final netlists, and fails unless everything passes with SIGNOFF PASS at both levels. It has not yet been run end to end in one go; its parts were run as stages, and release 1.0 waits for that run.
+`make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run` on each level, the project's measurements and their bad cases, and the scan and four-state simulations on the final netlists, and fails unless everything passes with SIGNOFF PASS at both levels. It has not yet been run end to end in one go; its parts were run as stages. Release 1.0 waits for SIGNOFF PASS at both levels.
 
 Other targets: `make pair-place` and `make top-place` (through detailed placement), `make pair-probe` (a short global route of the placed partition), `make pair-final-views` and `make top-final` (to GDS), `make pair-final-picture`, `make top-final-picture`, `make checks` (scan shift, scan capture and four-state simulations), `make measure` (utilization, skew, insertion delay, hold-buffer area by class and flat timing on the final layouts), `make measure-views` (the partition's Liberty views against its own timing), and `make views` (`handoff-pair` and `handoff-top`: GDS, LEF, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF per corner and SDC per mode, in build/handoff/ per level; see doc/integration.rst).
 
