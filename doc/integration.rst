@@ -33,27 +33,27 @@ Hand-off views
 
 The Liberty views are written from the final database, one corner a session, because with several corners loaded the fast view takes the slow clock-to-output. They are written from the flow's SDC without its driving cells, so the chip's own clock drivers are not counted twice. That SDC bounds the partition's 16 lockup latches to no borrow (``set_max_time_borrow 0``), so each arc from ``clk_core`` or ``clk_bx`` to ``scan_out`` is the latch's own path from the falling edge. In the slow view of ``pair_views_10`` these arcs are 2.30 to 2.63 ns from ``clk_core`` and 2.94 ns from ``clk_bx`` (``scan_out[1]``) at the smallest load. Without the bound, the timer starts the unconstrained path through the latch with the latch's whole borrow window, and the first views of ``pair_final_09`` carried 14.38 ns from ``clk_bx`` to ``scan_out[1]``. The partition's views and SPEF files are copies of those in ``build/cse_pair/views``, on which the top was built. The top's views are written with the partition's view of the same corner loaded for each instance. The slow and typical views use the kit's corners, and the fast view combines the standard cells at -40 C with the SRAMs' fast view at -55 C.
 
-Each SPEF file is the flow's extraction of the final database with the kit's nominal rules. The slow file carries a capacitance unit of 1.12 pF and the fast file one of 0.88 pF, which scales ground and coupling capacitance alike, as the sign-off's extraction does. For ``pair_final_10`` the partition's files equal the sign-off's at every corner, apart from the date line. The top's hand-off files of ``top_final_14`` have not been written yet. The flow's own extraction of its final database, made with the same rules, equals the sign-off's at every corner in the same way. The top's SPEF holds no partition wiring, so flat timing reads the partition's SPEF into each of ``u_pair0`` to ``u_pair3``. Fill cells have no signal pin and no device, so both netlists leave them out, as the sign-off's own netlists do.
+Each SPEF file is the flow's extraction of the final database with the kit's nominal rules. The slow file carries a capacitance unit of 1.12 pF and the fast file one of 0.88 pF, which scales ground and coupling capacitance alike, as the sign-off's extraction does. For ``pair_final_10`` and ``top_final_14`` the hand-off files equal the sign-off's at every corner, apart from the date line. The top's SPEF holds no partition wiring, so flat timing reads the partition's SPEF into each of ``u_pair0`` to ``u_pair3``. Fill cells have no signal pin and no device, so both netlists leave them out, as the sign-off's own netlists do.
 
-The SDC files are the effective constraints, written by ``write_sdc`` once the final database and the SPEF of all three corners are read. The sources in ``constraints`` count every port budget from the mean clock arrival at the block's registers, through a helper script of the sign-off machine. In the hand-off that arrival is fixed as ``-reference_pin`` of one register, the one nearest the mean at all three corners together. For ``pair_final_07`` that register's arrival is within 0.011 ns of the mean at every corner. The hand-off SDC of ``pair_final_10`` has not been written, so this figure has not been measured again. The sign-off picks its register at each corner alone and writes its own effective SDC of each mode and corner under its output folder, as ``timing/func/slow_1p08V_125C/effective.sdc``. ``write_sdc`` keeps no comments, so the reason for every exception is in the source files and in *Timing constraints of cse_pair and cse_top*.
+The SDC files are the effective constraints, written by ``write_sdc`` once the final database and the SPEF of all three corners are read. The sources in ``constraints`` count every port budget from the mean clock arrival at the block's registers, through a helper script of the sign-off machine. In the hand-off that arrival is fixed as ``-reference_pin`` of one register, the one nearest the mean at all three corners together. For ``pair_final_07`` that register's arrival is within 0.011 ns of the mean at every corner. For the hand-off of ``pair_final_10`` this figure has not been measured again. The sign-off picks its register at each corner alone and writes its own effective SDC of each mode and corner under its output folder, as ``timing/func/slow_1p08V_125C/effective.sdc``. ``write_sdc`` keeps no comments, so the reason for every exception is in the source files and in *Timing constraints of cse_pair and cse_top*.
 
 Accuracy of the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make measure-views`` times the partition's slow and fast views, each alone in a wrapper with the partition's ports, against flat timing of the partition's netlist with the sign-off's parasitics. Both sides read the ``func`` constraints, with every port budget turned into a delay from the clock port by the reference register's arrival in flat timing. For each port with a budget, the worst setup and the worst hold slack through it are compared. The check fails where the two differ by more than 50 ps, the hold uncertainty, since a larger error can hide a whole hold allowance at the top. ``make measure-views-bad`` times the fast view at the slow corner, which must fail.
 
-The views of ``pair_final_07``, written from its final database with the flow's present extraction, give the differences below. The present views (``pair_final_10``, as written in ``pair_views_10``) have not been measured in this way, so every figure in this section is that of ``pair_final_07``. A positive difference is a view more optimistic than flat timing.
+The views of ``pair_final_10`` (as written in ``pair_views_10``) give the differences below, against flat timing with the sign-off's parasitics of ``pair_final_10``. A positive difference is a view more optimistic than flat timing.
 
 ======  =====  ============================  ==========================
 corner  check  with the SDC's derates (ns)   without derates (ns)
 ======  =====  ============================  ==========================
-slow    setup  +0.142 (``bx_resync``)        +0.065 (``stub_word[22]``)
-slow    hold   +0.166 (``fe_word[21]``)      -0.058 (``stub_word[22]``)
-fast    setup  +0.062 (``cfg_wdata[2]``)     +0.017 (``stub_word[22]``)
-fast    hold   +0.062 (``cfg_wdata[5]``)     -0.015 (``stub_word[22]``)
+slow    setup  +0.130 (``cfg_wdata[7]``)     +0.069 (``cfg_rdata[6]``)
+slow    hold   +0.185 (``fe_word[35]``)      -0.067 (``stub_word[57]``)
+fast    setup  +0.060 (``cfg_addr[0]``)      +0.017 (``cfg_rdata[6]``)
+fast    hold   +0.066 (``cfg_addr[4]``)      -0.015 (``cfg_rdata[6]``)
 ======  =====  ============================  ==========================
 
-These views fail the check. OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it writes the view, so the setup and hold checks at the inputs carry no on-chip variation of the partition's clock tree and input paths. Timed through the view, the inputs' setup and hold slack is up to 0.166 ns better at the slow corner and 0.062 ns better at the fast corner than in flat timing. Without the derates the views differ by at most 0.065 ns, at the outputs, because they are written with an ideal transition at the clock pins. The top's timing through these views is therefore not its sign-off, and the partitions' boundary paths are judged by flat timing (``make measure-flat``). The fast view timed at the slow corner differs by up to 1.787 ns.
+These views fail the check. OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it writes the view, so the setup and hold checks at the inputs carry no on-chip variation of the partition's clock tree and input paths. Timed through the view, the inputs' setup and hold slack is up to 0.185 ns better at the slow corner and 0.066 ns better at the fast corner than in flat timing. Without the derates the views differ by at most 0.069 ns, at the outputs, because they are written with an ideal transition at the clock pins. The top's timing through these views is therefore not its sign-off, and the partitions' boundary paths are judged by flat timing (``make measure-flat``), which meets hold at every corner on ``top_final_14``. The top keeps 0.3 ns of hold slack at the partitions' inputs at global routing. The views of ``pair_final_07`` differed by up to 0.166 ns in the same way, and their fast view timed at the slow corner by up to 1.787 ns.
 
 Outlines and placement
 ----------------------

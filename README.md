@@ -14,7 +14,7 @@ The partition (`pair_final_10`, built again by `make` and the same as `pair_fina
 
 The top (`top_final_14`) passes 26 of the sign-off's checks, among them setup and hold in both modes at every corner (setup +0.365 ns, hold +0.052 ns), slew, capacitance and fanout, antennas, routing, grid, IR drop, crossings, clocks, exceptions, equivalence, the gate-level runs, the bench and coverage. Its LVS is clean but for the partition's cell, which counts as clean only once the partition passes at its own level (`cse_top:levels`). The kit's DRC deck on its GDS is recorded in `signoff/pending`. The mutant check catches 24 of 30 against a bar of 26. The fixes that brought it there are in `runs/top_route_14_closure.rst` and `runs/pair_views_10_lockup_borrow.rst`.
 
-The project's own scripts (`make measure` on `pair_final_09`'s database, the same as `pair_final_10`'s, and `top_final_14`) find flat hold met at every corner in both modes and flat setup met but for the partition's own 0.371 ns path, and hold buffers at 1.37% of the partition's cell area, 3.63% of the top's and 1.91% flat. The clock targets still miss: the top's `clk_core` registers spread over 0.621 ns against 0.6 and reach 3.028 ns against 3.0, flat `clk_core` skew is 0.910 ns against 0.8, and `clk_bx` against `clk_core` at the top's crossing flops differs by 0.521 ns against 0.4. Every open item stands in `signoff/pending` with its figure and cause.
+The project's own scripts (`make measure` on `pair_final_09`'s database, the same as `pair_final_10`'s, and `top_final_14`) find flat hold met at every corner in both modes and flat setup met but for the partition's own 0.371 ns path, and hold buffers at 1.37% of the partition's cell area, 3.63% of the top's and 1.91% flat. The clock targets still miss: the top's `clk_core` registers spread over 0.621 ns against 0.6 and reach 3.028 ns against 3.0, flat `clk_core` skew is 0.910 ns against 0.8, and `clk_bx` against `clk_core` at the top's crossing flops differs by 0.521 ns against 0.4. Every open item stands in `signoff/pending` with its figure and cause. The hand-off views of both layouts (`make views`) were written and their SPEF files equal the sign-off's at every corner; the partition's Liberty views still read its inputs up to 0.185 ns better than its own timing, because `write_timing_model` leaves the derates out (`make measure-views`).
 
 `NUM_LABELS` is 24, the value from 24 to 48 whose first synthesis came nearest 17,000 cells (17,213 at 24, 18,746 at 32). A crossing opens at most four clusters, so a lane never holds more than four live labels, and the table's size changes the cell count but not the result (review finding R26). The split path is reached through the `LABEL_LIMIT` register.
 
