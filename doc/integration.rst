@@ -3,7 +3,7 @@ Integration of cse_top and cse_pair
 
 ``cse_top`` is the cluster-and-stub engine of the concentrator as one hard block. It contains four ``cse_pair`` partitions in a column along its west edge and, in a strip along its east edge, the merge, the frame buffers, the formatter and the ring controller. Front-end words enter on the west edge, stub frames leave on the east edge, and the register ring and the scan ports are on the north edge. The partition is itself a hard block, built once and placed four times in R0. The chip team places ``cse_top``, the top's own flow places ``cse_pair``, and flat timing reads the views of both, so both blocks are described here.
 
-Neither level is signed off. The partition's sign-off of ``pair_final_10`` passes every check but setup, which it misses by 0.371 ns at the slow corner on 151 of 5,222 endpoints, the worst of them through the one-cycle label merge of a row-merge lane. Its hold slack is 0.057 ns. The top's sign-off of ``top_final_14``, built on the partition views of ``pair_views_10``, meets setup by 0.365 ns and hold by 0.052 ns in both modes at every corner, and passes the routing, antenna, grid, IR-drop, electrical, clock, crossing, equivalence and gate-level checks. Its LVS is open only inside the partition's cell, which counts as clean once the partition itself signs off, and its mutants are caught 24 of 30 against a bar of 26. No DRC result of ``top_final_14`` is given here, because its DRC run had not finished. Each figure names the run that made it.
+Neither level is signed off. The partition's sign-off of ``pair_final_10`` passes every check but setup, which it misses by 0.371 ns at the slow corner on 151 of 5,222 endpoints, the worst of them through the one-cycle label merge of a row-merge lane. Its hold slack is 0.057 ns. The top's sign-off of ``top_final_14``, built on the partition views of ``pair_views_10``, meets setup by 0.365 ns and hold by 0.052 ns in both modes at every corner, and passes the routing, antenna, grid, IR-drop, electrical, clock, crossing, equivalence and gate-level checks. Its LVS is open only inside the partition's cell, which counts as clean once the partition itself signs off, and its mutants are caught 24 of 30 against a bar of 26. The kit's DRC deck on its GDS breaks one rule, Metal1 pin shapes off the 5 nm grid (11,264 markers), and every marker lies inside the kit's SRAM cells within the partitions, which the partition's own DRC takes as black boxes. Each figure names the run that made it.
 
 Hand-off views
 --------------

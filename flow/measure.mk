@@ -49,11 +49,11 @@ endef
 
 .PHONY: measure measure-bad measure-floorplan measure-clocks measure-clocks-level measure-clocks-flat
 .PHONY: measure-hold measure-flat measure-flat-runs measure-flat-preview
-.PHONY: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad
+.PHONY: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad measure-offgrid measure-offgrid-bad
 
-measure: measure-floorplan measure-clocks measure-hold measure-flat
+measure: measure-floorplan measure-clocks measure-hold measure-flat measure-offgrid
 
-measure-bad: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad
+measure-bad: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad measure-offgrid-bad
 
 # utilization, outline aspect and channels
 measure-floorplan:
@@ -181,3 +181,20 @@ measure-views-bad:
 	  env MEASURE_SIDE=view MEASURE_WORK=$(MEASURE_BAD)/views MEASURE_CORNER=slow MEASURE_VIEW=$(MEASURE_PAIR_VIEWS)/cse_pair_fast.lib \
 	    MEASURE_OUT=$(MEASURE_BAD)/views/slow_view.txt $(MEASURE_STA) scripts/measure/view_check.tcl && \
 	  $(MEASURE_PYTHON) scripts/measure/view_check.py $(MEASURE_BAD)/views.rpt $(MEASURE_BAD)/views --corners slow)
+
+# Metal1 pin shapes off the 5 nm grid in the top's gds must all lie inside the kit's srams, which the
+# partition's own drc takes as black boxes and the top's drc, reading them inside the partition's gds,
+# does not
+MEASURE_TOP_GDS ?= build/cse_top/final/6_final.gds
+MEASURE_KIT_CELLS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+measure-offgrid:
+	@mkdir -p $(MEASURE)/cse_top
+	@$(MEASURE_PYTHON) scripts/measure/offgrid.py $(MEASURE_TOP_GDS) --top cse_top --kit-cells $(MEASURE_KIT_CELLS) \
+	  > $(MEASURE)/cse_top/offgrid.rpt 2>&1; status=$$?; cat $(MEASURE)/cse_top/offgrid.rpt; exit $$status
+
+# the same with a pin shape planted off the grid in the top cell must fail
+measure-offgrid-bad:
+	@mkdir -p $(MEASURE_BAD)
+	$(call measure_must_fail,$(MEASURE_BAD)/offgrid.log, \
+	  $(MEASURE_PYTHON) scripts/measure/offgrid.py $(MEASURE_TOP_GDS) --top cse_top --kit-cells $(MEASURE_KIT_CELLS) --plant 20.0 20.0)

@@ -69,5 +69,5 @@ top_grt_13,cse_top,global route,clk_core,0.006,0.0,0.008,2,n/a,507989,,"1.2 ns t
 top_route_13,cse_top,detailed route,clk_core,0.233,0.0,-0.018,2,0,,,"flow extraction; stopped in its eco once top_route_14 had routed with more slack and a shorter trunk"
 top_grt_14,cse_top,global route,clk_core,0.014,0.0,0.013,2,n/a,497233,,"as top_grt_13 with an sg13g2_buf_16 every 800 um on the trunk: partition pins 1.076 to 1.420 ns (tree), 530 delay cells at macro inputs"
 top_route_14,cse_top,detailed route and eco,clk_core,0.365,0.0,0.052,2,0,,,"routed +0.386 / -0.006 (flow extraction, 0 markers); eco 419 delay cells at macro inputs, 914 nets routed again, kept; antenna rounds 4, 2, 1, then the scan_in[4] port buffer resized"
-top_final_14,cse_top,final (sign-off),clk_core,0.365,0.0,0.052,n/a,,511312,16.3,"26 checks pass: slack, electrical, antenna, routing, grid, IR, crossings, clocks, exceptions, equivalence, gate-level, bench; LVS open only inside cse_pair; mutants 24 of 30; DRC in signoff/pending"
+top_final_14,cse_top,final (sign-off),clk_core,0.365,0.0,0.052,n/a,11264,511312,16.3,"26 checks pass: slack, electrical, antenna, routing, grid, IR, crossings, clocks, exceptions, equivalence, gate-level, bench; LVS open only inside cse_pair; mutants 24 of 30; DRC markers all of the Metal1 pin grid rule inside the kit's SRAMs within the partitions"
 pair_final_10,cse_pair,final (sign-off),clk_core,-0.371,-18.5,0.057,n/a,0,408445,56.5,"built again by make (flow of 0c4aa0f, with the landing commit's eco and antenna stages): layout views equal to pair_final_09's; setup the only miss"

@@ -70,3 +70,24 @@ Eco and antennas of top_route_14
   ``sg13g2_buf_4``, and the check then found no net over the ratio. A first attempt put a new buffer
   at the port instead: the legalizer moved it to the same west band and the incremental route left
   its output net unrouted, which sign-off's parasitics check caught.
+
+Sign-off of top_final_14
+------------------------
+
+``signoff run signoff/cse_top.toml`` (without ``drc``, then ``--only drc``): 26 checks pass, among
+them slack (setup +0.365 ns, hold +0.052 ns), electrical, antenna, routing, grid, IR, crossings,
+clocks, constrained, exceptions, sdc, equivalence, rtl, the gate-level runs, bench and coverage.
+LVS is open only inside ``cse_pair``, which counts as clean once the partition passes at its own
+level, and mutants stay at 24 of 30.
+
+The kit's deck (main and extra rules, 6,294 s at 4 threads) breaks one rule::
+
+   fail rule/metal1_pin_Offgrid: 11264 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid
+   (All features are on a drawing grid of 5 nm)' at (629.38, 4943.96) in cse_top ...
+
+Every marker lies inside a kit SRAM within a partition (2,816 in each, within the bounds of its two
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` and one ``RM_IHPSG13_1P_256x48_c2_bm_bist``). The kit's SRAM
+cells carry Metal1 pin shapes off the 5 nm grid, 1,408 in each partition and 2,176 in the two frame
+buffers, which the deck takes as black boxes at the top. The partition's own DRC takes its SRAMs as
+black boxes too. ``make measure-offgrid`` reads the top's GDS flat and finds no off-grid Metal1 pin
+shape outside a kit cell; with one shape planted in the top cell it fails.

@@ -12,7 +12,7 @@ Neither level is signed off, and the block has not been released: release 1.0 ne
 
 The partition (`pair_final_10`, built again by `make` and the same as `pair_final_09` in its layout and views) passes every sign-off check but setup, which misses by 0.371 ns at the slow corner (151 of 5,222 endpoints) on the row merge's one-cycle label merge, from a lane's `segment_word` registers to its entry registers. Hold, slew, capacitance, the kit's DRC deck, LVS, antennas, grid and IR drop are met. Utilization is 56.5% against 52%, because the core is held at the outline of the RTL freeze while the data-side entry select, the SRAM output buffers and the tighter transition limits added cells.
 
-The top (`top_final_14`) passes 26 of the sign-off's checks, among them setup and hold in both modes at every corner (setup +0.365 ns, hold +0.052 ns), slew, capacitance and fanout, antennas, routing, grid, IR drop, crossings, clocks, exceptions, equivalence, the gate-level runs, the bench and coverage. Its LVS is clean but for the partition's cell, which counts as clean only once the partition passes at its own level (`cse_top:levels`). The kit's DRC deck on its GDS is recorded in `signoff/pending`. The mutant check catches 24 of 30 against a bar of 26. The fixes that brought it there are in `runs/top_route_14_closure.rst` and `runs/pair_views_10_lockup_borrow.rst`.
+The top (`top_final_14`) passes 26 of the sign-off's checks, among them setup and hold in both modes at every corner (setup +0.365 ns, hold +0.052 ns), slew, capacitance and fanout, antennas, routing, grid, IR drop, crossings, clocks, exceptions, equivalence, the gate-level runs, the bench and coverage. Its LVS is clean but for the partition's cell, which counts as clean only once the partition passes at its own level (`cse_top:levels`). The kit's DRC deck finds one rule broken on its GDS, Metal1 pin shapes off the 5 nm grid, 11,264 markers, every one inside the kit's SRAM cells that the partitions hold, which the partition's own DRC takes as black boxes (`make measure-offgrid` shows that none lies elsewhere). The mutant check catches 24 of 30 against a bar of 26. The fixes that brought it there are in `runs/top_route_14_closure.rst` and `runs/pair_views_10_lockup_borrow.rst`.
 
 The project's own scripts (`make measure` on `pair_final_09`'s database, the same as `pair_final_10`'s, and `top_final_14`) find flat hold met at every corner in both modes and flat setup met but for the partition's own 0.371 ns path, and hold buffers at 1.37% of the partition's cell area, 3.63% of the top's and 1.91% flat. The clock targets still miss: the top's `clk_core` registers spread over 0.621 ns against 0.6 and reach 3.028 ns against 3.0, flat `clk_core` skew is 0.910 ns against 0.8, and `clk_bx` against `clk_core` at the top's crossing flops differs by 0.521 ns against 0.4. Every open item stands in `signoff/pending` with its figure and cause. The hand-off views of both layouts (`make views`) were written and their SPEF files equal the sign-off's at every corner; the partition's Liberty views still read its inputs up to 0.185 ns better than its own timing, because `write_timing_model` leaves the derates out (`make measure-views`).
 
@@ -59,7 +59,7 @@ Figures of the final layouts come from the sign-off command's runs or from the p
 | | | flat hold met (+0.013 ns, func fast); flat setup met in shift, -0.371 ns in func on the partition's own path | `make measure` | 5460e61 |
 | static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_10`, `top_final_14` | 5460e61 |
 | DRC and LVS | clean | partition: LVS clean, DRC clean | `pair_final_10` | 5460e61 |
-| | | top: LVS clean but for the partition's cell, open until the partition passes; DRC in `signoff/pending` | `top_final_14` | 5460e61 |
+| | | top: LVS clean but for the partition's cell, open until the partition passes; DRC 11,264 markers of the Metal1 pin grid rule, all inside the kit's SRAMs within the partitions, no other rule broken | `top_final_14` | 5460e61 |
 | scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the placed netlists, and each bad case fails | `make checks` on `pair_final_10` and `top_final_14` | 5460e61 |
 
 ## Sign-off tool
@@ -76,7 +76,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 
 `make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run` on each level, the project's measurements and their bad cases, and the scan and four-state simulations on the final netlists, and fails unless everything passes with SIGNOFF PASS at both levels. It has not yet been run end to end in one go; its parts were run as stages. Release 1.0 waits for SIGNOFF PASS at both levels.
 
-Other targets: `make pair-place` and `make top-place` (through detailed placement), `make pair-probe` (a short global route of the placed partition), `make pair-final-views` and `make top-final` (to GDS), `make pair-final-picture`, `make top-final-picture`, `make checks` (scan shift, scan capture and four-state simulations), `make measure` (utilization, skew, insertion delay, hold-buffer area by class and flat timing on the final layouts), `make measure-views` (the partition's Liberty views against its own timing), and `make views` (`handoff-pair` and `handoff-top`: GDS, LEF, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF per corner and SDC per mode, in build/handoff/ per level; see doc/integration.rst).
+Other targets: `make pair-place` and `make top-place` (through detailed placement), `make pair-probe` (a short global route of the placed partition), `make pair-final-views` and `make top-final` (to GDS), `make pair-final-picture`, `make top-final-picture`, `make checks` (scan shift, scan capture and four-state simulations), `make measure` (utilization, skew, insertion delay, hold-buffer area by class, flat timing and the off-grid pin shapes of the top's GDS on the final layouts), `make measure-views` (the partition's Liberty views against its own timing), and `make views` (`handoff-pair` and `handoff-top`: GDS, LEF, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF per corner and SDC per mode, in build/handoff/ per level; see doc/integration.rst).
 
 Tools: `signoff`, Yosys 0.69 with its built-in `read_slang`, OpenROAD and OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator 5, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit at `$PDK_ROOT`.
 
