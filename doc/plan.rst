@@ -106,7 +106,7 @@ Each partition takes one crossing on every ``clk_bx`` edge. The latency is fixed
      - keeps the four stubs that come first in the stub order and registers them at the east edge
      - 3
 
-Four runs arrive every three core cycles and one merge handles one run a cycle, so ``row_merge`` has two lanes. Crossings alternate between the lanes by parity. Each lane owns one segment-store SRAM, its own merge and half of the label table (``NUM_LABELS`` / 2 labels), which gives each crossing six core cycles in its lane. The label merge is the critical path. It takes one cycle, is fed by registered SRAM read data, and covers the segment overlap compare, the lowest-label select and the label-table write with bypass. Labels stay allocated until the correlator has read the crossing's bounding boxes.
+Four runs arrive every three core cycles and one merge handles one run a cycle, so ``row_merge`` has two lanes. Crossings alternate between the lanes by parity. Each lane owns one segment-store SRAM, its own merge and half of the label table (``NUM_LABELS`` / 2 labels), which gives each crossing six core cycles in its lane. The label merge is the critical path. It takes one cycle, is fed by registered SRAM read data, and covers the segment overlap compare, the lowest-label select and the label-table write with bypass. The comparators that find which earlier runs of the word a run touches read only the registered word, which holds through the four steps, so their result is registered in the cycle before the step, and the step masks it with the runs already taken. Labels stay allocated until the correlator has read the crossing's bounding boxes.
 
 Top pipeline
 ------------

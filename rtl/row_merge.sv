@@ -50,6 +50,8 @@ module row_merge #(
     logic [23:0] box [LANE_LABELS];
 
     logic [3:0]  step;
+    logic [3:0]  next_step;
+    logic [3:0]  pair_hit;
     logic        merging;
     logic [3:0]  earlier;
     logic [3:0]  run_valid;
@@ -153,9 +155,10 @@ module row_merge #(
     end
 
     // merge step and current run
-    assign step    = stage[6:3];
-    assign merging = |step;
-    assign earlier = {1'b0, step[3], |step[3:2], |step[3:1]};
+    assign step      = stage[6:3];
+    assign next_step = stage[5:2];
+    assign merging   = |step;
+    assign earlier   = {1'b0, step[3], |step[3:2], |step[3:1]};
 
     always_comb begin
       current_valid = 1'b0;
@@ -170,17 +173,19 @@ module row_merge #(
       end
     end
 
-    always_comb begin
-      for (int j = 0; j < 4; j++) begin
-        logic pair_hit;
-
-        pair_hit = 1'b0;
-        for (int k = 0; k < 4; k++) begin
-          pair_hit = pair_hit | (step[k] & touch_pair[k][j]);
+    // The next step's overlaps with the earlier runs are registered a cycle ahead, off the merge.
+    // segment_word holds from stage 3 to stage 6, and the first step has no earlier run.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_hit <= '0;
+      end else begin
+        for (int j = 0; j < 4; j++) begin
+          pair_hit[j] <= |(next_step & {touch_pair[3][j], touch_pair[2][j], touch_pair[1][j], touch_pair[0][j]});
         end
-        touch[j] = current_valid & earlier[j] & taken[j] & pair_hit;
       end
     end
+
+    assign touch = {4{current_valid}} & earlier & taken & pair_hit;
 
     assign touched = |touch;
 
