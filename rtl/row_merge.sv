@@ -82,6 +82,18 @@ module row_merge #(
     logic [LANE_LABELS-1:0] merged_away;
     logic [LANE_LABELS-1:0] crossing_labels;
     logic [LANE_LABELS-1:0] released;
+    logic [4:0]  row_low [4];
+    logic [4:0]  row_high [4];
+    logic [6:0]  col_low [4];
+    logic [6:0]  col_high [4];
+    logic [4:0]  row_low_pair [2];
+    logic [4:0]  row_high_pair [2];
+    logic [6:0]  col_low_pair [2];
+    logic [6:0]  col_high_pair [2];
+    logic [4:0]  row_low_all;
+    logic [4:0]  row_high_all;
+    logic [6:0]  col_low_all;
+    logic [6:0]  col_high_all;
     logic [4:0]  merged_row_min;
     logic [4:0]  merged_row_max;
     logic [6:0]  merged_col_min;
@@ -249,25 +261,32 @@ module row_merge #(
     end
 
     // merged bounding box
+    // The touched runs' boxes are combined in a tree, and the step's own run joins at the last
+    // level, so the step select and the box select run side by side.
     always_comb begin
-      merged_row_min = current_row;
-      merged_row_max = current_row;
-      merged_col_min = current_first;
-      merged_col_max = current_last;
       for (int j = 0; j < 4; j++) begin
-        if (touch[j] && segment_box[j][23:19] < merged_row_min) begin
-          merged_row_min = segment_box[j][23:19];
-        end
-        if (touch[j] && segment_box[j][18:14] > merged_row_max) begin
-          merged_row_max = segment_box[j][18:14];
-        end
-        if (touch[j] && segment_box[j][13:7] < merged_col_min) begin
-          merged_col_min = segment_box[j][13:7];
-        end
-        if (touch[j] && segment_box[j][6:0] > merged_col_max) begin
-          merged_col_max = segment_box[j][6:0];
-        end
+        row_low[j]  = touch[j] ? segment_box[j][23:19] : 5'h1F;
+        row_high[j] = touch[j] ? segment_box[j][18:14] : 5'h00;
+        col_low[j]  = touch[j] ? segment_box[j][13:7] : 7'h7F;
+        col_high[j] = touch[j] ? segment_box[j][6:0] : 7'h00;
       end
+
+      for (int h = 0; h < 2; h++) begin
+        row_low_pair[h]  = (row_low[2*h+1] < row_low[2*h]) ? row_low[2*h+1] : row_low[2*h];
+        row_high_pair[h] = (row_high[2*h+1] > row_high[2*h]) ? row_high[2*h+1] : row_high[2*h];
+        col_low_pair[h]  = (col_low[2*h+1] < col_low[2*h]) ? col_low[2*h+1] : col_low[2*h];
+        col_high_pair[h] = (col_high[2*h+1] > col_high[2*h]) ? col_high[2*h+1] : col_high[2*h];
+      end
+
+      row_low_all  = (row_low_pair[1] < row_low_pair[0]) ? row_low_pair[1] : row_low_pair[0];
+      row_high_all = (row_high_pair[1] > row_high_pair[0]) ? row_high_pair[1] : row_high_pair[0];
+      col_low_all  = (col_low_pair[1] < col_low_pair[0]) ? col_low_pair[1] : col_low_pair[0];
+      col_high_all = (col_high_pair[1] > col_high_pair[0]) ? col_high_pair[1] : col_high_pair[0];
+
+      merged_row_min = (row_low_all < current_row) ? row_low_all : current_row;
+      merged_row_max = (row_high_all > current_row) ? row_high_all : current_row;
+      merged_col_min = (col_low_all < current_first) ? col_low_all : current_first;
+      merged_col_max = (col_high_all > current_last) ? col_high_all : current_last;
     end
 
     // label table

@@ -20,13 +20,14 @@ The project's own scripts (`make measure` on `pair_final_09`'s database, the sam
 
 ## RTL freeze
 
-The RTL is frozen at commit 3db224d. From there an RTL change needs a reason from a report, a review finding or a failing test. Three changes have been made since.
+The RTL is frozen at commit 3db224d. From there an RTL change needs a reason from a report, a review finding or a failing test. Four changes have been made since.
 
 | commit | change | reason |
 | --- | --- | --- |
 | 77b863a | `strip_store`'s and `pair_capture`'s assertions start after the first reset, outside synthesis | the top's gate-level runs from random starts failed on them |
 | 8a21d73 | the row merge's label entries are chosen on the data side, their clock gates open on every merge step | `pair_final_07`: the entry gates' enables, known only at the end of the merge, missed setup against the gates' earlier clock |
 | 2faa691 | `stub_merge` and `frame_select` are compare-exchange networks whose exchanges are decided a cycle ahead | `top_route_09`: the slot crossbars did not route in the strip; reviewed as R27 to R33 |
+| e343ac5 | the row merge's overlap hits between a step's run and the earlier runs of its word are registered a cycle ahead from `segment_word`, and the step masks them with the taken runs | `pair_final_10`: setup missed by 0.371 ns from `segment_word` through the row and column comparators and the merge to the entry registers |
 
 The function, the stub order, the 15-stub truncation and every latency are unchanged, and the benches pass as they were. The partition now synthesizes to 19,628 logic cells and the top to 20,295 (buffers apart), against the estimates of 17,000 and 12,000. The top's estimate is corrected to the 20,295 cells of the function as built, of which 3,373 are flops.
 
