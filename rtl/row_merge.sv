@@ -64,6 +64,7 @@ module row_merge #(
     logic [4:0]  current_row;
     logic [6:0]  current_first;
     logic [6:0]  current_last;
+    logic [3:0]  taken_hit;
     logic [3:0]  touch;
     logic        touched;
     logic [23:0] segment_box [4];
@@ -197,7 +198,11 @@ module row_merge #(
       end
     end
 
-    assign touch = {4{current_valid}} & earlier & taken & pair_hit;
+    // The hits of taken runs come from registers alone, and in step k they hold no run from k on.
+    // The label and box selects take them without the current run's valid bit, because their
+    // results are used only when the run is valid.
+    assign taken_hit = taken & pair_hit;
+    assign touch     = {4{current_valid}} & earlier & taken_hit;
 
     assign touched = |touch;
 
@@ -238,7 +243,7 @@ module row_merge #(
     always_comb begin
       hit_mask = '0;
       for (int j = 0; j < 4; j++) begin
-        hit_mask = hit_mask | (touch[j] ? label[j] : '0);
+        hit_mask = hit_mask | (taken_hit[j] ? label[j] : '0);
       end
     end
 
@@ -265,10 +270,10 @@ module row_merge #(
     // level, so the step select and the box select run side by side.
     always_comb begin
       for (int j = 0; j < 4; j++) begin
-        row_low[j]  = touch[j] ? segment_box[j][23:19] : 5'h1F;
-        row_high[j] = touch[j] ? segment_box[j][18:14] : 5'h00;
-        col_low[j]  = touch[j] ? segment_box[j][13:7] : 7'h7F;
-        col_high[j] = touch[j] ? segment_box[j][6:0] : 7'h00;
+        row_low[j]  = taken_hit[j] ? segment_box[j][23:19] : 5'h1F;
+        row_high[j] = taken_hit[j] ? segment_box[j][18:14] : 5'h00;
+        col_low[j]  = taken_hit[j] ? segment_box[j][13:7] : 7'h7F;
+        col_high[j] = taken_hit[j] ? segment_box[j][6:0] : 7'h00;
       end
 
       for (int h = 0; h < 2; h++) begin
