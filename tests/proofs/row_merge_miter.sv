@@ -1,3 +1,8 @@
+// the touch_ahead task sets GATE to the reference
+`ifndef GATE
+  `define GATE row_merge_mutant
+`endif
+
 module row_merge_miter #(
   parameter bit SAME_LABELS = 1'b1
 ) (
@@ -49,8 +54,8 @@ module row_merge_miter #(
     .split_increment(gold_split_increment)
   );
 
-  // mutant
-  row_merge_mutant gate (
+  // mutant or reference
+  `GATE gate (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
@@ -138,8 +143,8 @@ module row_merge_miter #(
       a_pointer: assert (gold.lane[l].pointer == gate.lane[l].pointer);
       a_tag: assert (gold.lane[l].tag == gate.lane[l].tag);
       a_taken: assert (gold.lane[l].taken == gate.lane[l].taken);
-      a_gold_idle: assert (|gold.lane[l].stage[7:3] || gold.lane[l].label_valid == '0);
-      a_gate_idle: assert (|gate.lane[l].stage[7:3] || gate.lane[l].label_valid == '0);
+      a_gold_idle: assert (|gold.lane[l].stage[7:4] || gold.lane[l].label_valid == '0);
+      a_gate_idle: assert (|gate.lane[l].stage[7:4] || gate.lane[l].label_valid == '0);
       a_gold_open: assert (!gold_active || gold.lane[l].label_valid == gold.lane[l].crossing_labels);
       a_gate_open: assert (!gate_active || gate.lane[l].label_valid == gate.lane[l].crossing_labels);
       if (SAME_LABELS) begin
@@ -151,6 +156,20 @@ module row_merge_miter #(
       end
     end
 
+    // one label a taken run
+    for (genvar j = 0; j < 4; j++) begin : run
+      always_comb begin
+        a_gold_one_label: assert (!gold_active || !gold.lane[l].taken[j] || (gold.lane[l].label[j] != '0 && (gold.lane[l].label[j] & (gold.lane[l].label[j] - 1'b1)) == '0));
+      end
+    end
+
+    // later runs cleared by the first step
+    for (genvar j = 1; j < 4; j++) begin : later
+      always_comb begin
+        a_later_free: assert (!(|gold.lane[l].stage[j+3:4]) || !gold.lane[l].taken[j]);
+      end
+    end
+
     if (SAME_LABELS) begin : same
       // the mutant's read data differs only between its write and its read
       always_comb begin
@@ -158,6 +177,16 @@ module row_merge_miter #(
         a_sram_read: assert (!(|gold.lane[l].stage[5:2])
                              || gold.lane[l].u_segment_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r
                                 == gate.lane[l].u_segment_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r);
+        a_segment_hold: assert (!(|gold.lane[l].stage[6:3]) || gold.lane[l].segment_word == gold.lane[l].sram_rdata);
+      end
+
+      // hits registered a cycle ahead match the compare of the held word
+      for (genvar j = 0; j < 4; j++) begin : hit
+        always_comb begin
+          a_pair_hit: assert (gold.lane[l].pair_hit[j]
+                              == |(gold.lane[l].step & {gold.lane[l].touch_pair[3][j], gold.lane[l].touch_pair[2][j],
+                                                        gold.lane[l].touch_pair[1][j], gold.lane[l].touch_pair[0][j]}));
+        end
       end
 
       for (genvar j = 0; j < 4; j++) begin : segment
@@ -174,7 +203,6 @@ module row_merge_miter #(
     end else begin : permuted
       for (genvar j = 0; j < 4; j++) begin : segment
         always_comb begin
-          a_gold_one_label: assert (!gold_active || !gold.lane[l].taken[j] || (gold.lane[l].label[j] != '0 && (gold.lane[l].label[j] & (gold.lane[l].label[j] - 1'b1)) == '0));
           a_gate_one_label: assert (!gate_active || !gate.lane[l].taken[j] || (gate.lane[l].label[j] != '0 && (gate.lane[l].label[j] & (gate.lane[l].label[j] - 1'b1)) == '0));
           a_box: assert (!gold_active || !gold.lane[l].taken[j]
                          || gold.lane[l].segment_box[j] == gate.lane[l].segment_box[j]);
