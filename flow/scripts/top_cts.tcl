@@ -329,11 +329,17 @@ proc delay_rounds {measure insert} {
     if {$early > $late - $::delay_tolerance} {
       return
     }
-    set inserted [expr {$per_buffer > 0 ? max(1, int(($late - $early) / $per_buffer)) : 1}]
+    # a long chain's buffers each take more than the first one did, so a round fills nine tenths of
+    # the gap and the next one the rest
+    set inserted [expr {$per_buffer > 0 ? max(1, int(0.9 * ($late - $early) / $per_buffer)) : 1}]
     set before $early
     for {set count 0} {$count < $inserted} {incr count} {
       uplevel 1 $insert
     }
+    # The new buffers stand on one spot until they are legalized, and the wires between them then
+    # add delay. Measured before legalizing, clk_bx came out 0.28 ns and clk_ring 0.16 ns late
+    # (top_final_14), so each round is judged on legal places.
+    detailed_placement
     estimate_parasitics -placement
   }
 }
