@@ -31,29 +31,29 @@ Hand-off views
    * - ``cse_pair_func.sdc``, ``cse_pair_shift.sdc``, ``cse_top_func.sdc``, ``cse_top_shift.sdc``
      - constraints of each mode
 
-The Liberty views are written from the final database, one corner a session, because with several corners loaded the fast view takes the slow clock-to-output. They are written from the flow's SDC without its driving cells, so the chip's own clock drivers are not counted twice. That SDC bounds the partition's 16 lockup latches to no borrow (``set_max_time_borrow 0``), so each arc from ``clk_core`` or ``clk_bx`` to ``scan_out`` is the latch's own path from the falling edge. In the slow view of ``pair_views_10`` these arcs are 2.30 to 2.63 ns from ``clk_core`` and 2.94 ns from ``clk_bx`` (``scan_out[1]``) at the smallest load. Without the bound, the timer starts the unconstrained path through the latch with the latch's whole borrow window, and the first views of ``pair_final_09`` carried 14.38 ns from ``clk_bx`` to ``scan_out[1]``. The partition's views and SPEF files are copies of those in ``build/cse_pair/views``, on which the top was built. The top's views are written with the partition's view of the same corner loaded for each instance. The slow and typical views use the kit's corners, and the fast view combines the standard cells at -40 C with the SRAMs' fast view at -55 C.
+The Liberty views are written from the final database, one corner a session, because with several corners loaded the fast view takes the slow clock-to-output. They are written from the flow's SDC without its driving cells, so the chip's own clock drivers are not counted twice. That SDC bounds the partition's 16 lockup latches to no borrow (``set_max_time_borrow 0``), so each arc from ``clk_core`` or ``clk_bx`` to ``scan_out`` is the latch's own path from the falling edge. In the slow view of ``pair_final_11`` these arcs are 2.27 to 2.52 ns from ``clk_core`` and 2.58 ns from ``clk_bx`` (``scan_out[1]``) at the smallest load. Without the bound, the timer starts the unconstrained path through the latch with the latch's whole borrow window, and the first views of ``pair_final_09`` carried 14.38 ns from ``clk_bx`` to ``scan_out[1]``. The partition's views and SPEF files are copies of those in ``build/cse_pair/views``, from which the top is built. The top's views are written with the partition's view of the same corner loaded for each instance. The slow and typical views use the kit's corners, and the fast view combines the standard cells at -40 C with the SRAMs' fast view at -55 C.
 
-Each SPEF file is the flow's extraction of the final database with the kit's nominal rules. The slow file carries a capacitance unit of 1.12 pF and the fast file one of 0.88 pF, which scales ground and coupling capacitance alike, as the sign-off's extraction does. For ``pair_final_10`` and ``top_final_14`` the hand-off files equal the sign-off's at every corner, apart from the date line. The top's SPEF holds no partition wiring, so flat timing reads the partition's SPEF into each of ``u_pair0`` to ``u_pair3``. Fill cells have no signal pin and no device, so both netlists leave them out, as the sign-off's own netlists do.
+Each SPEF file is the flow's extraction of the final database with the kit's nominal rules. The slow file carries a capacitance unit of 1.12 pF and the fast file one of 0.88 pF, which scales ground and coupling capacitance alike, as the sign-off's extraction does. For ``pair_final_11`` and ``top_final_14`` the hand-off files equal the sign-off's at every corner, apart from the date line. The top's SPEF holds no partition wiring, so flat timing reads the partition's SPEF into each of ``u_pair0`` to ``u_pair3``. Fill cells have no signal pin and no device, so both netlists leave them out, as the sign-off's own netlists do.
 
-The SDC files are the effective constraints, written by ``write_sdc`` once the final database and the SPEF of all three corners are read. The sources in ``constraints`` count every port budget from the mean clock arrival at the block's registers, through a helper script of the sign-off machine. In the hand-off that arrival is fixed as ``-reference_pin`` of one register, the one nearest the mean at all three corners together. For ``pair_final_07`` that register's arrival is within 0.011 ns of the mean at every corner. For the hand-off of ``pair_final_10`` this figure has not been measured again. The sign-off picks its register at each corner alone and writes its own effective SDC of each mode and corner under its output folder, as ``timing/func/slow_1p08V_125C/effective.sdc``. ``write_sdc`` keeps no comments, so the reason for every exception is in the source files and in *Timing constraints of cse_pair and cse_top*.
+The SDC files are the effective constraints, written by ``write_sdc`` once the final database and the SPEF of all three corners are read. The sources in ``constraints`` count every port budget from the mean clock arrival at the block's registers, through a helper script of the sign-off machine. In the hand-off that arrival is fixed as ``-reference_pin`` of one register, the one nearest the mean at all three corners together. In the hand-off of ``pair_final_11`` the reference pins are ``scan_lockup_6/GATE_N`` for ``clk_core``, ``u_pair_capture.source_word[48]`` for ``clk_bx`` and ``u_row_merge.lane[0].entry[2].entry_box[8]`` for ``clk_scan``, and each arrives within 0.003 ns of the sign-off's mean at every corner. The sign-off picks its register at each corner alone and writes its own effective SDC of each mode and corner under its output folder, as ``timing/func/slow_1p08V_125C/effective.sdc``. ``write_sdc`` keeps no comments, so the reason for every exception is in the source files and in *Timing constraints of cse_pair and cse_top*.
 
 Accuracy of the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make measure-views`` times the partition's slow and fast views, each alone in a wrapper with the partition's ports, against flat timing of the partition's netlist with the sign-off's parasitics. Both sides read the ``func`` constraints, with every port budget turned into a delay from the clock port by the reference register's arrival in flat timing. For each port with a budget, the worst setup and the worst hold slack through it are compared. The check fails where the two differ by more than 50 ps, the hold uncertainty, since a larger error can hide a whole hold allowance at the top. ``make measure-views-bad`` times the fast view at the slow corner, which must fail.
 
-The views of ``pair_final_10`` (as written in ``pair_views_10``) give the differences below, against flat timing with the sign-off's parasitics of ``pair_final_10``. A positive difference is a view more optimistic than flat timing.
+The views of ``pair_final_11`` give the differences below, against flat timing with the sign-off's parasitics of ``pair_final_11``. A positive difference is a view more optimistic than flat timing.
 
 ======  =====  ============================  ==========================
 corner  check  with the SDC's derates (ns)   without derates (ns)
 ======  =====  ============================  ==========================
-slow    setup  +0.130 (``cfg_wdata[7]``)     +0.069 (``cfg_rdata[6]``)
-slow    hold   +0.185 (``fe_word[35]``)      -0.067 (``stub_word[57]``)
-fast    setup  +0.060 (``cfg_addr[0]``)      +0.017 (``cfg_rdata[6]``)
-fast    hold   +0.066 (``cfg_addr[4]``)      -0.015 (``cfg_rdata[6]``)
+slow    setup  +0.159 (``cfg_wdata[7]``)     +0.064 (``cfg_rdata[14]``)
+slow    hold   +0.205 (``fe_word[70]``)      -0.060 (``cfg_rdata[14]``)
+fast    setup  +0.065 (``cfg_wdata[7]``)     +0.018 (``cfg_rdata[14]``)
+fast    hold   +0.069 (``fe_word[70]``)      -0.017 (``cfg_rdata[14]``)
 ======  =====  ============================  ==========================
 
-These views fail the check. OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it writes the view, so the setup and hold checks at the inputs carry no on-chip variation of the partition's clock tree and input paths. Timed through the view, the inputs' setup and hold slack is up to 0.185 ns better at the slow corner and 0.066 ns better at the fast corner than in flat timing. Without the derates the views differ by at most 0.069 ns, at the outputs, because they are written with an ideal transition at the clock pins. The top's timing through these views is therefore not its sign-off, and the partitions' boundary paths are judged by flat timing (``make measure-flat``), which meets hold at every corner on ``top_final_14``. The top keeps 0.3 ns of hold slack at the partitions' inputs at global routing. The views of ``pair_final_07`` differed by up to 0.166 ns in the same way, and their fast view timed at the slow corner by up to 1.787 ns.
+These views fail the check. OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it writes the view, so the setup and hold checks at the inputs carry no on-chip variation of the partition's clock tree and input paths. Timed through the view, the inputs' setup and hold slack is up to 0.205 ns better at the slow corner and 0.069 ns better at the fast corner than in flat timing. Without the derates the views differ by at most 0.064 ns, at the outputs, because they are written with an ideal transition at the clock pins. The top's timing through these views is therefore not its sign-off, and the partitions' boundary paths are judged by flat timing (``make measure-flat``), which meets hold at every corner on ``top_final_14``. The top keeps 0.3 ns of hold slack at the partitions' inputs at global routing. The views of ``pair_final_10`` differed by up to 0.185 ns in the same way and those of ``pair_final_07`` by up to 0.166 ns, and the fast view of ``pair_final_07`` timed at the slow corner differed by up to 1.787 ns.
 
 Outlines and placement
 ----------------------
@@ -62,7 +62,7 @@ Outlines and placement
 block         outline (um)            placement                                                   run
 ============  ======================  ==========================================================  ==============
 ``cse_top``   1474.08 x 5322.24       R0 on the chip, west edge towards the e-link receivers      ``top_final_14``
-``cse_pair``  822.72 x 1307.88        R0, lower-left corners at x 15.84 um and y 15.12, 1343.16,  ``pair_final_10``,
+``cse_pair``  822.72 x 1307.88        R0, lower-left corners at x 15.84 um and y 15.12, 1343.16,  ``pair_final_11``,
                                       2671.20 and 3999.24 um (``u_pair0`` to ``u_pair3``)         ``top_final_14``
 ============  ======================  ==========================================================  ==============
 
@@ -113,7 +113,7 @@ The clock, front-end, fast-command and ``scan_in`` pins are 0.3 x 0.6 um, and th
 Pins of cse_pair
 ~~~~~~~~~~~~~~~~
 
-Positions are pin centres from the partition's lower-left corner in the LEF of ``pair_final_10``. The clock, ``fe_word`` and scan pins are 0.3 x 0.6 um, and the others 0.72 um long and 0.2 um wide.
+Positions are pin centres from the partition's lower-left corner in the LEF of ``pair_final_11``. The clock, ``fe_word`` and scan pins are 0.3 x 0.6 um, and the others 0.72 um long and 0.2 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,7 @@ Both levels have one supply, ``VDD`` and ``VSS``, and every SRAM's ``VDDARRAY`` 
      - supply pins
      - grid that must join them
    * - ``cse_pair``
-     - 27 ``VDD`` and 27 ``VSS`` TopMetal1 straps, vertical, 2.2 um wide, 29.64 um apart on each net, alternating, from y 10.7 to 1297.2 um (``pair_final_10``)
+     - 27 ``VDD`` and 27 ``VSS`` TopMetal1 straps, vertical, 2.2 um wide, 29.64 um apart on each net, alternating, from y 10.7 to 1297.2 um (``pair_final_11``)
      - The top's TopMetal2 straps cross every partition and are joined to each TopMetal1 pin they cross.
    * - ``cse_top``
      - 70 ``VDD`` and 70 ``VSS`` TopMetal2 straps, horizontal, 4.0 um wide, 75.6 um apart on each net, alternating, from x 3.84 to 1470.24 um (``top_final_14``)
@@ -179,28 +179,28 @@ The static IR-drop limit of 3% per rail is shared out between the two levels, be
 ============  ======  =========  ==========================  =================
 level         share   at 1.20 V  measured at typical         run
 ============  ======  =========  ==========================  =================
-``cse_pair``  1.5%    18.0 mV    0.803 mV (0.067%), VDD      ``pair_final_10``
+``cse_pair``  1.5%    18.0 mV    0.830 mV (0.069%), VDD      ``pair_final_11``
 ``cse_top``   1.5%    18.0 mV    0.807 mV (0.067%), VSS      ``top_final_14``
 ============  ======  =========  ==========================  =================
 
-Each figure is the worse rail of the level. The other rail drops 0.717 mV (``VSS``) in the partition and 0.716 mV (``VDD``) at the top. Each level's drop is measured by its sign-off from its own supply pins, so neither figure includes the drop in the chip's grid up to the top's strap ends.
+Each figure is the worse rail of the level. The other rail drops 0.772 mV (``VSS``) in the partition and 0.716 mV (``VDD``) at the top. Each level's drop is measured by its sign-off from its own supply pins, so neither figure includes the drop in the chip's grid up to the top's strap ends.
 
 Clocks
 ------
 
-``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The trees are built to keep ``clk_bx`` within 0.3 ns of ``clk_core`` at the crossing flops, against a limit of 0.4 ns, so the chip must keep the difference between the two ports within 0.1 ns. The partition's crossing flops differ by at most 0.141 ns at the slow corner, as measured on the layout of ``pair_final_09``, which ``pair_final_10`` repeats. The top's crossing flops do not yet meet the limit: in ``top_final_14`` the worst pair, from the lockup latch ``scan_lockup_1`` to the fast-command register ``u_fcmd.bx_tag[0]``, differs by 0.521 ns at the slow corner and 0.282 ns at the typical corner. ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
+``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The trees are built to keep ``clk_bx`` within 0.3 ns of ``clk_core`` at the crossing flops, against a limit of 0.4 ns, so the chip must keep the difference between the two ports within 0.1 ns. The partition's crossing flops differ by at most 0.086 ns at the slow corner, as measured on the layout of ``pair_final_11``. The top's crossing flops do not yet meet the limit: in ``top_final_14`` the worst pair, from the lockup latch ``scan_lockup_1`` to the fast-command register ``u_fcmd.bx_tag[0]``, differs by 0.521 ns at the slow corner and 0.282 ns at the typical corner. ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
 
-The partition's Liberty views carry the latency from each clock pin to the registers as minimum and maximum clock-tree paths. The figures below are the rising edges of the views of ``pair_final_10``, and the falling edges are up to 0.14 ns later.
+The partition's Liberty views carry the latency from each clock pin to the registers as minimum and maximum clock-tree paths. The figures below are the rising edges of the views of ``pair_final_11``, and the falling edges are up to 0.13 ns later.
 
 ===========  =======================  =======================  =======================
 view         ``clk_core`` (ns)        ``clk_bx`` (ns)          ``clk_scan`` (ns)
 ===========  =======================  =======================  =======================
-slow         1.509 to 1.946           1.650 to 1.764           1.706 to 2.143
-typical      0.962 to 1.271           1.049 to 1.135           1.089 to 1.398
-fast         0.662 to 0.896           0.723 to 0.791           0.753 to 0.987
+slow         1.441 to 1.866           1.667 to 1.759           1.657 to 2.082
+typical      0.923 to 1.216           1.060 to 1.110           1.066 to 1.359
+fast         0.635 to 0.867           0.729 to 0.766           0.739 to 0.971
 ===========  =======================  =======================  =======================
 
-The ``clk_core`` range includes the SRAM clock pins, which are tapped ahead of the registers. The pin capacitance, from the fast view to the slow one, is 0.072 to 0.090 pF for ``clk_core``, 0.073 to 0.092 pF for ``clk_bx`` and 0.073 to 0.085 pF for ``clk_scan``. With the sign-off extraction, the sign-off of ``pair_final_10`` gives a clock latency of 2.175 ns and a skew of 0.298 ns, and its port registers' mean arrival, from which the partition's budgets count, is 1.989, 1.258 and 0.847 ns for ``clk_core`` and 1.893, 1.188 and 0.801 ns for ``clk_bx`` at the slow, typical and fast corners.
+The ``clk_core`` range includes the SRAM clock pins, which are tapped ahead of the registers. The pin capacitance, from the fast view to the slow one, is 0.059 to 0.073 pF for ``clk_core``, 0.079 to 0.099 pF for ``clk_bx`` and 0.094 to 0.112 pF for ``clk_scan``. With the sign-off extraction, the sign-off of ``pair_final_11`` gives a clock latency of 2.160 ns and a skew of 0.274 ns, and its port registers' mean arrival, from which the partition's budgets count, is 1.886, 1.198 and 0.810 ns for ``clk_core`` and 1.902, 1.192 and 0.801 ns for ``clk_bx`` at the slow, typical and fast corners.
 
 The top's Liberty views of ``top_final_14`` have not been written yet. The sign-off of ``top_final_14`` gives 3.043 ns of clock latency and 0.750 ns of skew, both over the limits of 3.0 ns and 0.6 ns per level. The project's own measurement of the same layout gives the slow-corner figures below, in which every insertion delay is over its limit and so is the skew of ``clk_core`` and ``clk_scan``. Insertion delay is the latest late arrival, and skew is taken between arrivals midway between early and late, so the derates cancel. At the typical and fast corners every figure is within its limit, the worst being 2.141 ns and 0.403 ns (``clk_scan`` at the typical corner).
 
@@ -271,7 +271,7 @@ The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shift
 ===================  =========================================================  ================================  ===============
 segment              flops                                                      lockup latches                    run
 ===================  =========================================================  ================================  ===============
-each partition       2,472 in all, 124 in chain 1 (``clk_bx``) and 156 to 158   one before each ``scan_out``      ``pair_final_10``
+each partition       2,478 in all, 124 in chain 1 (``clk_bx``) and 156 to 158   one before each ``scan_out``      ``pair_final_11``
                      in every other chain (``clk_core``)
 top's own            3,373 in all, 210 to 213 a chain                           up to three a chain, 13 in all    ``top_final_14``
 whole chain          13,261 in all, 707 (chain 1) to 843 (chain 15)             4 to 7 a chain                    ``top_final_14``

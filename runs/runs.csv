@@ -71,3 +71,6 @@ top_grt_14,cse_top,global route,clk_core,0.014,0.0,0.013,2,n/a,497233,,"as top_g
 top_route_14,cse_top,detailed route and eco,clk_core,0.365,0.0,0.052,2,0,,,"routed +0.386 / -0.006 (flow extraction, 0 markers); eco 419 delay cells at macro inputs, 914 nets routed again, kept; antenna rounds 4, 2, 1, then the scan_in[4] port buffer resized"
 top_final_14,cse_top,final (sign-off),clk_core,0.365,0.0,0.052,n/a,11264,511312,16.3,"26 checks pass: slack, electrical, antenna, routing, grid, IR, crossings, clocks, exceptions, equivalence, gate-level, bench; LVS open only inside cse_pair; mutants 24 of 30; DRC markers all of the Metal1 pin grid rule inside the kit's SRAMs within the partitions"
 pair_final_10,cse_pair,final (sign-off),clk_core,-0.371,-18.5,0.057,n/a,0,408445,56.5,"built again by make (flow of 0c4aa0f, with the landing commit's eco and antenna stages): layout views equal to pair_final_09's; setup the only miss"
+pair_merge_11a,cse_pair,clock tree,clk_core,0.001,0.0,0.041,n/a,n/a,,,"e343ac5, overlap hits registered a cycle ahead: placement -0.126 ns; the worst path moved to the box chain after the step select; stopped in global route for the box tree"
+pair_merge_11b,cse_pair,detailed placement,clk_core,-0.150,-8.8,,n/a,n/a,,,"f457b77, box tree: the current run's valid bit reached the tree at 3.4 ns through the step select's fanout; stopped in the clock tree stage"
+pair_final_11,cse_pair,final (sign-off),clk_core,0.079,0.0,0.030,948,0,391976,,"0486427, selects from registered hits of taken runs: clock tree +0.003, global route -0.158, routed +0.079 / +0.025 with the eco keeping it; SIGNOFF PASS, 29 checks"
