@@ -3,7 +3,7 @@ Integration of cse_top and cse_pair
 
 ``cse_top`` is the cluster-and-stub engine of the concentrator as one hard block. It contains four ``cse_pair`` partitions in a column along its west edge and, in a strip along its east edge, the merge, the frame buffers, the formatter and the ring controller. Front-end words enter on the west edge, stub frames leave on the east edge, and the register ring and the scan ports are on the north edge. The partition is itself a hard block, built once and placed four times in R0. The chip team places ``cse_top``, the top's own flow places ``cse_pair``, and flat timing reads the views of both, so both blocks are described here.
 
-Neither level is signed off. The partition's sign-off of ``pair_final_10`` passes every check but setup, which it misses by 0.371 ns at the slow corner on 151 of 5,222 endpoints, the worst of them through the one-cycle label merge of a row-merge lane. Its hold slack is 0.057 ns. The top's sign-off of ``top_final_14``, built on the partition views of ``pair_views_10``, meets setup by 0.365 ns and hold by 0.052 ns in both modes at every corner, and passes the routing, antenna, grid, IR-drop, electrical, clock, crossing, equivalence and gate-level checks. Its LVS is open only inside the partition's cell, which counts as clean once the partition itself signs off, and its mutants are caught 24 of 30 against a bar of 26. The kit's DRC deck on its GDS breaks one rule, Metal1 pin shapes off the 5 nm grid (11,264 markers), and every marker lies inside the kit's SRAM cells within the partitions, which the partition's own DRC takes as black boxes. Each figure names the run that made it.
+The partition is signed off and the top is not. The partition's sign-off of ``pair_final_11`` passes every check (SIGNOFF PASS), with setup slack of 0.079 ns and hold slack of 0.030 ns. The top's sign-off of ``top_final_16``, built on the partition's views of ``pair_final_11``, meets setup by 0.249 ns and hold by 0.051 ns in both modes at every corner, and passes the kit's DRC deck and LVS (with the partition's cell taken from the partition's own passing run), levels, routing, antenna, grid, IR-drop, clock, crossing, equivalence and gate-level checks. Two items stay open: its mutants are caught 24 of 30 against a bar of 26, and one frame-buffer SRAM output, ``u_buffer.g_buffer[0].u_sram.u_macro/A_DOUT[60]``, drives 66.02 fF against its limit of 64 fF. Each figure names the run that made it.
 
 Hand-off views
 --------------
@@ -33,7 +33,7 @@ Hand-off views
 
 The Liberty views are written from the final database, one corner a session, because with several corners loaded the fast view takes the slow clock-to-output. They are written from the flow's SDC without its driving cells, so the chip's own clock drivers are not counted twice. That SDC bounds the partition's 16 lockup latches to no borrow (``set_max_time_borrow 0``), so each arc from ``clk_core`` or ``clk_bx`` to ``scan_out`` is the latch's own path from the falling edge. In the slow view of ``pair_final_11`` these arcs are 2.27 to 2.52 ns from ``clk_core`` and 2.58 ns from ``clk_bx`` (``scan_out[1]``) at the smallest load. Without the bound, the timer starts the unconstrained path through the latch with the latch's whole borrow window, and the first views of ``pair_final_09`` carried 14.38 ns from ``clk_bx`` to ``scan_out[1]``. The partition's views and SPEF files are copies of those in ``build/cse_pair/views``, from which the top is built. The top's views are written with the partition's view of the same corner loaded for each instance. The slow and typical views use the kit's corners, and the fast view combines the standard cells at -40 C with the SRAMs' fast view at -55 C.
 
-Each SPEF file is the flow's extraction of the final database with the kit's nominal rules. The slow file carries a capacitance unit of 1.12 pF and the fast file one of 0.88 pF, which scales ground and coupling capacitance alike, as the sign-off's extraction does. For ``pair_final_11`` and ``top_final_14`` the hand-off files equal the sign-off's at every corner, apart from the date line. The top's SPEF holds no partition wiring, so flat timing reads the partition's SPEF into each of ``u_pair0`` to ``u_pair3``. Fill cells have no signal pin and no device, so both netlists leave them out, as the sign-off's own netlists do.
+Each SPEF file is the flow's extraction of the final database with the kit's nominal rules. The slow file carries a capacitance unit of 1.12 pF and the fast file one of 0.88 pF, which scales ground and coupling capacitance alike, as the sign-off's extraction does. For ``pair_final_11`` and ``top_final_16`` the hand-off files equal the sign-off's at every corner, apart from the date line. The top's SPEF holds no partition wiring, so flat timing reads the partition's SPEF into each of ``u_pair0`` to ``u_pair3``. Fill cells have no signal pin and no device, so both netlists leave them out, as the sign-off's own netlists do.
 
 The SDC files are the effective constraints, written by ``write_sdc`` once the final database and the SPEF of all three corners are read. The sources in ``constraints`` count every port budget from the mean clock arrival at the block's registers, through a helper script of the sign-off machine. In the hand-off that arrival is fixed as ``-reference_pin`` of one register, the one nearest the mean at all three corners together. In the hand-off of ``pair_final_11`` the reference pins are ``scan_lockup_6/GATE_N`` for ``clk_core``, ``u_pair_capture.source_word[48]`` for ``clk_bx`` and ``u_row_merge.lane[0].entry[2].entry_box[8]`` for ``clk_scan``, and each arrives within 0.003 ns of the sign-off's mean at every corner. The sign-off picks its register at each corner alone and writes its own effective SDC of each mode and corner under its output folder, as ``timing/func/slow_1p08V_125C/effective.sdc``. ``write_sdc`` keeps no comments, so the reason for every exception is in the source files and in *Timing constraints of cse_pair and cse_top*.
 
@@ -53,7 +53,7 @@ fast    setup  +0.065 (``cfg_wdata[7]``)     +0.018 (``cfg_rdata[14]``)
 fast    hold   +0.069 (``fe_word[70]``)      -0.017 (``cfg_rdata[14]``)
 ======  =====  ============================  ==========================
 
-These views fail the check. OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it writes the view, so the setup and hold checks at the inputs carry no on-chip variation of the partition's clock tree and input paths. Timed through the view, the inputs' setup and hold slack is up to 0.205 ns better at the slow corner and 0.069 ns better at the fast corner than in flat timing. Without the derates the views differ by at most 0.064 ns, at the outputs, because they are written with an ideal transition at the clock pins. The top's timing through these views is therefore not its sign-off, and the partitions' boundary paths are judged by flat timing (``make measure-flat``), which meets hold at every corner on ``top_final_14``. The top keeps 0.3 ns of hold slack at the partitions' inputs at global routing. The views of ``pair_final_10`` differed by up to 0.185 ns in the same way and those of ``pair_final_07`` by up to 0.166 ns, and the fast view of ``pair_final_07`` timed at the slow corner differed by up to 1.787 ns.
+These views fail the check. OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it writes the view, so the setup and hold checks at the inputs carry no on-chip variation of the partition's clock tree and input paths. Timed through the view, the inputs' setup and hold slack is up to 0.205 ns better at the slow corner and 0.069 ns better at the fast corner than in flat timing. Without the derates the views differ by at most 0.064 ns, at the outputs, because they are written with an ideal transition at the clock pins. The top's timing through these views is therefore not its sign-off, and the partitions' boundary paths are judged by flat timing (``make measure-flat``), which meets setup and hold at every corner on ``pair_final_11`` and ``top_final_16``. The top keeps 0.3 ns of hold slack at the partitions' inputs at global routing. The views of ``pair_final_10`` differed by up to 0.185 ns in the same way and those of ``pair_final_07`` by up to 0.166 ns, and the fast view of ``pair_final_07`` timed at the slow corner differed by up to 1.787 ns.
 
 Outlines and placement
 ----------------------
@@ -61,9 +61,9 @@ Outlines and placement
 ============  ======================  ==========================================================  ==============
 block         outline (um)            placement                                                   run
 ============  ======================  ==========================================================  ==============
-``cse_top``   1474.08 x 5322.24       R0 on the chip, west edge towards the e-link receivers      ``top_final_14``
+``cse_top``   1474.08 x 5322.24       R0 on the chip, west edge towards the e-link receivers      ``top_final_16``
 ``cse_pair``  822.72 x 1307.88        R0, lower-left corners at x 15.84 um and y 15.12, 1343.16,  ``pair_final_11``,
-                                      2671.20 and 3999.24 um (``u_pair0`` to ``u_pair3``)         ``top_final_14``
+                                      2671.20 and 3999.24 um (``u_pair0`` to ``u_pair3``)         ``top_final_16``
 ============  ======================  ==========================================================  ==============
 
 The partitions are 20.16 um apart, and the channels between them hold no cells or rows. A band of rows 12 um wide, between the west edge of the core and the column, holds the port buffers and antenna diodes of the west inputs.
@@ -71,7 +71,7 @@ The partitions are 20.16 um apart, and the channels between them hold no cells o
 Pins of cse_top
 ~~~~~~~~~~~~~~~
 
-The clock, front-end, fast-command and ``scan_in`` pins are 0.3 x 0.6 um, and the others 0.72 um long and 0.2 um wide. Positions are pin centres from the die's lower-left corner in ``top_final_14``.
+The clock, front-end, fast-command and ``scan_in`` pins are 0.3 x 0.6 um, and the others 0.72 um long and 0.2 um wide. Positions are pin centres from the die's lower-left corner in ``top_final_16``.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ Positions are pin centres from the partition's lower-left corner in the LEF of `
 Blockages and halos
 -------------------
 
-The partition's LEF obstructs Metal1 to TopMetal1 over the whole outline apart from the pins, so the top routes no wire over a partition, and Metal1 to Metal5 are its only signal layers. Inside the partition every SRAM has a halo of 10 um in which rows are cut. At the top, rows lie only in the west band (x 3.84 to 15.84 um) and in the strip east of the column (from x 838.56 um), over the whole height of the core, so no partition or channel holds a row. Each frame buffer has a placement blockage reaching 10 um beyond its outline, and the rows beside the buffers end at x 1268.16 um, short of that blockage at x 1268.72 um, so that their Metal1 rails stay off the buffers. The core keeps a margin of 3.84 um to the west and east die edges and 15.12 um to the south and north edges (``top_final_14``). The top routes its signals on Metal1 to Metal5 and its grid on TopMetal1 and TopMetal2, so the chip must route nothing over its outline. ``make handoff-top`` writes the top's LEF, which carries that obstruction.
+The partition's LEF obstructs Metal1 to TopMetal1 over the whole outline apart from the pins, so the top routes no wire over a partition, and Metal1 to Metal5 are its only signal layers. Inside the partition every SRAM has a halo of 10 um in which rows are cut. At the top, rows lie only in the west band (x 3.84 to 15.84 um) and in the strip east of the column (from x 838.56 um), over the whole height of the core, so no partition or channel holds a row. Each frame buffer has a placement blockage reaching 10 um beyond its outline, and the rows beside the buffers end at x 1268.16 um, short of that blockage at x 1268.72 um, so that their Metal1 rails stay off the buffers. The core keeps a margin of 3.84 um to the west and east die edges and 15.12 um to the south and north edges (``top_final_16``). The top routes its signals on Metal1 to Metal5 and its grid on TopMetal1 and TopMetal2, so the chip must route nothing over its outline. ``make handoff-top`` writes the top's LEF, which carries that obstruction.
 
 Power
 -----
@@ -169,7 +169,7 @@ Both levels have one supply, ``VDD`` and ``VSS``, and every SRAM's ``VDDARRAY`` 
      - 27 ``VDD`` and 27 ``VSS`` TopMetal1 straps, vertical, 2.2 um wide, 29.64 um apart on each net, alternating, from y 10.7 to 1297.2 um (``pair_final_11``)
      - The top's TopMetal2 straps cross every partition and are joined to each TopMetal1 pin they cross.
    * - ``cse_top``
-     - 70 ``VDD`` and 70 ``VSS`` TopMetal2 straps, horizontal, 4.0 um wide, 75.6 um apart on each net, alternating, from x 3.84 to 1470.24 um (``top_final_14``)
+     - 70 ``VDD`` and 70 ``VSS`` TopMetal2 straps, horizontal, 4.0 um wide, 75.6 um apart on each net, alternating, from x 3.84 to 1470.24 um (``top_final_16``)
      - The chip's grid must join every strap at its west or east end on TopMetal2, which is the kit's highest metal.
 
 Inside the partition the grid is made of Metal1 followpins, Metal5 horizontal straps (1.6 um wide, a ``VDD`` and ``VSS`` pair every 75.6 um) and the TopMetal1 straps, and the rotated SRAMs' Metal4 supply pins are reached from TopMetal1 by stacked vias. At the top, Metal1 followpins and TopMetal1 vertical straps (2.2 um wide, a pair every 29.64 um) run in the strip and the west band, and Metal5 carries no strap, so that it stays free for signals over the frame buffers.
@@ -180,15 +180,15 @@ The static IR-drop limit of 3% per rail is shared out between the two levels, be
 level         share   at 1.20 V  measured at typical         run
 ============  ======  =========  ==========================  =================
 ``cse_pair``  1.5%    18.0 mV    0.830 mV (0.069%), VDD      ``pair_final_11``
-``cse_top``   1.5%    18.0 mV    0.807 mV (0.067%), VSS      ``top_final_14``
+``cse_top``   1.5%    18.0 mV    0.820 mV (0.068%), VSS      ``top_final_16``
 ============  ======  =========  ==========================  =================
 
-Each figure is the worse rail of the level. The other rail drops 0.772 mV (``VSS``) in the partition and 0.716 mV (``VDD``) at the top. Each level's drop is measured by its sign-off from its own supply pins, so neither figure includes the drop in the chip's grid up to the top's strap ends.
+Each figure is the worse rail of the level. The other rail drops 0.772 mV (``VSS``) in the partition and 0.730 mV (``VDD``) at the top. Each level's drop is measured by its sign-off from its own supply pins, so neither figure includes the drop in the chip's grid up to the top's strap ends.
 
 Clocks
 ------
 
-``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The trees are built to keep ``clk_bx`` within 0.3 ns of ``clk_core`` at the crossing flops, against a limit of 0.4 ns, so the chip must keep the difference between the two ports within 0.1 ns. The partition's crossing flops differ by at most 0.086 ns at the slow corner, as measured on the layout of ``pair_final_11``. The top's crossing flops do not yet meet the limit: in ``top_final_14`` the worst pair, from the lockup latch ``scan_lockup_1`` to the fast-command register ``u_fcmd.bx_tag[0]``, differs by 0.521 ns at the slow corner and 0.282 ns at the typical corner. ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
+``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The trees are built to keep ``clk_bx`` within 0.3 ns of ``clk_core`` at the crossing flops, against a limit of 0.4 ns, so the chip must keep the difference between the two ports within 0.1 ns. The partition's crossing flops differ by at most 0.086 ns at the slow corner, as measured on the layout of ``pair_final_11``. The top's crossing flops do not yet meet the limit: in ``top_final_16`` the worst pair, from the lockup latch ``scan_lockup_1`` to the fast-command register ``u_fcmd.bx_tag[0]``, differs by 0.423 ns at the slow corner, and the worst at the typical corner by 0.219 ns (0.521 and 0.282 ns in ``top_final_14``). ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
 
 The partition's Liberty views carry the latency from each clock pin to the registers as minimum and maximum clock-tree paths. The figures below are the rising edges of the views of ``pair_final_11``, and the falling edges are up to 0.13 ns later.
 
@@ -202,15 +202,15 @@ fast         0.635 to 0.867           0.729 to 0.766           0.739 to 0.971
 
 The ``clk_core`` range includes the SRAM clock pins, which are tapped ahead of the registers. The pin capacitance, from the fast view to the slow one, is 0.059 to 0.073 pF for ``clk_core``, 0.079 to 0.099 pF for ``clk_bx`` and 0.094 to 0.112 pF for ``clk_scan``. With the sign-off extraction, the sign-off of ``pair_final_11`` gives a clock latency of 2.160 ns and a skew of 0.274 ns, and its port registers' mean arrival, from which the partition's budgets count, is 1.886, 1.198 and 0.810 ns for ``clk_core`` and 1.902, 1.192 and 0.801 ns for ``clk_bx`` at the slow, typical and fast corners.
 
-The top's Liberty views of ``top_final_14`` have not been written yet. The sign-off of ``top_final_14`` gives 3.043 ns of clock latency and 0.750 ns of skew, both over the limits of 3.0 ns and 0.6 ns per level. The project's own measurement of the same layout gives the slow-corner figures below, in which every insertion delay is over its limit and so is the skew of ``clk_core`` and ``clk_scan``. Insertion delay is the latest late arrival, and skew is taken between arrivals midway between early and late, so the derates cancel. At the typical and fast corners every figure is within its limit, the worst being 2.141 ns and 0.403 ns (``clk_scan`` at the typical corner).
+The top's Liberty views of ``top_final_16`` are written by ``make handoff-top``. The project's own measurement of that layout gives the slow-corner figures below, in which the insertion delay of ``clk_core``, ``clk_bx`` and ``clk_scan`` and the skew of ``clk_core`` and ``clk_scan`` are over their limits of 3.0 ns and 0.6 ns per level. Insertion delay is the latest late arrival, and skew is taken between arrivals midway between early and late, so the derates cancel. The sign-off's own clock check of the top passes.
 
 ============  =========  =====================  ==========
 clock         mode       insertion delay (ns)   skew (ns)
 ============  =========  =====================  ==========
-``clk_core``  ``func``   3.028                  0.621
-``clk_bx``    ``func``   3.171                  0.004
-``clk_ring``  ``func``   3.233                  0.065
-``clk_scan``  ``shift``  3.448                  0.720
+``clk_core``  ``func``   3.051                  0.649
+``clk_bx``    ``func``   3.059                  0.004
+``clk_ring``  ``func``   2.948                  0.062
+``clk_scan``  ``shift``  3.373                  0.649
 ============  =========  =====================  ==========
 
 Port budgets
@@ -273,11 +273,11 @@ segment              flops                                                      
 ===================  =========================================================  ================================  ===============
 each partition       2,478 in all, 124 in chain 1 (``clk_bx``) and 156 to 158   one before each ``scan_out``      ``pair_final_11``
                      in every other chain (``clk_core``)
-top's own            3,373 in all, 210 to 213 a chain                           up to three a chain, 13 in all    ``top_final_14``
-whole chain          13,261 in all, 707 (chain 1) to 843 (chain 15)             4 to 7 a chain                    ``top_final_14``
+top's own            3,373 in all, 210 to 213 a chain                           up to three a chain, 13 in all    ``top_final_16``
+whole chain          13,285 in all, 707 (chain 1) to 843 (chain 15)             4 to 7 a chain                    ``top_final_16``
 ===================  =========================================================  ================================  ===============
 
-A load of the longest chain takes 843 cycles, 33.7 us at 25 MHz. No chain ends on a synchronizer's first stage, and in ``top_final_14`` every top chain ends on a ``clk_core`` flop.
+A load of the longest chain takes 843 cycles, 33.7 us at 25 MHz. No chain ends on a synchronizer's first stage, and in ``top_final_16`` every top chain ends on a ``clk_core`` flop.
 
 Patterns are shifted with ``scan_mode`` and ``scan_en`` at 1 and captured in ``func``, one clock domain at a time:
 

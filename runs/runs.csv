@@ -74,3 +74,5 @@ pair_final_10,cse_pair,final (sign-off),clk_core,-0.371,-18.5,0.057,n/a,0,408445
 pair_merge_11a,cse_pair,clock tree,clk_core,0.001,0.0,0.041,n/a,n/a,,,"e343ac5, overlap hits registered a cycle ahead: placement -0.126 ns; the worst path moved to the box chain after the step select; stopped in global route for the box tree"
 pair_merge_11b,cse_pair,detailed placement,clk_core,-0.150,-8.8,,n/a,n/a,,,"f457b77, box tree: the current run's valid bit reached the tree at 3.4 ns through the step select's fanout; stopped in the clock tree stage"
 pair_final_11,cse_pair,final (sign-off),clk_core,0.079,0.0,0.030,948,0,391976,,"0486427, selects from registered hits of taken runs: clock tree +0.003, global route -0.158, routed +0.079 / +0.025 with the eco keeping it; SIGNOFF PASS, 29 checks"
+top_final_15,cse_top,final (sign-off),clk_core,0.365,0.0,0.010,n/a,0,511312,16.3,"top_final_14's layout streamed again with pair_final_11's GDS and timed on its views: SIGNOFF OPEN, 29 checks pass, mutants open; DRC and LVS pass with the partition's cell taken from its passing run; not what make builds, since the top was placed on pair_final_10's views"
+top_final_16,cse_top,final (sign-off),clk_core,0.249,0.0,0.051,8,0,517451,,"make top-final on pair_final_11's views with the delay chains legalized in every round (743fe19): routed +0.338 / -0.028, eco +0.249 / +0.051 kept, three antenna rounds; 28 checks pass; one SRAM output at 66.02 fF against 64 and mutants 24 of 30 open; clk_ring insertion 2.948 ns, crossing 0.423 ns"

@@ -19,17 +19,17 @@ cse_pair,wire_length_um,1.86718e+06
 cse_top,bench_core_cycles_per_crossing,3
 cse_top,bench_crossings_lost,0
 cse_top,bench_latency_cycles,48
-cse_top,cell_area_um2,511312
+cse_top,cell_area_um2,517451
 cse_top,core_area_um2,7.76019e+06
 cse_top,die_area_um2,7.84541e+06
-cse_top,excepted_endpoints,2484
+cse_top,excepted_endpoints,2500
 cse_top,exceptions,29
-cse_top,hold_slack_ns,0.052037
+cse_top,hold_slack_ns,0.050854
 cse_top,max_delays_ns,173.264
 cse_top,multicycles,3
 cse_top,period_ns,8.316
-cse_top,power_mw,29.2282
-cse_top,setup_slack_ns,0.365115
+cse_top,power_mw,181.387
+cse_top,setup_slack_ns,0.24857
 cse_top,synth_cells,22621
-cse_top,timed_endpoints,16730
-cse_top,wire_length_um,3.12034e+06
+cse_top,timed_endpoints,16738
+cse_top,wire_length_um,3.1273e+06
