@@ -12,7 +12,7 @@ The partition is signed off, and the top is not: release 1.0 needs SIGNOFF PASS 
 
 The partition (`pair_final_11`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 29 checks, setup +0.079 ns and hold +0.030 ns. Its row merge registers the overlap compare of each merge step a cycle ahead from `segment_word`, which took the row and column comparators off the one-cycle path that missed setup by 0.371 ns in `pair_final_10` (`runs/pair_final_11_merge.rst`). Utilization is 54.24% against 52% and the project's tolerance of 2 points, because the core is held at the outline of the RTL freeze.
 
-The top (`top_final_16`, built by `make` on the partition's views) passes 28 of the sign-off's checks: setup +0.249 ns and hold +0.051 ns in both modes at every corner, the kit's DRC deck and LVS with the partition's cell taken from the partition's own passing run, levels, antennas, routing, grid, IR drop, crossings, clocks, exceptions, equivalence, the gate-level runs, the bench and coverage. Two items stay open in `signoff/pending`. The mutant check catches 24 of 30 against a bar of 26, and every survivor is shown unobservable at the top's ports by a proof or traced so. One frame-buffer SRAM output drives 66.02 fF against its limit of 64 fF, because the top's flow leaves its SRAM outputs to `repair_design`, which put the net's buffer about 250 um from the pin. Its clock delay chains are now legalized in every round of the balance, which took `clk_ring`'s registers under the 3.0 ns limit (`runs/top_final_16_delay_chains.rst`).
+The top (`top_final_16`, built by `make` on the partition's views) passes 28 of the sign-off's checks: setup +0.249 ns and hold +0.051 ns in both modes at every corner, the kit's DRC deck and LVS with the partition's cell taken from the partition's own passing run, levels, antennas, routing, grid, IR drop, crossings, clocks, exceptions, equivalence, the gate-level runs, the bench and coverage. Two items stay open in `signoff/pending`. The mutant check catches 24 of 30 against a bar of 26, and the pending row lists for each survivor the proof or trace that finds no change at the top's ports (one of them checked only to a depth of 20 cycles). One frame-buffer SRAM output drives 66.02 fF against its limit of 64 fF, because the top's flow leaves its SRAM outputs to `repair_design`, which put the net's buffer about 250 um from the pin. Its clock delay chains are now legalized in every round of the balance, which took `clk_ring`'s registers under the 3.0 ns limit (`runs/top_final_16_delay_chains.rst`).
 
 The project's own scripts (`make measure` on both final layouts) find flat setup and hold met in both modes at every corner (setup +0.079 ns, hold +0.036 ns), and hold buffers at 1.14% of the partition's cell area, 4.66% of the top's and 2.01% flat. The partition meets every clock target. The top's clock targets still miss by small margins: `clk_core` registers spread over 0.649 ns against 0.6 and reach 3.051 ns against 3.0, `clk_bx` reaches 3.059 ns, flat `clk_core` skew is 0.856 ns against 0.8, `clk_bx` against `clk_core` at the top's crossing flops differs by 0.423 ns against 0.4, and the trunk reaches the latest partition at 1.287 ns against the plan's 1.2. `make checks` (scan shift, capture and four-state) passes on both placed netlists. The hand-off views of both layouts were written by `make views`, and the partition's Liberty views still read its inputs up to 0.205 ns better than its own timing, because `write_timing_model` leaves the derates out (`make measure-views`).
 
