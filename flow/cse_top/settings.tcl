@@ -95,6 +95,10 @@ set top_register_latency 2.80
 # As compare-exchange networks they routed globally with an overflow of 7 at 0.55 and 0.45
 # (top_grt_11).
 set place_density 0.55
+# Each frame-buffer SRAM output drives a buffer of its own outside the halo, level with the pin, as
+# in the partition: left to repair, one data output took 66.02 fF against its 64 fF limit, with its
+# only buffer about 250 um from the pin (top_final_16).
+set macro_output_buffer sg13g2_buf_4
 # The merge and the frame selection are fenced at global placement as blocks stacked across the
 # strip under the frame buffers, since side by side their select lines overflowed the vertical
 # layers (top_grt_03). A lane at the partitions' edge stays free for the stub input and
