@@ -41,7 +41,11 @@ opt
 setundef -zero
 log_cmd abc {*}$abc_args
 
+# splitnets adds the new wires in the order of their memory addresses, which shift with the path
+# and the environment, and opt_clean then keeps each alias in wire order. Sort the design by name
+# so that insbuf names and orders its buffers the same in every run.
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton \
   -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
