@@ -1,7 +1,34 @@
 #!/usr/bin/env python3
-"""Writes one mutant of an RTL file as a *_mutant copy, for the sby proofs in this folder."""
+"""Writes edited copies of RTL files for the sby proofs in this folder, a mutant as *_mutant."""
 
 import sys
+
+# The kit's clock gate is a latch and an AND, so a register behind it loads at the edges at
+# which the gate's enable is high. The frame_select and stub_merge proofs give these registers
+# that enable and clk, because a formal run without multiclock clocks every register at every step.
+SELECT_ENABLES = [
+    ("  always_ff @(posedge compare_clk) begin\n"
+     "    ahead <= kept_ahead;\n",
+     "  always_ff @(posedge clk) begin\n"
+     "    if (take) ahead <= kept_ahead;\n"),
+    ("  always_ff @(posedge decide_clk) begin\n"
+     "    decided <= swap;\n",
+     "  always_ff @(posedge clk) begin\n"
+     "    if (first_take) decided <= swap;\n"),
+    ("  always_ff @(posedge kept_clk) begin\n"
+     "    kept <= merged;\n",
+     "  always_ff @(posedge clk) begin\n"
+     "    if (second_take) kept <= merged;\n"),
+]
+
+MERGE_ENABLES = [
+    ("  always_ff @(posedge first_clk) begin\n",
+     "  always_ff @(posedge clk) if (in_stage) begin\n"),
+    ("  always_ff @(posedge second_clk) begin\n"
+     "    out_keys <= merged;\n",
+     "  always_ff @(posedge clk) begin\n"
+     "    if (first_stage) out_keys <= merged;\n"),
+]
 
 # each edit must match exactly once, so that a change of the RTL stops the proof
 MUTANTS = {
@@ -52,6 +79,7 @@ MUTANTS = {
             ("cse_sram_256x64 u_segment_sram", "cse_sram_256x64_mutant u_segment_sram"),
         ]),
     ],
+    # the sign-off draws this mutant in lane 1 alone
     "last_opened": [
         ("row_merge.sv", [
             ("module row_merge #(", "module row_merge_mutant #("),
@@ -59,23 +87,65 @@ MUTANTS = {
              "        last_opened <= target;\n"
              "      end\n",
              "      end else begin\n"
-             "        last_opened <= ((take && !touched) ? target : last_opened) | LANE_LABELS'(2);\n"
+             "        last_opened <= ((take && !touched) ? target : last_opened) | ((l == 1) ? LANE_LABELS'(2) : '0);\n"
              "      end\n"),
         ]),
+    ],
+    "free_above": [
+        ("row_merge.sv", [
+            ("module row_merge #(", "module row_merge_mutant #("),
+            ("    assign free_above       = free_labels & ~((last_opened << 1) - 1'b1);\n",
+             "    assign free_above       = (free_labels & ~((last_opened << 1) - 1'b1)) | ((l == 1) ? LANE_LABELS'(2) : '0);\n"),
+        ]),
+    ],
+    "merge_enabled": [
+        ("stub_merge.sv", "stub_merge_enabled.sv", [
+            ("module stub_merge (", "module stub_merge_enabled ("),
+        ] + MERGE_ENABLES),
+    ],
+    "merge_ungated": [
+        ("stub_merge.sv", "stub_merge_enabled.sv", [
+            ("module stub_merge (", "module stub_merge_enabled ("),
+            MERGE_ENABLES[0],
+            ("  always_ff @(posedge second_clk) begin\n",
+             "  always_ff @(posedge clk) begin\n"),
+        ]),
+    ],
+    "split_stuck": [
+        ("frame_select.sv", "frame_select_enabled.sv", [
+            ("module frame_select (", "module frame_select_enabled ("),
+        ] + SELECT_ENABLES),
+        ("frame_select.sv", "frame_select_mutant.sv", [
+            ("module frame_select (", "module frame_select_mutant ("),
+            ("split[k][x] = at_least[x] && !at_least[x+1];",
+             "split[k][x] = at_least[x] && !((k == 8 && x == 2) ? 1'b1 : at_least[x+1]);"),
+        ] + SELECT_ENABLES),
+    ],
+    "split_inverted": [
+        ("frame_select.sv", "frame_select_enabled.sv", [
+            ("module frame_select (", "module frame_select_enabled ("),
+        ] + SELECT_ENABLES),
+        ("frame_select.sv", "frame_select_mutant.sv", [
+            ("module frame_select (", "module frame_select_mutant ("),
+            ("split[k][x] = at_least[x] && !at_least[x+1];",
+             "split[k][x] = at_least[x] && !((k == 10 && x == 5) ? !at_least[x+1] : at_least[x+1]);"),
+        ] + SELECT_ENABLES),
     ],
 }
 
 
 def main():
     name = sys.argv[1]
-    for source, edits in MUTANTS[name]:
+    for entry in MUTANTS[name]:
+        source, edits = entry[0], entry[-1]
+        output = entry[1] if len(entry) == 3 else source.replace(".sv", "_mutant.sv")
         with open(source) as handle:
             text = handle.read()
         for old, new in edits:
             if text.count(old) != 1:
                 sys.exit("%s: %r found %d times" % (source, old, text.count(old)))
             text = text.replace(old, new)
-        with open(source.replace(".sv", "_mutant.sv"), "w") as handle:
+        with open(output, "w") as handle:
             handle.write(text)
 
 

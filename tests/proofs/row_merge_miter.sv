@@ -4,7 +4,8 @@
 `endif
 
 module row_merge_miter #(
-  parameter bit SAME_LABELS = 1'b1
+  parameter logic [1:0] PERMUTED = 2'b00,
+  parameter bit INVALID_BOXES = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -78,20 +79,20 @@ module row_merge_miter #(
     a_split_increment: assert (gold_split_increment == gate_split_increment);
   end
 
-  // With SAME_LABELS at 0 a box is compared only for a valid cluster. The box of an invalid
+  // With INVALID_BOXES at 0 a box is compared only for a valid cluster. The box of an invalid
   // one is read from whatever entry its run's label names, and the correlator proof with
   // invalid_box shows that nothing downstream depends on it.
   for (genvar j = 0; j < 4; j++) begin : cluster
     always_comb begin
-      a_cluster_box: assert ((SAME_LABELS == 1'b0 && !gold_cluster_valid[j])
+      a_cluster_box: assert ((!INVALID_BOXES && !gold_cluster_valid[j])
                              || gold_cluster_box[24*j +: 24] == gate_cluster_box[24*j +: 24]);
     end
   end
 
   // The invariants below strengthen the induction and are proved with the outputs. Every
-  // register that the mutant leaves alone is equal in both copies. With SAME_LABELS at 0 the
-  // copies may open different labels, so the lane's clusters are compared through the labels
-  // that each run holds.
+  // register that the mutant leaves alone is equal in both copies. In a lane set in PERMUTED
+  // the copies may open different labels, so the lane's clusters are compared through the
+  // labels that each run holds.
   always_comb begin
     a_parity: assert (gold.parity == gate.parity);
   end
@@ -147,13 +148,6 @@ module row_merge_miter #(
       a_gate_idle: assert (|gate.lane[l].stage[7:4] || gate.lane[l].label_valid == '0);
       a_gold_open: assert (!gold_active || gold.lane[l].label_valid == gold.lane[l].crossing_labels);
       a_gate_open: assert (!gate_active || gate.lane[l].label_valid == gate.lane[l].crossing_labels);
-      if (SAME_LABELS) begin
-        a_label_valid: assert (gold.lane[l].label_valid == gate.lane[l].label_valid);
-        a_last_opened: assert (gold.lane[l].last_opened == gate.lane[l].last_opened);
-      end else begin
-        a_segment_word: assert (gold.lane[l].segment_word == gate.lane[l].segment_word);
-        m_same_read: assume (gold.lane[l].sram_rdata == gate.lane[l].sram_rdata);
-      end
     end
 
     // one label a taken run
@@ -170,7 +164,14 @@ module row_merge_miter #(
       end
     end
 
-    if (SAME_LABELS) begin : same
+    if (PERMUTED != 2'b00) begin : free_read
+      always_comb begin
+        a_segment_word: assert (gold.lane[l].segment_word == gate.lane[l].segment_word);
+        m_same_read: assume (gold.lane[l].sram_rdata == gate.lane[l].sram_rdata);
+        a_pair_hit_copy: assert (gold.lane[l].pair_hit == gate.lane[l].pair_hit);
+        a_hit_earlier: assert ((gold.lane[l].pair_hit & ~gold.lane[l].earlier) == '0);
+      end
+    end else begin : kit_read
       // the mutant's read data differs only between its write and its read
       always_comb begin
         a_segment_word: assert (!(|gold.lane[l].stage[6:3]) || gold.lane[l].segment_word == gate.lane[l].segment_word);
@@ -188,6 +189,13 @@ module row_merge_miter #(
                                                         gold.lane[l].touch_pair[1][j], gold.lane[l].touch_pair[0][j]}));
         end
       end
+    end
+
+    if (!PERMUTED[l]) begin : same
+      always_comb begin
+        a_label_valid: assert (gold.lane[l].label_valid == gate.lane[l].label_valid);
+        a_last_opened: assert (gold.lane[l].last_opened == gate.lane[l].last_opened);
+      end
 
       for (genvar j = 0; j < 4; j++) begin : segment
         always_comb begin
@@ -201,11 +209,33 @@ module row_merge_miter #(
         end
       end
     end else begin : permuted
+      // Each run's cluster box is kept here as the design merges it, and each copy's boxes are
+      // held to it on their own. Compared with each other directly, the boxes make the solver
+      // pair the two label tables entry by entry, and the induction does not finish.
+      logic [3:0]  joined;
+      logic [23:0] run_box [4];
+
+      always_comb begin
+        for (int j = 0; j < 4; j++) begin
+          joined[j] = gold.lane[l].step[j]
+                      || (gold.lane[l].earlier[j] && gold.lane[l].touched && |(gold.lane[l].label[j] & gold.lane[l].hit_mask));
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        for (int j = 0; j < 4; j++) begin
+          if (gold.lane[l].take && joined[j]) begin
+            run_box[j] <= {gold.lane[l].merged_row_min, gold.lane[l].merged_row_max,
+                           gold.lane[l].merged_col_min, gold.lane[l].merged_col_max};
+          end
+        end
+      end
+
       for (genvar j = 0; j < 4; j++) begin : segment
         always_comb begin
           a_gate_one_label: assert (!gate_active || !gate.lane[l].taken[j] || (gate.lane[l].label[j] != '0 && (gate.lane[l].label[j] & (gate.lane[l].label[j] - 1'b1)) == '0));
-          a_box: assert (!gold_active || !gold.lane[l].taken[j]
-                         || gold.lane[l].segment_box[j] == gate.lane[l].segment_box[j]);
+          a_gold_box: assert (!gold_active || !gold.lane[l].taken[j] || gold.lane[l].segment_box[j] == run_box[j]);
+          a_gate_box: assert (!gate_active || !gate.lane[l].taken[j] || gate.lane[l].segment_box[j] == run_box[j]);
         end
 
         for (genvar i = 0; i < j; i++) begin : earlier
