@@ -76,3 +76,7 @@ pair_merge_11b,cse_pair,detailed placement,clk_core,-0.150,-8.8,,n/a,n/a,,,"f457
 pair_final_11,cse_pair,final (sign-off),clk_core,0.079,0.0,0.030,948,0,391976,,"0486427, selects from registered hits of taken runs: clock tree +0.003, global route -0.158, routed +0.079 / +0.025 with the eco keeping it; SIGNOFF PASS, 29 checks"
 top_final_15,cse_top,final (sign-off),clk_core,0.365,0.0,0.010,n/a,0,511312,16.3,"top_final_14's layout streamed again with pair_final_11's GDS and timed on its views: SIGNOFF OPEN, 29 checks pass, mutants open; DRC and LVS pass with the partition's cell taken from its passing run; not what make builds, since the top was placed on pair_final_10's views"
 top_final_16,cse_top,final (sign-off),clk_core,0.249,0.0,0.051,8,0,517451,,"make top-final on pair_final_11's views with the delay chains legalized in every round (743fe19): routed +0.338 / -0.028, eco +0.249 / +0.051 kept, three antenna rounds; 28 checks pass; one SRAM output at 66.02 fF against 64 and mutants 24 of 30 open; clk_ring insertion 2.948 ns, crossing 0.423 ns"
+pair_clean_01,cse_pair,final (sign-off),clk_core,0.026,0.0,0.028,n/a,0,391950,,"make signoff from a fresh clone of dde9f00, whose partition files are those of pair_final_11: the synthesis named 272 alias buffers in another order, routed +0.026 / +0.022; SIGNOFF FAIL on the record only (5150 excepted endpoints against 5146); stopped after the partition's sign-off"
+top_final_17,cse_top,final (timing and electrical),clk_core,0.209,0.0,0.051,8,n/a,,,"dde9f00 on pair_final_11's views, each frame-buffer SRAM output buffered at its pin: routed +0.279 / -0.032, eco +0.209 / +0.051 kept, no marker; sign-off timing and electrical only: the worst SRAM output 9.06 fF against 64 fF"
+pair_final_12,cse_pair,final (sign-off),clk_core,0.102,0.0,0.025,n/a,0,392074,,"37bcc2b, synthesis sorted after splitnets: routed +0.108 / +0.010, kept by the eco; a second checkout at another path built the same netlist and final DEF byte for byte; SIGNOFF PASS, 29 checks, recorded"
+top_final_18,cse_top,final (sign-off),clk_core,0.189,0.0,0.051,5,0,517990,,"37bcc2b on pair_final_12's views, SRAM outputs buffered at their pins and the synthesis sorted: routed +0.245 / -0.028, eco +0.189 / +0.051 kept, three antenna rounds; SIGNOFF OPEN, 29 checks pass, mutants 24 of 30 open; worst SRAM output 9.08 fF; crossing 0.367 ns"

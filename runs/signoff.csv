@@ -2,34 +2,34 @@ name,figure,value
 cse_pair,bench_core_cycles_per_crossing,3
 cse_pair,bench_crossings_lost,0
 cse_pair,bench_latency_cycles,14
-cse_pair,cell_area_um2,391976
+cse_pair,cell_area_um2,392074
 cse_pair,core_area_um2,1.03145e+06
 cse_pair,die_area_um2,1.07602e+06
-cse_pair,excepted_endpoints,5146
+cse_pair,excepted_endpoints,5160
 cse_pair,exceptions,14
-cse_pair,hold_slack_ns,0.029525
+cse_pair,hold_slack_ns,0.025026
 cse_pair,max_delays_ns,64.264
 cse_pair,multicycles,2
 cse_pair,period_ns,8.316
-cse_pair,power_mw,38.0178
-cse_pair,setup_slack_ns,0.078548
+cse_pair,power_mw,38.0163
+cse_pair,setup_slack_ns,0.102315
 cse_pair,synth_cells,22675
-cse_pair,timed_endpoints,15205
-cse_pair,wire_length_um,1.86718e+06
+cse_pair,timed_endpoints,15212
+cse_pair,wire_length_um,1.87016e+06
 cse_top,bench_core_cycles_per_crossing,3
 cse_top,bench_crossings_lost,0
 cse_top,bench_latency_cycles,48
-cse_top,cell_area_um2,517451
+cse_top,cell_area_um2,517988
 cse_top,core_area_um2,7.76019e+06
 cse_top,die_area_um2,7.84541e+06
-cse_top,excepted_endpoints,2500
+cse_top,excepted_endpoints,2498
 cse_top,exceptions,29
-cse_top,hold_slack_ns,0.050854
+cse_top,hold_slack_ns,0.050793
 cse_top,max_delays_ns,173.264
 cse_top,multicycles,3
 cse_top,period_ns,8.316
-cse_top,power_mw,181.387
-cse_top,setup_slack_ns,0.24857
+cse_top,power_mw,181.414
+cse_top,setup_slack_ns,0.189194
 cse_top,synth_cells,22621
-cse_top,timed_endpoints,16738
-cse_top,wire_length_um,3.1273e+06
+cse_top,timed_endpoints,16737
+cse_top,wire_length_um,3.12713e+06
