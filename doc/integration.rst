@@ -3,7 +3,7 @@ Integration of cse_top and cse_pair
 
 ``cse_top`` is the cluster-and-stub engine of the concentrator as one hard block. It contains four ``cse_pair`` partitions in a column along its west edge and, in a strip along its east edge, the merge, the frame buffers, the formatter and the ring controller. Front-end words enter on the west edge, stub frames leave on the east edge, and the register ring and the scan ports are on the north edge. The partition is itself a hard block, built once and placed four times in R0. The chip team places ``cse_top``, the top's own flow places ``cse_pair``, and flat timing reads the views of both, so both blocks are described here.
 
-The partition is signed off and the top is not. The partition's sign-off of ``pair_final_11`` passes every check (SIGNOFF PASS), with setup slack of 0.079 ns and hold slack of 0.030 ns. The top's sign-off of ``top_final_16``, built on the partition's views of ``pair_final_11``, meets setup by 0.249 ns and hold by 0.051 ns in both modes at every corner, and passes the kit's DRC deck and LVS (with the partition's cell taken from the partition's own passing run), levels, routing, antenna, grid, IR-drop, clock, crossing, equivalence and gate-level checks. Two items stay open: its mutants are caught 24 of 30 against a bar of 26, and one frame-buffer SRAM output, ``u_buffer.g_buffer[0].u_sram.u_macro/A_DOUT[60]``, drives 66.02 fF against its limit of 64 fF. Each figure names the run that made it.
+The partition is signed off and the top is not. The partition's sign-off of ``pair_final_12`` passes every check (SIGNOFF PASS), with setup slack of 0.102 ns and hold slack of 0.025 ns. The top's sign-off of ``top_final_18``, built on the partition's views of ``pair_final_12``, gives SIGNOFF OPEN with 29 checks passing. It meets setup by 0.189 ns and hold by 0.051 ns in both modes at every corner, and passes the kit's DRC deck and LVS (with the partition's cell taken from the partition's own passing run), levels, routing, antenna, grid, IR-drop, clock, electrical, crossing, equivalence and gate-level checks. One item stays open: its mutants are caught 24 of 30 (80%) against a bar of 85%. With each frame-buffer SRAM output buffered at its pin, the largest load on an SRAM output is 9.08 fF (``u_buffer.g_buffer[1].u_sram.u_macro/A_DOUT[57]``) against the limit of 64 fF. Each figure names the run that made it.
 
 Hand-off views
 --------------
@@ -31,29 +31,29 @@ Hand-off views
    * - ``cse_pair_func.sdc``, ``cse_pair_shift.sdc``, ``cse_top_func.sdc``, ``cse_top_shift.sdc``
      - constraints of each mode
 
-The Liberty views are written from the final database, one corner a session, because with several corners loaded the fast view takes the slow clock-to-output. They are written from the flow's SDC without its driving cells, so the chip's own clock drivers are not counted twice. That SDC bounds the partition's 16 lockup latches to no borrow (``set_max_time_borrow 0``), so each arc from ``clk_core`` or ``clk_bx`` to ``scan_out`` is the latch's own path from the falling edge. In the slow view of ``pair_final_11`` these arcs are 2.27 to 2.52 ns from ``clk_core`` and 2.58 ns from ``clk_bx`` (``scan_out[1]``) at the smallest load. Without the bound, the timer starts the unconstrained path through the latch with the latch's whole borrow window, and the first views of ``pair_final_09`` carried 14.38 ns from ``clk_bx`` to ``scan_out[1]``. The partition's views and SPEF files are copies of those in ``build/cse_pair/views``, from which the top is built. The top's views are written with the partition's view of the same corner loaded for each instance. The slow and typical views use the kit's corners, and the fast view combines the standard cells at -40 C with the SRAMs' fast view at -55 C.
+The Liberty views are written from the final database, one corner a session, because with several corners loaded the fast view takes the slow clock-to-output. They are written from the flow's SDC without its driving cells, so the chip's own clock drivers are not counted twice. That SDC bounds the partition's 16 lockup latches to no borrow (``set_max_time_borrow 0``), so each arc from ``clk_core`` or ``clk_bx`` to ``scan_out`` is the latch's own path from the falling edge. In the slow view of ``pair_final_12`` these arcs are 2.27 to 2.50 ns from ``clk_core`` and 2.58 ns from ``clk_bx`` (``scan_out[1]``) at the smallest load. Without the bound, the timer starts the unconstrained path through the latch with the latch's whole borrow window, and the first views of ``pair_final_09`` carried 14.38 ns from ``clk_bx`` to ``scan_out[1]``. The partition's views and SPEF files are copies of those in ``build/cse_pair/views``, from which the top is built. The top's views are written with the partition's view of the same corner loaded for each instance. The slow and typical views use the kit's corners, and the fast view combines the standard cells at -40 C with the SRAMs' fast view at -55 C.
 
-Each SPEF file is the flow's extraction of the final database with the kit's nominal rules. The slow file carries a capacitance unit of 1.12 pF and the fast file one of 0.88 pF, which scales ground and coupling capacitance alike, as the sign-off's extraction does. For ``pair_final_11`` and ``top_final_16`` the hand-off files equal the sign-off's at every corner, apart from the date line. The top's SPEF holds no partition wiring, so flat timing reads the partition's SPEF into each of ``u_pair0`` to ``u_pair3``. Fill cells have no signal pin and no device, so both netlists leave them out, as the sign-off's own netlists do.
+Each SPEF file is the flow's extraction of the final database with the kit's nominal rules. The slow file carries a capacitance unit of 1.12 pF and the fast file one of 0.88 pF, which scales ground and coupling capacitance alike, as the sign-off's extraction does. For ``pair_final_12`` and ``top_final_18`` the hand-off files equal the sign-off's at every corner, apart from the date line. The top's SPEF holds no partition wiring, so flat timing reads the partition's SPEF into each of ``u_pair0`` to ``u_pair3``. Fill cells have no signal pin and no device, so both netlists leave them out, as the sign-off's own netlists do.
 
-The SDC files are the effective constraints, written by ``write_sdc`` once the final database and the SPEF of all three corners are read. The sources in ``constraints`` count every port budget from the mean clock arrival at the block's registers, through a helper script of the sign-off machine. In the hand-off that arrival is fixed as ``-reference_pin`` of one register, the one nearest the mean at all three corners together. In the hand-off of ``pair_final_11`` the reference pins are ``scan_lockup_6/GATE_N`` for ``clk_core``, ``u_pair_capture.source_word[48]`` for ``clk_bx`` and ``u_row_merge.lane[0].entry[2].entry_box[8]`` for ``clk_scan``, and each arrives within 0.003 ns of the sign-off's mean at every corner. The sign-off picks its register at each corner alone and writes its own effective SDC of each mode and corner under its output folder, as ``timing/func/slow_1p08V_125C/effective.sdc``. ``write_sdc`` keeps no comments, so the reason for every exception is in the source files and in *Timing constraints of cse_pair and cse_top*.
+The SDC files are the effective constraints, written by ``write_sdc`` once the final database and the SPEF of all three corners are read. The sources in ``constraints`` count every port budget from the mean clock arrival at the block's registers, through a helper script of the sign-off machine. In the hand-off that arrival is fixed as ``-reference_pin`` of one register, the one nearest the mean at all three corners together. In the hand-off of ``pair_final_12`` the reference pins are ``u_row_merge.lane[1].segment_word[4]`` for ``clk_core``, ``u_pair_capture.source_word[53]`` for ``clk_bx`` and ``u_bend_correlator.group_shift[99]`` for ``clk_scan``, and each arrives within 0.002 ns of the sign-off's mean at every corner. In the hand-off of ``top_final_18`` they are ``u_formatter.line[37]`` for ``clk_core``, the lockup latch ``scan_lockup_5/GATE_N`` for ``clk_bx``, ``u_ring.req_write`` for ``clk_ring`` and ``u_formatter.line[12]`` for ``clk_scan``. These arrive within 0.002 ns of the sign-off's mean, apart from the latch, which arrives 0.003, 0.005 and 0.002 ns before the mean of ``clk_bx`` at the slow, typical and fast corners. Each arrival is taken midway between early and late, as in Clocks. The sign-off picks its register at each corner alone and writes its own effective SDC of each mode and corner under its output folder, as ``timing/func/slow_1p08V_125C/effective.sdc``. ``write_sdc`` keeps no comments, so the reason for every exception is in the source files and in *Timing constraints of cse_pair and cse_top*.
 
 Accuracy of the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make measure-views`` times the partition's slow and fast views, each alone in a wrapper with the partition's ports, against flat timing of the partition's netlist with the sign-off's parasitics. Both sides read the ``func`` constraints, with every port budget turned into a delay from the clock port by the reference register's arrival in flat timing. For each port with a budget, the worst setup and the worst hold slack through it are compared. The check fails where the two differ by more than 50 ps, the hold uncertainty, since a larger error can hide a whole hold allowance at the top. ``make measure-views-bad`` times the fast view at the slow corner, which must fail.
 
-The views of ``pair_final_11`` give the differences below, against flat timing with the sign-off's parasitics of ``pair_final_11``. A positive difference is a view more optimistic than flat timing.
+The views of ``pair_final_12`` give the differences below, against flat timing with the sign-off's parasitics of ``pair_final_12``. A positive difference is a view more optimistic than flat timing.
 
 ======  =====  ============================  ==========================
 corner  check  with the SDC's derates (ns)   without derates (ns)
 ======  =====  ============================  ==========================
-slow    setup  +0.159 (``cfg_wdata[7]``)     +0.064 (``cfg_rdata[14]``)
-slow    hold   +0.205 (``fe_word[70]``)      -0.060 (``cfg_rdata[14]``)
-fast    setup  +0.065 (``cfg_wdata[7]``)     +0.018 (``cfg_rdata[14]``)
+slow    setup  +0.148 (``cfg_wdata[7]``)     +0.072 (``cfg_rdata[14]``)
+slow    hold   +0.204 (``fe_word[70]``)      -0.067 (``cfg_rdata[14]``)
+fast    setup  +0.064 (``cfg_wdata[7]``)     +0.019 (``cfg_rdata[14]``)
 fast    hold   +0.069 (``fe_word[70]``)      -0.017 (``cfg_rdata[14]``)
 ======  =====  ============================  ==========================
 
-These views fail the check. OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it writes the view, so the setup and hold checks at the inputs carry no on-chip variation of the partition's clock tree and input paths. Timed through the view, the inputs' setup and hold slack is up to 0.205 ns better at the slow corner and 0.069 ns better at the fast corner than in flat timing. Without the derates the views differ by at most 0.064 ns, at the outputs, because they are written with an ideal transition at the clock pins. The top's timing through these views is therefore not its sign-off, and the partitions' boundary paths are judged by flat timing (``make measure-flat``), which meets setup and hold at every corner on ``pair_final_11`` and ``top_final_16``. The top keeps 0.3 ns of hold slack at the partitions' inputs at global routing. The views of ``pair_final_10`` differed by up to 0.185 ns in the same way and those of ``pair_final_07`` by up to 0.166 ns, and the fast view of ``pair_final_07`` timed at the slow corner differed by up to 1.787 ns.
+These views fail the check. OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it writes the view, so the setup and hold checks at the inputs carry no on-chip variation of the partition's clock tree and input paths. Timed through the view, the inputs' setup and hold slack is up to 0.204 ns better at the slow corner and 0.069 ns better at the fast corner than in flat timing. Without the derates the views differ by at most 0.072 ns, at the outputs, because they are written with an ideal transition at the clock pins. The top's timing through these views is therefore not its sign-off, and the partitions' boundary paths are judged by flat timing (``make measure-flat``), which meets setup and hold at every corner on ``pair_final_12`` and ``top_final_18``. The top keeps 0.3 ns of hold slack at the partitions' inputs at global routing. The views of ``pair_final_11`` differed by up to 0.205 ns in the same way, those of ``pair_final_10`` by up to 0.185 ns and those of ``pair_final_07`` by up to 0.166 ns, and the fast view of ``pair_final_07`` timed at the slow corner differed by up to 1.787 ns.
 
 Outlines and placement
 ----------------------
@@ -61,9 +61,9 @@ Outlines and placement
 ============  ======================  ==========================================================  ==============
 block         outline (um)            placement                                                   run
 ============  ======================  ==========================================================  ==============
-``cse_top``   1474.08 x 5322.24       R0 on the chip, west edge towards the e-link receivers      ``top_final_16``
-``cse_pair``  822.72 x 1307.88        R0, lower-left corners at x 15.84 um and y 15.12, 1343.16,  ``pair_final_11``,
-                                      2671.20 and 3999.24 um (``u_pair0`` to ``u_pair3``)         ``top_final_16``
+``cse_top``   1474.08 x 5322.24       R0 on the chip, west edge towards the e-link receivers      ``top_final_18``
+``cse_pair``  822.72 x 1307.88        R0, lower-left corners at x 15.84 um and y 15.12, 1343.16,  ``pair_final_12``,
+                                      2671.20 and 3999.24 um (``u_pair0`` to ``u_pair3``)         ``top_final_18``
 ============  ======================  ==========================================================  ==============
 
 The partitions are 20.16 um apart, and the channels between them hold no cells or rows. A band of rows 12 um wide, between the west edge of the core and the column, holds the port buffers and antenna diodes of the west inputs.
@@ -71,7 +71,7 @@ The partitions are 20.16 um apart, and the channels between them hold no cells o
 Pins of cse_top
 ~~~~~~~~~~~~~~~
 
-The clock, front-end, fast-command and ``scan_in`` pins are 0.3 x 0.6 um, and the others 0.72 um long and 0.2 um wide. Positions are pin centres from the die's lower-left corner in ``top_final_16``.
+The clock, front-end, fast-command and ``scan_in`` pins are 0.3 x 0.6 um, and the others 0.72 um long and 0.2 um wide. Positions are pin centres from the die's lower-left corner in ``top_final_18``.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ The clock, front-end, fast-command and ``scan_in`` pins are 0.3 x 0.6 um, and th
 Pins of cse_pair
 ~~~~~~~~~~~~~~~~
 
-Positions are pin centres from the partition's lower-left corner in the LEF of ``pair_final_11``. The clock, ``fe_word`` and scan pins are 0.3 x 0.6 um, and the others 0.72 um long and 0.2 um wide.
+Positions are pin centres from the partition's lower-left corner in the LEF of ``pair_final_12``. The clock, ``fe_word`` and scan pins are 0.3 x 0.6 um, and the others 0.72 um long and 0.2 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ Positions are pin centres from the partition's lower-left corner in the LEF of `
 Blockages and halos
 -------------------
 
-The partition's LEF obstructs Metal1 to TopMetal1 over the whole outline apart from the pins, so the top routes no wire over a partition, and Metal1 to Metal5 are its only signal layers. Inside the partition every SRAM has a halo of 10 um in which rows are cut. At the top, rows lie only in the west band (x 3.84 to 15.84 um) and in the strip east of the column (from x 838.56 um), over the whole height of the core, so no partition or channel holds a row. Each frame buffer has a placement blockage reaching 10 um beyond its outline, and the rows beside the buffers end at x 1268.16 um, short of that blockage at x 1268.72 um, so that their Metal1 rails stay off the buffers. The core keeps a margin of 3.84 um to the west and east die edges and 15.12 um to the south and north edges (``top_final_16``). The top routes its signals on Metal1 to Metal5 and its grid on TopMetal1 and TopMetal2, so the chip must route nothing over its outline. ``make handoff-top`` writes the top's LEF, which carries that obstruction.
+The partition's LEF obstructs Metal1 to TopMetal1 over the whole outline apart from the pins, so the top routes no wire over a partition, and Metal1 to Metal5 are its only signal layers. Inside the partition every SRAM has a halo of 10 um in which rows are cut. At the top, rows lie only in the west band (x 3.84 to 15.84 um) and in the strip east of the column (from x 838.56 um), over the whole height of the core, so no partition or channel holds a row. Each frame buffer has a placement blockage reaching 10 um beyond its outline, and the rows beside the buffers end at x 1268.16 um, short of that blockage at x 1268.72 um, so that their Metal1 rails stay off the buffers. The core keeps a margin of 3.84 um to the west and east die edges and 15.12 um to the south and north edges (``top_final_18``). The top routes its signals on Metal1 to Metal5 and its grid on TopMetal1 and TopMetal2, so the chip must route nothing over its outline. ``make handoff-top`` writes the top's LEF, which carries that obstruction.
 
 Power
 -----
@@ -166,10 +166,10 @@ Both levels have one supply, ``VDD`` and ``VSS``, and every SRAM's ``VDDARRAY`` 
      - supply pins
      - grid that must join them
    * - ``cse_pair``
-     - 27 ``VDD`` and 27 ``VSS`` TopMetal1 straps, vertical, 2.2 um wide, 29.64 um apart on each net, alternating, from y 10.7 to 1297.2 um (``pair_final_11``)
+     - 27 ``VDD`` and 27 ``VSS`` TopMetal1 straps, vertical, 2.2 um wide, 29.64 um apart on each net, alternating, from y 10.7 to 1297.2 um (``pair_final_12``)
      - The top's TopMetal2 straps cross every partition and are joined to each TopMetal1 pin they cross.
    * - ``cse_top``
-     - 70 ``VDD`` and 70 ``VSS`` TopMetal2 straps, horizontal, 4.0 um wide, 75.6 um apart on each net, alternating, from x 3.84 to 1470.24 um (``top_final_16``)
+     - 70 ``VDD`` and 70 ``VSS`` TopMetal2 straps, horizontal, 4.0 um wide, 75.6 um apart on each net, alternating, from x 3.84 to 1470.24 um (``top_final_18``)
      - The chip's grid must join every strap at its west or east end on TopMetal2, which is the kit's highest metal.
 
 Inside the partition the grid is made of Metal1 followpins, Metal5 horizontal straps (1.6 um wide, a ``VDD`` and ``VSS`` pair every 75.6 um) and the TopMetal1 straps, and the rotated SRAMs' Metal4 supply pins are reached from TopMetal1 by stacked vias. At the top, Metal1 followpins and TopMetal1 vertical straps (2.2 um wide, a pair every 29.64 um) run in the strip and the west band, and Metal5 carries no strap, so that it stays free for signals over the frame buffers.
@@ -179,39 +179,41 @@ The static IR-drop limit of 3% per rail is shared out between the two levels, be
 ============  ======  =========  ==========================  =================
 level         share   at 1.20 V  measured at typical         run
 ============  ======  =========  ==========================  =================
-``cse_pair``  1.5%    18.0 mV    0.830 mV (0.069%), VDD      ``pair_final_11``
-``cse_top``   1.5%    18.0 mV    0.820 mV (0.068%), VSS      ``top_final_16``
+``cse_pair``  1.5%    18.0 mV    0.812 mV (0.068%), VDD      ``pair_final_12``
+``cse_top``   1.5%    18.0 mV    0.820 mV (0.068%), VSS      ``top_final_18``
 ============  ======  =========  ==========================  =================
 
-Each figure is the worse rail of the level. The other rail drops 0.772 mV (``VSS``) in the partition and 0.730 mV (``VDD``) at the top. Each level's drop is measured by its sign-off from its own supply pins, so neither figure includes the drop in the chip's grid up to the top's strap ends.
+Each figure is the worse rail of the level. The other rail drops 0.773 mV (``VSS``) in the partition and 0.723 mV (``VDD``) at the top. Each level's drop is measured by its sign-off from its own supply pins, so neither figure includes the drop in the chip's grid up to the top's strap ends.
 
 Clocks
 ------
 
-``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The trees are built to keep ``clk_bx`` within 0.3 ns of ``clk_core`` at the crossing flops, against a limit of 0.4 ns, so the chip must keep the difference between the two ports within 0.1 ns. The partition's crossing flops differ by at most 0.086 ns at the slow corner, as measured on the layout of ``pair_final_11``. The top's crossing flops do not yet meet the limit: in ``top_final_16`` the worst pair, from the lockup latch ``scan_lockup_1`` to the fast-command register ``u_fcmd.bx_tag[0]``, differs by 0.423 ns at the slow corner, and the worst at the typical corner by 0.219 ns (0.521 and 0.282 ns in ``top_final_14``). ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
+``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The trees are built to keep ``clk_bx`` within 0.3 ns of ``clk_core`` at the crossing flops, against a limit of 0.4 ns, so the chip must keep the difference between the two ports within 0.1 ns. The partition's crossing flops differ by at most 0.086 ns at the slow corner, as measured on the layout of ``pair_final_12``. The top's crossing flops meet the limit but not the 0.3 ns that the trees are built for. In ``top_final_18`` the worst pair, from the lockup latch ``scan_lockup_1`` to the fast-command register ``u_fcmd.bx_tag[0]``, differs by 0.367 ns at the slow corner, and the worst at the typical corner by 0.184 ns (0.423 and 0.219 ns in ``top_final_16``). On this layout the chip must therefore keep the two ports within 0.033 ns of each other at the slow corner, rather than 0.1 ns. ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
 
-The partition's Liberty views carry the latency from each clock pin to the registers as minimum and maximum clock-tree paths. The figures below are the rising edges of the views of ``pair_final_11``, and the falling edges are up to 0.13 ns later.
+The partition's Liberty views carry the latency from each clock pin to the registers as minimum and maximum clock-tree paths. The figures below are the rising edges of the views of ``pair_final_12``, and the falling edges are up to 0.13 ns later.
 
 ===========  =======================  =======================  =======================
 view         ``clk_core`` (ns)        ``clk_bx`` (ns)          ``clk_scan`` (ns)
 ===========  =======================  =======================  =======================
-slow         1.441 to 1.866           1.667 to 1.759           1.657 to 2.082
-typical      0.923 to 1.216           1.060 to 1.110           1.066 to 1.359
-fast         0.635 to 0.867           0.729 to 0.766           0.739 to 0.971
+slow         1.443 to 1.869           1.669 to 1.758           1.653 to 2.079
+typical      0.928 to 1.219           1.061 to 1.109           1.064 to 1.355
+fast         0.637 to 0.868           0.729 to 0.762           0.736 to 0.967
 ===========  =======================  =======================  =======================
 
-The ``clk_core`` range includes the SRAM clock pins, which are tapped ahead of the registers. The pin capacitance, from the fast view to the slow one, is 0.059 to 0.073 pF for ``clk_core``, 0.079 to 0.099 pF for ``clk_bx`` and 0.094 to 0.112 pF for ``clk_scan``. With the sign-off extraction, the sign-off of ``pair_final_11`` gives a clock latency of 2.160 ns and a skew of 0.274 ns, and its port registers' mean arrival, from which the partition's budgets count, is 1.886, 1.198 and 0.810 ns for ``clk_core`` and 1.902, 1.192 and 0.801 ns for ``clk_bx`` at the slow, typical and fast corners.
+The ``clk_core`` range includes the SRAM clock pins, which are tapped ahead of the registers. The pin capacitance, from the fast view to the slow one, is 0.073 to 0.091 pF for ``clk_core``, 0.078 to 0.098 pF for ``clk_bx`` and 0.095 to 0.114 pF for ``clk_scan``. With the sign-off extraction, the sign-off of ``pair_final_12`` gives a clock latency of 2.154 ns and a skew of 0.280 ns, and its port registers' mean arrival, from which the partition's budgets count, is 1.914, 1.215 and 0.820 ns for ``clk_core`` and 1.898, 1.189 and 0.800 ns for ``clk_bx`` at the slow, typical and fast corners.
 
-The top's Liberty views of ``top_final_16`` are written by ``make handoff-top``. The project's own measurement of that layout gives the slow-corner figures below, in which the insertion delay of ``clk_core``, ``clk_bx`` and ``clk_scan`` and the skew of ``clk_core`` and ``clk_scan`` are over their limits of 3.0 ns and 0.6 ns per level. Insertion delay is the latest late arrival, and skew is taken between arrivals midway between early and late, so the derates cancel. The sign-off's own clock check of the top passes.
+The top's Liberty views of ``top_final_18`` are written by ``make handoff-top``. The project's own measurement of that layout gives the slow-corner figures below, in which the insertion delay of ``clk_core``, ``clk_bx`` and ``clk_scan`` and the skew of ``clk_core`` and ``clk_scan`` are over their limits of 3.0 ns and 0.6 ns per level. Insertion delay is the latest late arrival, and skew is taken between arrivals midway between early and late, so the derates cancel. The sign-off's own clock check of the top passes.
 
 ============  =========  =====================  ==========
 clock         mode       insertion delay (ns)   skew (ns)
 ============  =========  =====================  ==========
-``clk_core``  ``func``   3.051                  0.649
-``clk_bx``    ``func``   3.059                  0.004
-``clk_ring``  ``func``   2.948                  0.062
-``clk_scan``  ``shift``  3.373                  0.649
+``clk_core``  ``func``   3.083                  0.636
+``clk_bx``    ``func``   3.043                  0.005
+``clk_ring``  ``func``   2.959                  0.062
+``clk_scan``  ``shift``  3.401                  0.636
 ============  =========  =====================  ==========
+
+Flat timing of the same layouts with both levels' sign-off parasitics gives a ``clk_core`` skew of 0.822 ns at the slow corner, over the flat limit of 0.8 ns. Every other flat skew and insertion delay is within its limit of 0.8 ns and 5.1 ns.
 
 Port budgets
 ------------
@@ -271,13 +273,13 @@ The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shift
 ===================  =========================================================  ================================  ===============
 segment              flops                                                      lockup latches                    run
 ===================  =========================================================  ================================  ===============
-each partition       2,478 in all, 124 in chain 1 (``clk_bx``) and 156 to 158   one before each ``scan_out``      ``pair_final_11``
+each partition       2,478 in all, 124 in chain 1 (``clk_bx``) and 156 to 158   one before each ``scan_out``      ``pair_final_12``
                      in every other chain (``clk_core``)
-top's own            3,373 in all, 210 to 213 a chain                           up to three a chain, 13 in all    ``top_final_16``
-whole chain          13,285 in all, 707 (chain 1) to 843 (chain 15)             4 to 7 a chain                    ``top_final_16``
+top's own            3,373 in all, 210 to 213 a chain                           up to three a chain, 13 in all    ``top_final_18``
+whole chain          13,285 in all, 707 (chain 1) to 843 (chain 15)             4 to 7 a chain                    ``top_final_18``
 ===================  =========================================================  ================================  ===============
 
-A load of the longest chain takes 843 cycles, 33.7 us at 25 MHz. No chain ends on a synchronizer's first stage, and in ``top_final_16`` every top chain ends on a ``clk_core`` flop.
+A load of the longest chain takes 843 cycles, 33.7 us at 25 MHz. No chain ends on a synchronizer's first stage, and in ``top_final_18`` every top chain ends on a ``clk_core`` flop.
 
 Patterns are shifted with ``scan_mode`` and ``scan_en`` at 1 and captured in ``func``, one clock domain at a time:
 
