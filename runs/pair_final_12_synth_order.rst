@@ -69,3 +69,9 @@ excepted endpoints              5,146             5,160
 figures are now those of ``runs/signoff.csv``. Detailed routing, the eco and the antenna rounds
 repeated exactly in the two checkouts at their pinned thread counts, so a fresh clone of this
 commit builds the same partition.
+
+``make signoff-pair`` was then run from a fresh clone of 475f828 (``pair_clean_02``). Its final
+DEF and its three Liberty views equal those of ``pair_final_12`` byte for byte, and its sign-off
+gives SIGNOFF PASS with 30 checks, the record of figures among them::
+
+   SIGNOFF PASS cse_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults

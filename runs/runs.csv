@@ -80,3 +80,4 @@ pair_clean_01,cse_pair,final (sign-off),clk_core,0.026,0.0,0.028,n/a,0,391950,,"
 top_final_17,cse_top,final (timing and electrical),clk_core,0.209,0.0,0.051,8,n/a,,,"dde9f00 on pair_final_11's views, each frame-buffer SRAM output buffered at its pin: routed +0.279 / -0.032, eco +0.209 / +0.051 kept, no marker; sign-off timing and electrical only: the worst SRAM output 9.06 fF against 64 fF"
 pair_final_12,cse_pair,final (sign-off),clk_core,0.102,0.0,0.025,n/a,0,392074,,"37bcc2b, synthesis sorted after splitnets: routed +0.108 / +0.010, kept by the eco; a second checkout at another path built the same netlist and final DEF byte for byte; SIGNOFF PASS, 29 checks, recorded"
 top_final_18,cse_top,final (sign-off),clk_core,0.189,0.0,0.051,5,0,517990,,"37bcc2b on pair_final_12's views, SRAM outputs buffered at their pins and the synthesis sorted: routed +0.245 / -0.028, eco +0.189 / +0.051 kept, three antenna rounds; SIGNOFF OPEN, 29 checks pass, mutants 24 of 30 open; worst SRAM output 9.08 fF; crossing 0.367 ns"
+pair_clean_02,cse_pair,final (sign-off),clk_core,0.102,0.0,0.025,n/a,0,392074,,"make signoff-pair from a fresh clone of 475f828: netlist, final DEF and views byte-identical to pair_final_12; SIGNOFF PASS, 30 checks with the record of figures"

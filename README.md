@@ -80,7 +80,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's flow through placement with its floorplan and constraint checks (and the same check on a damaged placement, which must fail), and `signoff run --early` on the placed partition and the synthesized top.
 
-`make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run` on each level, the project's measurements and their bad cases, and the scan and four-state simulations on the final netlists, and fails unless everything passes with SIGNOFF PASS at both levels. It has not yet run end to end in one go. Its one try, from a fresh clone of dde9f00, was stopped after the partition's sign-off, which failed on the record of figures because that synthesis did not repeat (`pair_clean_01`). The layouts of 37bcc2b were built and signed off stage by stage in the working checkout, and a second checkout at another path built the same partition byte for byte. Release 1.0 waits for SIGNOFF PASS at both levels.
+`make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run` on each level, the project's measurements and their bad cases, and the scan and four-state simulations on the final netlists, and fails unless everything passes with SIGNOFF PASS at both levels. It has not yet run end to end in one go. Its one try, from a fresh clone of dde9f00, was stopped after the partition's sign-off, which failed on the record of figures because that synthesis did not repeat (`pair_clean_01`). The layouts of 37bcc2b were built and signed off stage by stage in the working checkout. From a fresh clone of 475f828, `make signoff-pair` built the same partition byte for byte and gave SIGNOFF PASS with 30 checks, the record of figures among them (`pair_clean_02`); the top's steps were not run from that clone. Release 1.0 waits for SIGNOFF PASS at both levels.
 
 Other targets: `make pair-place` and `make top-place` (through detailed placement), `make pair-probe` (a short global route of the placed partition), `make pair-final-views` and `make top-final` (to GDS), `make pair-final-picture`, `make top-final-picture`, `make checks` (scan shift, scan capture and four-state simulations), `make measure` (utilization, skew, insertion delay, hold-buffer area by class, flat timing and the off-grid pin shapes of the top's GDS on the final layouts), `make measure-views` (the partition's Liberty views against its own timing), and `make views` (`handoff-pair` and `handoff-top`: GDS, LEF, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF per corner and SDC per mode, in build/handoff/ per level; see doc/integration.rst).
 
