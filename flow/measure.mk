@@ -38,6 +38,14 @@ define measure_run
 	  { grep -E "^MISSING|ERROR|^Error" $(basename $(1)).log | head -n 5; echo "run stopped, see $(basename $(1)).log"; }
 endef
 
+# $(call measure_corners,stem,command): the command once for each corner, one corner a session as
+# sign-off runs them, into STEM_CORNER.txt
+define measure_corners
+$(call measure_run,$(1)_slow.txt,MEASURE_CORNERS=slow $(2))
+$(call measure_run,$(1)_typ.txt,MEASURE_CORNERS=typ $(2))
+$(call measure_run,$(1)_fast.txt,MEASURE_CORNERS=fast $(2))
+endef
+
 # $(call measure_must_fail,log,command): a bad case passes only when its script fails with a FAIL line
 define measure_must_fail
 	@if ( $(2) ) > $(1) 2>&1; then \
@@ -49,11 +57,13 @@ endef
 
 .PHONY: measure measure-bad measure-floorplan measure-clocks measure-clocks-level measure-clocks-flat
 .PHONY: measure-hold measure-flat measure-flat-runs measure-flat-preview
-.PHONY: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad measure-offgrid measure-offgrid-bad
+.PHONY: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad measure-flat-corners-bad
+.PHONY: measure-offgrid measure-offgrid-bad
 
 measure: measure-floorplan measure-clocks measure-hold measure-flat measure-offgrid
 
-measure-bad: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad measure-offgrid-bad
+measure-bad: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad measure-flat-corners-bad \
+  measure-offgrid-bad
 
 # utilization, outline aspect and channels
 measure-floorplan:
@@ -86,23 +96,25 @@ measure-clocks-flat:
 	  $(MEASURE)/flat/clocks_func.txt $(MEASURE)/flat/clocks_shift.txt
 
 # flat setup and hold of the whole hierarchy; the runs also give the flat hold slack to measure-hold
+MEASURE_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(MEASURE)/flat/timing_$(mode)_$(corner)))
+
 measure-flat-runs:
-	$(call measure_run,$(MEASURE)/flat/timing_func.txt,$(MEASURE_FLAT_ENV) MEASURE_MODE=func MEASURE_PATHS=$(MEASURE)/flat/timing_func $(MEASURE_STA) scripts/measure/flat_timing.tcl)
-	$(call measure_run,$(MEASURE)/flat/timing_shift.txt,$(MEASURE_FLAT_ENV) MEASURE_MODE=shift MEASURE_PATHS=$(MEASURE)/flat/timing_shift $(MEASURE_STA) scripts/measure/flat_timing.tcl)
+	$(call measure_corners,$(MEASURE)/flat/timing_func,$(MEASURE_FLAT_ENV) MEASURE_MODE=func $(MEASURE_STA) scripts/measure/flat_timing.tcl)
+	$(call measure_corners,$(MEASURE)/flat/timing_shift,$(MEASURE_FLAT_ENV) MEASURE_MODE=shift $(MEASURE_STA) scripts/measure/flat_timing.tcl)
 
 measure-flat: measure-flat-runs
-	@$(MEASURE_PYTHON) scripts/measure/flat_timing.py $(MEASURE)/flat/timing.rpt $(MEASURE)/flat/timing_func $(MEASURE)/flat/timing_shift
+	@$(MEASURE_PYTHON) scripts/measure/flat_timing.py $(MEASURE)/flat/timing.rpt $(MEASURE_FLAT_RUNS)
 
 # hold-buffer area per level and flat, with hold slack at every corner
 measure-hold: measure-flat-runs
-	$(call measure_run,$(MEASURE)/cse_pair/hold_func.txt,$(MEASURE_PAIR_ENV) MEASURE_MODE=func $(MEASURE_OPENROAD) scripts/measure/hold_area.tcl)
-	$(call measure_run,$(MEASURE)/cse_pair/hold_shift.txt,$(MEASURE_PAIR_ENV) MEASURE_MODE=shift $(MEASURE_OPENROAD) scripts/measure/hold_area.tcl)
-	$(call measure_run,$(MEASURE)/cse_top/hold_func.txt,$(MEASURE_TOP_ENV) MEASURE_MODE=func $(MEASURE_OPENROAD) scripts/measure/hold_area.tcl)
-	$(call measure_run,$(MEASURE)/cse_top/hold_shift.txt,$(MEASURE_TOP_ENV) MEASURE_MODE=shift $(MEASURE_OPENROAD) scripts/measure/hold_area.tcl)
+	$(call measure_corners,$(MEASURE)/cse_pair/hold_func,$(MEASURE_PAIR_ENV) MEASURE_MODE=func $(MEASURE_OPENROAD) scripts/measure/hold_area.tcl)
+	$(call measure_corners,$(MEASURE)/cse_pair/hold_shift,$(MEASURE_PAIR_ENV) MEASURE_MODE=shift $(MEASURE_OPENROAD) scripts/measure/hold_area.tcl)
+	$(call measure_corners,$(MEASURE)/cse_top/hold_func,$(MEASURE_TOP_ENV) MEASURE_MODE=func $(MEASURE_OPENROAD) scripts/measure/hold_area.tcl)
+	$(call measure_corners,$(MEASURE)/cse_top/hold_shift,$(MEASURE_TOP_ENV) MEASURE_MODE=shift $(MEASURE_OPENROAD) scripts/measure/hold_area.tcl)
 	@$(MEASURE_PYTHON) scripts/measure/hold_area.py $(MEASURE)/hold_area.rpt \
-	  --pair $(MEASURE)/cse_pair/hold_func.txt $(MEASURE)/cse_pair/hold_shift.txt \
-	  --top $(MEASURE)/cse_top/hold_func.txt $(MEASURE)/cse_top/hold_shift.txt \
-	  --flat $(MEASURE)/flat/timing_func.txt $(MEASURE)/flat/timing_shift.txt
+	  --pair $(foreach mode,func shift,$(foreach corner,slow typ fast,$(MEASURE)/cse_pair/hold_$(mode)_$(corner).txt)) \
+	  --top $(foreach mode,func shift,$(foreach corner,slow typ fast,$(MEASURE)/cse_top/hold_$(mode)_$(corner).txt)) \
+	  --flat $(addsuffix .txt,$(MEASURE_FLAT_RUNS))
 
 # before the levels are routed: placed netlists with estimated parasitics, which shows that the hierarchy
 # links and the constraints read, and still fails because nothing routed was timed
@@ -151,8 +163,15 @@ measure-flat-bad:
 	@mkdir -p $(MEASURE_BAD)
 	$(call measure_must_fail,$(MEASURE_BAD)/flat.log, \
 	  env $(MEASURE_FLAT_ENV) MEASURE_MODE=func MEASURE_DAMAGE=tests/cases/measure_flat_bad.tcl MEASURE_OUT=$(MEASURE_BAD)/flat_func.txt \
-	    MEASURE_PATHS=$(MEASURE_BAD)/flat_func $(MEASURE_STA) scripts/measure/flat_timing.tcl && \
+	    $(MEASURE_STA) scripts/measure/flat_timing.tcl && \
 	  $(MEASURE_PYTHON) scripts/measure/flat_timing.py $(MEASURE_BAD)/flat.rpt $(MEASURE_BAD)/flat_func --modes func)
+
+# a mode with a corner that no run timed must fail
+measure-flat-corners-bad:
+	@mkdir -p $(MEASURE_BAD)
+	$(call measure_must_fail,$(MEASURE_BAD)/flat_corners.log, \
+	  $(MEASURE_PYTHON) scripts/measure/flat_timing.py $(MEASURE_BAD)/flat_corners.rpt \
+	    $(MEASURE)/flat/timing_func_slow $(MEASURE)/flat/timing_func_fast --modes func)
 
 # the partition's liberty views against its own flat timing, at the slow and fast corners
 MEASURE_PAIR_VIEWS ?= build/cse_pair/views

@@ -7,14 +7,14 @@ Every line of the report passes, among them::
 
    PASS cse_pair/area 4452.5 um2 of 392073.7 um2 standard cells, 1.14%, under 8%
    PASS cse_pair/names 0 delay cells under another name, 0 cells named hold<n> that are not buffers
-   PASS cse_pair/hold/func/fast worst hold slack 0.022 ns
-   PASS cse_pair/hold/shift/fast worst hold slack 0.012 ns
+   PASS cse_pair/hold/func/fast worst hold slack 0.026 ns
+   PASS cse_pair/hold/shift/fast worst hold slack 0.025 ns
    PASS cse_pair/classes 282 hold buffers classified
    PASS cse_top/area 24020.8 um2 of 517987.6 um2 standard cells, 4.64%, under 10%
    PASS cse_top/hold/func/fast worst hold slack 0.051 ns
    PASS cse_top/classes 1585 hold buffers classified
    PASS flat/area 41831.0 um2 of 2086282.4 um2 standard cells, 2.01%, under 10%
-   PASS flat/hold/shift/fast worst hold slack 0.039 ns
+   PASS flat/hold/func/fast worst hold slack 0.048 ns
    hold_area: PASS
 
 The earlier report, on ``pair_final_07`` and ``top_route_01``, failed on negative hold slack at every level. On these layouts every level meets hold at every corner in both modes, within its budget.
@@ -26,19 +26,19 @@ Area and slack
 level        run            buffers   area (um2)   share   hold slack func (ns)           hold slack shift (ns)
                                                            slow, typical, fast            slow, typical, fast
 ===========  =============  ========  ===========  ======  =============================  =============================
-cse_pair     pair_final_12  282       4,452.5      1.14%   0.130, 0.074, 0.022            0.130, 0.084, 0.012
+cse_pair     pair_final_12  282       4,452.5      1.14%   0.126, 0.071, 0.026            0.123, 0.087, 0.025
 cse_top      top_final_18   1,585     24,020.8     4.64%   0.126, 0.101, 0.051            0.126, 0.101, 0.051
-flat         both           2,713     41,831.0     2.01%   0.126, 0.101, 0.048            0.126, 0.101, 0.039
+flat         both           2,713     41,831.0     2.01%   0.126, 0.101, 0.048            0.126, 0.101, 0.051
 ===========  =============  ========  ===========  ======  =============================  =============================
 
 The limits are 8% of the standard-cell area in the partition and 10% at the top and flat. The flat share is taken over the top's cells and four partitions, 2,086,282.4 um2 in all.
 
-In the partition the slow and typical corners are set by the ``fe_word`` inputs into ``u_pair_capture.source_word`` (``fe_word[86]``, 0.130 and 0.074 ns), and the fast corner by a configuration input::
+In the partition every corner in ``func`` is set by the ``fe_word`` inputs into ``u_pair_capture.source_word`` (``fe_word[86]`` at the slow and typical corners, 0.126 and 0.071 ns), and in ``shift`` the fast corner by a configuration input::
 
-   func fast   0.022  u_window_table.request_addr[3]$_DFF_PN0_/D   from cfg_addr[3]   clk_core
-   func fast   0.029  u_pair_capture.source_word[23]$_SDFF_PN0_/D  from fe_word[23]   clk_bx
-   shift fast  0.012  u_window_table.request_addr[3]$_DFF_PN0_/D   from cfg_addr[3]   clk_scan
-   shift fast  0.022  u_pair_capture.source_word[23]$_SDFF_PN0_/D  from fe_word[23]   clk_scan
+   func fast   0.026  u_pair_capture.source_word[23]$_SDFF_PN0_/D  from fe_word[23]   clk_bx
+   func fast   0.026  u_pair_capture.source_word[28]$_SDFF_PN0_/D  from fe_word[28]   clk_bx
+   shift fast  0.025  u_window_table.request_addr[3]$_DFF_PN0_/D   from cfg_addr[3]   clk_scan
+   shift fast  0.035  u_pair_capture.source_word[23]$_SDFF_PN0_/D  from fe_word[23]   clk_scan
 
 The top's worst paths are inside the merge and the ring controller, on ``clk_core`` in ``func`` and on ``clk_scan`` in ``shift`` with the same figures::
 
@@ -47,7 +47,7 @@ The top's worst paths are inside the merge and the ring controller, on ``clk_cor
    func fast   0.051  u_merge.out_keys[328]$_DFF_P_/SCD     from u_merge.first_slots[223]$_DFF_P_/Q
    func fast   0.051  u_ring.fcmd_errors[4]$_DFF_PN0_/SCD   from u_ring.u_req_sync.q$_DFF_P_/Q
 
-Flat, the worst fast-corner paths are not among the worst of either level. In ``func`` it is the crossing from ``clk_bx`` to ``clk_core`` inside ``u_pair0`` (``u_pair_capture.source_word[102]`` to ``capture_word[102]``, 0.048 ns). In ``shift`` it is the output hold of ``scan_out[6]`` from ``u_formatter.due[36]`` (0.039 ns).
+Flat, the worst path in ``func`` at the fast corner is not among the worst of either level: it is the crossing from ``clk_bx`` to ``clk_core`` inside ``u_pair0`` (``u_pair_capture.source_word[102]`` to ``capture_word[102]``, 0.048 ns). In ``shift`` the flat figures are the top's own (0.051 ns in the merge and the ring controller).
 
 Telling hold buffers apart
 --------------------------
@@ -85,12 +85,15 @@ In the partition, 180 buffers sit on ``A_DIN`` and 38 on ``A_ADDR``. Of these, 1
 
 At the top, the SRAM class holds 214 buffers on the frame buffers' ``A_DIN``, 11 on ``A_ADDR`` and one each on ``A_REN`` and ``A_MEN``. The capture buffer is on ``u_fcmd.toggle_seen``. The ring-to-core buffer is on ``u_ring.u_ack_sync.stage1``, a path from ``clk_core`` to ``clk_ring`` with no hold check in ``func``. The 26 scan buffers are on the partitions' ``scan_in`` pins. Of the other 1,330, 1,043 delay the front-end ports into the partitions' ``fe_word`` pins (244 for ``fe0_word``, 249 for ``fe1_word``, 276 for ``fe2_word`` and 274 for ``fe3_word``), 126 are on scan hops inside ``clk_core``, 114 on other paths inside ``clk_core``, 44 on the partitions' ``stub_word`` outputs into ``stub_held`` and 3 on ``cfg_rdata`` into ``u_ring.rdata_held``.
 
+One corner a session
+--------------------
+
+The timing figures come from one session for each corner and mode, as the sign-off command runs them, with the parasitics read ahead of the constraints. The constraints take the port budgets from a reference pin near the mean clock arrival that they see when they are read. The report first read the constraints ahead of the parasitics and all three corners in one session, and so set the partition's budgets on other pins: at the fast corner it read 0.022 ns in ``func`` and 0.012 ns in ``shift`` against sign-off's 0.026 and 0.025 ns, and the flat ``shift`` figure read 0.039 ns at ``scan_out[6]``. With one corner a session and the parasitics first, the partition's six figures equal sign-off's to the digit shown (``pair_final_12``: 0.126, 0.071, 0.026 in ``func`` and 0.123, 0.087, 0.025 in ``shift``). With the parasitics first but the three corners in one session, they still differed by up to 0.002 ns. The figures above are from ``make measure-hold`` after that change, on the same databases.
+
 Not checked
 -----------
 
 The classes are taken from the fast corner in ``func`` only, so a buffer that serves only a ``shift`` path is listed under its functional class. A buffer that reaches logic rather than a register is classed by the eight worst hold paths through it. The flat classes are sums of the two levels and not a classification of the flat netlist.
-
-At the fast corner the report reads less hold slack in the partition than the partition's sign-off of ``pair_final_12`` (0.022 against 0.026 ns in ``func``, 0.012 against 0.025 ns in ``shift``). Both read the same constraint files and parasitics, and the difference was not traced. At the top the two agree (0.051 ns). The flat ``shift`` figure at ``scan_out[6]`` (0.039 ns) was not compared with the top's own output hold at that port.
 
 ``make measure-hold-bad`` adds 3,000 unconnected ``hold<n>`` delay cells to the partition and fails on the area, as it must::
 

@@ -2,7 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set level flat
-set corners {slow typ fast}
+set corners [expr {[info exists ::env(MEASURE_CORNERS)] ? $::env(MEASURE_CORNERS) : {slow typ fast}}]
 set sram_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set cell_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 
@@ -46,13 +46,6 @@ read_verilog $::env(MEASURE_PAIR_NETLIST)
 read_verilog $::env(MEASURE_TOP_NETLIST)
 link_design cse_top
 
-set clock_tree_built 1
-read_sdc constraints/cse_top_$::env(MEASURE_MODE).sdc
-set_propagated_clock [all_clocks]
-if {[info exists ::env(MEASURE_DAMAGE)]} {
-  source $::env(MEASURE_DAMAGE)
-}
-
 # the top's own parasitics, then each partition instance's
 # read_spef -corner alone starts a fresh set of parasitics for the corner, named after it, so every later
 # file must name that set to be added to it instead of replacing it
@@ -62,6 +55,15 @@ foreach corner $corners {
   foreach partition $partitions {
     read_spef -name $corner -corner $corner -path $partition [spef_of $::env(MEASURE_PAIR_SPEF) $corner]
   }
+}
+
+# the sdc after the parasitics, as sign-off reads them, since its port budgets take their reference pin
+# at the mean arrival that it sees
+set clock_tree_built 1
+read_sdc constraints/cse_top_$::env(MEASURE_MODE).sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(MEASURE_DAMAGE)]} {
+  source $::env(MEASURE_DAMAGE)
 }
 
 # a preview runs on placed netlists with estimated parasitics, which proves the hierarchy and constraints only

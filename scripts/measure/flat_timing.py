@@ -12,13 +12,13 @@ CORNERS = ["slow", "typ", "fast"]
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
-    parser.add_argument("runs", nargs="+", help="stem of each mode's run: STEM.txt, STEM.log, STEM.annotation")
+    parser.add_argument("runs", nargs="+", help="stem of each run, a mode at one corner or more: STEM.txt, STEM.annotation")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes that must have been run")
     args = parser.parse_args()
     report = Report("flat_timing", args.report)
 
     rows = []
-    seen = set()
+    slack_of = {}
     stopped = False
     for stem in args.runs:
         figures = Path(stem + ".txt")
@@ -39,10 +39,12 @@ def main():
             else:
                 report.fail("figures", f"unread line in {figures.name}: {line}")
         mode = values.get("mode", "?")
-        seen.add(mode)
-        report.line(f"mode {mode}, {values.get('partitions')} partition instances, parasitics {values.get('parasitics')}")
+        slack_of.setdefault(mode, {}).update(slack)
+        name = Path(stem).name
+        report.line(f"{name}: mode {mode}, {values.get('partitions')} partition instances, "
+                    f"parasitics {values.get('parasitics')}")
         if values.get("parasitics") != "extracted":
-            report.fail(f"{mode}/parasitics", "flat timing cannot run yet: these are placed netlists with estimated "
+            report.fail(f"{name}/parasitics", "flat timing cannot run yet: these are placed netlists with estimated "
                                               "parasitics, and the figures below only show that the hierarchy links")
 
         annotation = Path(stem + ".annotation")
@@ -50,15 +52,17 @@ def main():
             found = re.search(r"Found (\d+) unannotated drivers", annotation.read_text())
             instances = int(values.get("instances", "0"))
             if found is None or instances == 0:
-                report.fail(f"{mode}/annotation", f"{annotation} could not be read")
+                report.fail(f"{name}/annotation", f"{annotation} could not be read")
             else:
                 unannotated = int(found.group(1))
                 # drivers left without parasitics are tie cells and unloaded outputs, never a whole partition
-                report.judge(f"{mode}/annotation", unannotated <= 0.01 * instances,
+                report.judge(f"{name}/annotation", unannotated <= 0.01 * instances,
                              f"{unannotated} drivers without parasitics among {instances} instances, at most 1%")
         else:
-            report.fail(f"{mode}/annotation", f"{annotation} was not written")
+            report.fail(f"{name}/annotation", f"{annotation} was not written")
 
+    # each corner of each mode, from whichever run timed it
+    for mode, slack in sorted(slack_of.items()):
         for corner in CORNERS:
             for side, check in (("max", "setup"), ("min", "hold")):
                 if (side, corner) not in slack:
@@ -70,6 +74,7 @@ def main():
                     continue
                 rows.append([mode, corner, check, f"{value:.3f}"])
                 report.judge(f"{mode}/{check}/{corner}", value >= 0, f"worst slack {value:.3f} ns")
+    seen = set(slack_of)
     for mode in args.modes:
         if mode not in seen and not stopped:
             report.fail(f"{mode}/run", "no flat run of this mode")

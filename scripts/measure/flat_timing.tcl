@@ -7,14 +7,15 @@ puts $out "partitions [llength $partitions]"
 
 # annotation of the first corner, so that a partition left without parasitics is seen
 puts $out "instances [llength [get_cells -hierarchical *]]"
-report_parasitic_annotation > $::env(MEASURE_PATHS).annotation
+set stem [file rootname $::env(MEASURE_OUT)]
+report_parasitic_annotation > $stem.annotation
 
 foreach corner $corners {
   set scene [sta::find_scene $corner]
   foreach side {max min} {
     puts $out [format "slack %s %s %.4f" $side $corner [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
   }
-  report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 3 > $::env(MEASURE_PATHS).$corner.setup
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3 > $::env(MEASURE_PATHS).$corner.hold
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 3 > $stem.$corner.setup
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3 > $stem.$corner.hold
 }
 close $out

@@ -117,7 +117,8 @@ foreach corner $corners {
 
 # where the hold buffers sit
 # Only the functional mode tells the clock domains apart, because in shift every register runs on clk_scan.
-if {$mode ne "func"} {
+# The classes are read from the fast corner's hold paths, so a session of another corner ends here.
+if {$mode ne "func" || "fast" ni $corners} {
   close $out
   exit
 }

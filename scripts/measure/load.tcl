@@ -6,7 +6,10 @@ if {$level eq "cse_top"} {
 } else {
   set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 }
-set corners {slow typ fast}
+# The timing figures come from one corner a session, as sign-off runs them, because the sdc's port
+# budgets take one reference pin near the mean arrival, and with several corners loaded that pin serves
+# them all: the partition's func hold then read 0.0279 ns at the fast corner against sign-off's 0.0264.
+set corners [expr {[info exists ::env(MEASURE_CORNERS)] ? $::env(MEASURE_CORNERS) : {slow typ fast}}]
 set sram_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set cell_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set partition_views [expr {[info exists ::env(MEASURE_VIEWS)] ? $::env(MEASURE_VIEWS) : "build/cse_pair/views"}]
@@ -46,14 +49,14 @@ if {[info exists ::env(MEASURE_DAMAGE)]} {
 }
 
 # constraints and parasitics of one mode
-# port budgets follow the mean arrival of a built tree only when clock_tree_built is set before the sdc
+# port budgets follow the mean arrival of a built tree only when clock_tree_built is set before the sdc.
+# The sdc takes its reference pin at the mean arrival that it sees, so extracted parasitics are read
+# ahead of it, as sign-off reads them. Read after it, the partition's shift-mode budgets sat on a pin
+# 0.020 ns earlier at the fast corner.
 set parasitics none
 if {[info exists ::env(MEASURE_MODE)]} {
   set clock_tree_built 1
-  read_sdc constraints/${level}_$::env(MEASURE_MODE).sdc
-  set_propagated_clock [all_clocks]
   source $platform/setRC.tcl
-  set parasitics estimate
   if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
     set parasitics extracted
     foreach corner $corners {
@@ -70,7 +73,12 @@ if {[info exists ::env(MEASURE_MODE)]} {
       }
       read_spef -corner $corner $spef
     }
+    read_sdc constraints/${level}_$::env(MEASURE_MODE).sdc
+    set_propagated_clock [all_clocks]
   } else {
+    read_sdc constraints/${level}_$::env(MEASURE_MODE).sdc
+    set_propagated_clock [all_clocks]
+    set parasitics estimate
     estimate_parasitics -placement
   }
 }

@@ -16,7 +16,7 @@ The partition (`pair_final_12`) passes sign-off: `signoff run signoff/cse_pair.t
 
 The top (`top_final_18`, built on the partition's views) passes 29 of the sign-off's checks: setup +0.189 ns and hold +0.051 ns in both modes at every corner, the electrical limits, the kit's DRC deck and LVS with the partition's cell taken from the partition's own passing run, levels, antennas, routing, grid, IR drop, crossings, clocks, exceptions, equivalence, the gate-level runs, the bench and coverage. Each frame-buffer SRAM output now drives a buffer at its pin, and the worst of them reads 9.08 fF against its limit of 64 fF (66.02 fF in `top_final_16`, `runs/top_final_18_sram_outputs.rst`). The pending row of the mutant check lists, for each survivor, the proof or trace that finds no change at the top's ports. Two of them are narrower than the rest. The proof for `frame_select` assumes that its keys arrive in order, which the bench checks and no proof covers. The row-merge survivor does change the box read out for an invalid cluster, which the correlator does not use.
 
-The project's own scripts (`make measure` on both final layouts) find flat setup and hold met in both modes at every corner (setup +0.102 ns, hold +0.039 ns), and hold buffers at 1.14% of the partition's cell area, 4.64% of the top's and 2.01% flat. The partition meets every clock target, and so does `clk_bx` against `clk_core` at the top's crossing flops (0.367 ns against 0.4). The top's other clock targets still miss by small margins: `clk_core` registers spread over 0.636 ns against 0.6 and reach 3.083 ns against 3.0, `clk_bx` reaches 3.043 ns, flat `clk_core` skew is 0.822 ns against 0.8, and the trunk reaches the latest partition at 1.292 ns against the plan's 1.2. `make checks` (scan shift, capture and four-state) passes on both final netlists. The hand-off views of both layouts were written by `make views`. The partition's Liberty views still read its inputs up to 0.204 ns better than its own timing, because `write_timing_model` leaves the derates out (`make measure-views`).
+The project's own scripts (`make measure` on both final layouts) find flat setup and hold met in both modes at every corner (setup +0.102 ns, hold +0.048 ns), and hold buffers at 1.14% of the partition's cell area, 4.64% of the top's and 2.01% flat. The partition meets every clock target, and so does `clk_bx` against `clk_core` at the top's crossing flops (0.367 ns against 0.4). The top's other clock targets still miss by small margins: `clk_core` registers spread over 0.636 ns against 0.6 and reach 3.083 ns against 3.0, `clk_bx` reaches 3.043 ns, flat `clk_core` skew is 0.822 ns against 0.8, and the trunk reaches the latest partition at 1.292 ns against the plan's 1.2. `make checks` (scan shift, capture and four-state) passes on both final netlists. The hand-off views of both layouts were written by `make views`. The partition's Liberty views still read its inputs up to 0.204 ns better than its own timing, because `write_timing_model` leaves the derates out (`make measure-views`).
 
 `NUM_LABELS` is 24, the value from 24 to 48 whose first synthesis came nearest 17,000 cells (17,213 at 24, 18,746 at 32). A crossing opens at most four clusters, so a lane never holds more than four live labels, and the table's size changes the cell count but not the result (review finding R26). The split path is reached through the `LABEL_LIMIT` register.
 
@@ -61,7 +61,7 @@ Figures of the final layouts come from the sign-off command's runs or from the p
 | hold buffers | under 8% partition, 10% top and flat | partition 4,453 um2 (1.14%); top 24,021 um2 (4.64%); flat 41,831 um2 (2.01%) | `pair_final_12`, `top_final_18` | 37bcc2b |
 | setup and hold in every mode and corner | no negative slack | partition setup +0.102 ns, hold +0.025 ns | `pair_final_12` | 37bcc2b |
 | | | top setup +0.189 ns, hold +0.051 ns | `top_final_18` | 37bcc2b |
-| | | flat setup +0.102 ns (func slow), hold +0.039 ns (shift fast) | `make measure` | 37bcc2b |
+| | | flat setup +0.102 ns (func slow), hold +0.048 ns (func fast), one corner a session | `make measure` on `pair_final_12` and `top_final_18` | 37bcc2b |
 | static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_12`, `top_final_18` | 37bcc2b |
 | DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_12`, `top_final_18` | 37bcc2b |
 | electrical | kit and SDC limits | met at both levels; the worst top SRAM output 9.08 fF against 64 fF | `pair_final_12`, `top_final_18` | 37bcc2b |
