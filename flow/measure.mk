@@ -58,12 +58,12 @@ endef
 .PHONY: measure measure-bad measure-floorplan measure-clocks measure-clocks-level measure-clocks-flat
 .PHONY: measure-hold measure-flat measure-flat-runs measure-flat-preview
 .PHONY: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad measure-flat-corners-bad
-.PHONY: measure-offgrid measure-offgrid-bad
+.PHONY: measure-offgrid measure-offgrid-bad measure-antenna measure-antenna-bad
 
-measure: measure-floorplan measure-clocks measure-hold measure-flat measure-offgrid
+measure: measure-floorplan measure-clocks measure-hold measure-flat measure-offgrid measure-antenna
 
 measure-bad: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad measure-flat-corners-bad \
-  measure-offgrid-bad
+  measure-offgrid-bad measure-antenna-bad
 
 # utilization, outline aspect and channels
 measure-floorplan:
@@ -217,3 +217,17 @@ measure-offgrid-bad:
 	@mkdir -p $(MEASURE_BAD)
 	$(call measure_must_fail,$(MEASURE_BAD)/offgrid.log, \
 	  $(MEASURE_PYTHON) scripts/measure/offgrid.py $(MEASURE_TOP_GDS) --top cse_top --kit-cells $(MEASURE_KIT_CELLS) --plant 20.0 20.0)
+
+# antenna ratios of the top's gds, partitions included, by the kit's deck with diodes counted only on
+# each step's own layers
+MEASURE_ANTENNA_THREADS ?= 4
+measure-antenna:
+	@$(MEASURE_PYTHON) scripts/measure/antenna.py $(MEASURE_TOP_GDS) $(MEASURE)/cse_top/antenna.rpt --top cse_top \
+	  --work $(MEASURE)/cse_top/antenna --threads $(MEASURE_ANTENNA_THREADS)
+
+# the same with every diode drawn empty must fail
+measure-antenna-bad:
+	@mkdir -p $(MEASURE_BAD)
+	$(call measure_must_fail,$(MEASURE_BAD)/antenna.log, \
+	  $(MEASURE_PYTHON) scripts/measure/antenna.py $(MEASURE_TOP_GDS) $(MEASURE_BAD)/antenna.rpt --top cse_top \
+	    --work $(MEASURE_BAD)/antenna --threads $(MEASURE_ANTENNA_THREADS) --strip sg13g2_antennanp)

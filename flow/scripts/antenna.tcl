@@ -5,6 +5,81 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set reports $::env(REPORTS)
 file mkdir $reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# partition inputs
+# Global routing puts a diode beside every partition input, but a delay cell that it or the eco puts
+# later beside the pin takes over the net into the partition, and the diode stays on the net ahead of
+# the delay cell. The net then ends on gates inside the partition with no diode, which the top's own
+# check cannot see, because the partition's abstract has no gate area: the kit's antenna deck, with a
+# diode counted only where the net's own layers join it, found six scan_in nets of u_pair3 at
+# ratios of 210 to 670 against 200 (top_final_18). Every partition input net without a diode gets one
+# here, beside the pin and just outside the halo, and those nets alone are routed again.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set unprotected {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {![$pin isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set diodes [lmap other [$net getITerms] {
+      expr {[[$other getInst] getMaster] eq $diode_master ? $other : [continue]}
+    }]
+    if {[llength $diodes] == 0} {
+      lappend unprotected [list $net $pin $outline]
+    }
+  }
+}
+set channel [open $reports/antenna_partition_inputs.rpt w]
+puts $channel "partition input nets without a diode: [llength $unprotected]"
+if {[llength $unprotected]} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set count 0
+  foreach entry $unprotected {
+    lassign $entry net pin outline
+    set shape [$pin getBBox]
+    set y [expr {([$shape yMin] + [$shape yMax] - [$diode_master getHeight]) / 2}]
+    if {([$shape xMin] + [$shape xMax]) / 2 < ([$outline xMin] + [$outline xMax]) / 2} {
+      set x [expr {[$outline xMin] - round($macro_halo * $dbu) - [$diode_master getWidth]}]
+    } else {
+      set x [expr {[$outline xMax] + round($macro_halo * $dbu)}]
+    }
+    set diode [odb::dbInst_create $block $diode_master partition_input_antenna_[incr count]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $channel "[$net getName]: [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  global_connect
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/antenna_partition_congestion.rpt -allow_congestion
+  detailed_route -output_drc $reports/antenna_partition_drc.rpt -verbose 1
+  puts $channel "router violations [detailed_route_num_drvs]"
+}
+close $channel
 
 # Diodes on the nets that the eco routed again. In the eco's own session the route after them
 # stopped on its congested guides (DRT-0352), so they come in a session of their own, as after the
@@ -52,7 +127,6 @@ proc violating_nets {report} {
 }
 
 set antenna_port_buffer sg13g2_buf_4
-set block [ord::get_db_block]
 set port_buffer_master [[ord::get_db] findMaster $antenna_port_buffer]
 set resized {}
 foreach name [violating_nets $reports/antenna_antennas.rpt] {
