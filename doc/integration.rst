@@ -5,6 +5,8 @@ Integration of cse_top and cse_pair
 
 The partition is signed off and the top is not. The partition's sign-off of ``pair_final_12`` passes every check (SIGNOFF PASS), with setup slack of 0.102 ns and hold slack of 0.025 ns. The top's sign-off of ``top_final_18``, built on the partition's views of ``pair_final_12``, gives SIGNOFF OPEN with 29 checks passing. It meets setup by 0.189 ns and hold by 0.051 ns in both modes at every corner, and passes the kit's DRC deck and LVS (with the partition's cell taken from the partition's own passing run), levels, routing, antenna, grid, IR-drop, clock, electrical, crossing, equivalence and gate-level checks. One item stays open: its mutants are caught 24 of 30 (80%) against a bar of 85%. With each frame-buffer SRAM output buffered at its pin, the largest load on an SRAM output is 9.08 fF (``u_buffer.g_buffer[1].u_sram.u_macro/A_DOUT[57]``) against the limit of 64 fF. Each figure names the run that made it.
 
+Release 1.0 (commit 046ef9f) hands off these two layouts, rebuilt byte for byte from a clean checkout. Its top has six nets into ``u_pair3`` over the kit's antenna ratio of 200, at ratios of 210 to 670, which the sign-off command does not check because the partition's abstract has no gate area. They are the ``scan_in[1]``, ``[2]``, ``[3]``, ``[4]``, ``[6]`` and ``[10]`` pins on the partition's north edge, each driven by a delay cell in the west band. The later layout ``top_final_19`` gives every net into a partition a diode and leaves two of them over the ratio (``scan_in[2]`` and ``scan_in[3]``, up to 380). The chip's own antenna check of the assembled layout must therefore include the partitions' gates.
+
 Hand-off views
 --------------
 

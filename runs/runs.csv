@@ -81,3 +81,6 @@ top_final_17,cse_top,final (timing and electrical),clk_core,0.209,0.0,0.051,8,n/
 pair_final_12,cse_pair,final (sign-off),clk_core,0.102,0.0,0.025,n/a,0,392074,,"37bcc2b, synthesis sorted after splitnets: routed +0.108 / +0.010, kept by the eco; a second checkout at another path built the same netlist and final DEF byte for byte; SIGNOFF PASS, 29 checks, recorded"
 top_final_18,cse_top,final (sign-off),clk_core,0.189,0.0,0.051,5,0,517990,,"37bcc2b on pair_final_12's views, SRAM outputs buffered at their pins and the synthesis sorted: routed +0.245 / -0.028, eco +0.189 / +0.051 kept, three antenna rounds; SIGNOFF OPEN, 29 checks pass, mutants 24 of 30 open; worst SRAM output 9.08 fF; crossing 0.367 ns"
 pair_clean_02,cse_pair,final (sign-off),clk_core,0.102,0.0,0.025,n/a,0,392074,,"make signoff-pair from a fresh clone of 475f828: netlist, final DEF and views byte-identical to pair_final_12; SIGNOFF PASS, 30 checks with the record of figures"
+release_1_0_pair,cse_pair,final (sign-off and release),clk_core,0.102,0.0,0.025,n/a,0,392074,,"make signoff from a fresh clone of 046ef9f, the release commit: databases, DEF, netlists and views byte-identical to pair_final_12, the GDS apart from its time stamps; SIGNOFF PASS with 30 checks and the record of figures; signoff run --release SIGNOFF PASS"
+release_1_0_top,cse_top,final (sign-off and release),clk_core,0.189,0.0,0.051,5,0,517990,,"the same clone: byte-identical to top_final_18 apart from the GDS time stamps; SIGNOFF OPEN, 30 checks pass, mutants 24 of 30 open; signoff run --release SIGNOFF FAIL on the mutants; make signoff 3 steps passed, 2 failed (the top's sign-off, the measurements' listed misses)"
+top_final_19,cse_top,final (sign-off),clk_core,0.189,0.0,0.051,5,0,520372,,"16301e2: top_final_18 with a diode on each of the 438 partition input nets that delay cells had left without one; SIGNOFF OPEN, 29 checks pass, mutants 24 of 30 open, figures recorded; the kit's antenna deck with diodes on each step's layers finds 2 nets over 200 (up to 380) against 6 (up to 670) in top_final_18"
