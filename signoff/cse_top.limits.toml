@@ -85,3 +85,9 @@ max = 0
 [[goal]]
 figure = "bench_latency_cycles"             # FIGURE latency_cycles: a frame's first crossing at the west port to its ser_strobe
 max = 48
+
+# outline of the settled floorplan (top_route_10): the partition column with 20 um channels and the strip,
+# 1474.08 x 5322.24 um (7.845 mm2); 0.7% on top
+[[goal]]
+figure = "die_area_um2"
+max = 7900000
