@@ -62,7 +62,7 @@ top-final: top-antenna
 	  env $(TOP_BACKEND_ENV) ROUTED_DB=$(TOP)/route/5_4_antenna.odb STAGE_DIR=$(TOP)/final \
 	  $(TOP_BACKEND_OPENROAD) $(SCRIPTS)/finish.tcl
 	@$(STAGE) $(TOP)/stamps/6_gds.stamp $(TOP)/logs/6_gds.log \
-	  $(TOP)/stamps/6_final.stamp $(PAIR)/final/6_final.gds flow/top_backend.mk -- \
+	  $(TOP)/stamps/6_final.stamp $(PAIR)/final/6_final.gds flow/top_backend.mk $(SCRIPTS)/gds_dates.py -- \
 	  $(MAKE) -f Makefile -f flow/top_backend.mk --no-print-directory top-gds
 
 # the .lyt finds its lefs relative to the def's folder, so it is generated there. The partition's
@@ -72,9 +72,11 @@ top-gds:
 	  --output $(TOP)/final/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP)/final \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=cse_top -rd in_def=$(TOP)/final/6_final.def \
-	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" -rd out_file=$(TOP)/final/6_final.gds \
+	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" -rd out_file=$(TOP)/final/6_final_dated.gds \
 	  -rd tech_file=$(TOP)/final/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py
+	$(PYTHON_EXE) $(SCRIPTS)/gds_dates.py $(TOP)/final/6_final_dated.gds $(TOP)/final/6_final.gds
+	rm $(TOP)/final/6_final_dated.gds
 
 # timing and layout first, then the whole run, which drc makes the longest
 top-signoff: top-final
