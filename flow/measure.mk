@@ -173,7 +173,7 @@ measure-flat-corners-bad:
 	  $(MEASURE_PYTHON) scripts/measure/flat_timing.py $(MEASURE_BAD)/flat_corners.rpt \
 	    $(MEASURE)/flat/timing_func_slow $(MEASURE)/flat/timing_func_fast --modes func)
 
-# the partition's liberty views against its own flat timing, at the slow and fast corners
+# the partition's liberty views against its own flat timing, at every corner
 MEASURE_PAIR_VIEWS ?= build/cse_pair/views
 MEASURE_VIEW_CHECK := $(MEASURE)/views
 MEASURE_VIEW_FLAT := MEASURE_SIDE=flat MEASURE_NETLIST=$(MEASURE_PAIR_NETLIST) MEASURE_SPEF=$(MEASURE_FLAT_PAIR_SPEF)
@@ -185,21 +185,33 @@ measure-views:
 	  MEASURE_CORNER=slow $(MEASURE_STA) scripts/measure/view_check.tcl)
 	$(call measure_run,$(MEASURE_VIEW_CHECK)/slow_view.txt,MEASURE_SIDE=view MEASURE_WORK=$(MEASURE_VIEW_CHECK) \
 	  MEASURE_CORNER=slow MEASURE_VIEW=$(MEASURE_PAIR_VIEWS)/cse_pair_slow.lib $(MEASURE_STA) scripts/measure/view_check.tcl)
+	$(call measure_run,$(MEASURE_VIEW_CHECK)/typ_flat.txt,$(MEASURE_VIEW_FLAT) MEASURE_WORK=$(MEASURE_VIEW_CHECK) \
+	  MEASURE_CORNER=typ $(MEASURE_STA) scripts/measure/view_check.tcl)
+	$(call measure_run,$(MEASURE_VIEW_CHECK)/typ_view.txt,MEASURE_SIDE=view MEASURE_WORK=$(MEASURE_VIEW_CHECK) \
+	  MEASURE_CORNER=typ MEASURE_VIEW=$(MEASURE_PAIR_VIEWS)/cse_pair_typ.lib $(MEASURE_STA) scripts/measure/view_check.tcl)
 	$(call measure_run,$(MEASURE_VIEW_CHECK)/fast_flat.txt,$(MEASURE_VIEW_FLAT) MEASURE_WORK=$(MEASURE_VIEW_CHECK) \
 	  MEASURE_CORNER=fast $(MEASURE_STA) scripts/measure/view_check.tcl)
 	$(call measure_run,$(MEASURE_VIEW_CHECK)/fast_view.txt,MEASURE_SIDE=view MEASURE_WORK=$(MEASURE_VIEW_CHECK) \
 	  MEASURE_CORNER=fast MEASURE_VIEW=$(MEASURE_PAIR_VIEWS)/cse_pair_fast.lib $(MEASURE_STA) scripts/measure/view_check.tcl)
 	@$(MEASURE_PYTHON) scripts/measure/view_check.py $(MEASURE_VIEW_CHECK)/views.rpt $(MEASURE_VIEW_CHECK)
 
-# the fast view timed at the slow corner must fail
+# the fast view timed at the slow corner must fail, and so must the slow model before its setup and
+# hold arcs are derated
 measure-views-bad:
-	@mkdir -p $(MEASURE_BAD)/views
+	@mkdir -p $(MEASURE_BAD)/views $(MEASURE_BAD)/views_nominal
 	$(call measure_must_fail,$(MEASURE_BAD)/views.log, \
 	  env $(MEASURE_VIEW_FLAT) MEASURE_WORK=$(MEASURE_BAD)/views MEASURE_CORNER=slow \
 	    MEASURE_OUT=$(MEASURE_BAD)/views/slow_flat.txt $(MEASURE_STA) scripts/measure/view_check.tcl && \
 	  env MEASURE_SIDE=view MEASURE_WORK=$(MEASURE_BAD)/views MEASURE_CORNER=slow MEASURE_VIEW=$(MEASURE_PAIR_VIEWS)/cse_pair_fast.lib \
 	    MEASURE_OUT=$(MEASURE_BAD)/views/slow_view.txt $(MEASURE_STA) scripts/measure/view_check.tcl && \
 	  $(MEASURE_PYTHON) scripts/measure/view_check.py $(MEASURE_BAD)/views.rpt $(MEASURE_BAD)/views --corners slow)
+	$(call measure_must_fail,$(MEASURE_BAD)/views_nominal.log, \
+	  env $(MEASURE_VIEW_FLAT) MEASURE_WORK=$(MEASURE_BAD)/views_nominal MEASURE_CORNER=slow \
+	    MEASURE_OUT=$(MEASURE_BAD)/views_nominal/slow_flat.txt $(MEASURE_STA) scripts/measure/view_check.tcl && \
+	  env MEASURE_SIDE=view MEASURE_WORK=$(MEASURE_BAD)/views_nominal MEASURE_CORNER=slow \
+	    MEASURE_VIEW=$(MEASURE_PAIR_VIEWS)/nominal/cse_pair_slow.lib \
+	    MEASURE_OUT=$(MEASURE_BAD)/views_nominal/slow_view.txt $(MEASURE_STA) scripts/measure/view_check.tcl && \
+	  $(MEASURE_PYTHON) scripts/measure/view_check.py $(MEASURE_BAD)/views_nominal.rpt $(MEASURE_BAD)/views_nominal --corners slow)
 
 # Metal1 pin shapes off the 5 nm grid in the top's gds must all lie inside the kit's srams, which the
 # partition's own drc takes as black boxes and the top's drc, reading them inside the partition's gds,

@@ -53,7 +53,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("work", help="folder of CORNER_flat.txt and CORNER_view.txt")
-    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
     parser.add_argument("--config", default="signoff/cse_pair.toml")
     parser.add_argument("--mode", default="func")
     args = parser.parse_args()
@@ -127,7 +127,8 @@ def main():
     report.line("")
     report.line("worst slack through each group of ports, with the mode's on-chip variation")
     report.table(header, rows["ocv"])
-    report.line("the same without on-chip variation, which the view leaves out")
+    report.line("the same without on-chip variation on either side, where the view's setup and hold arcs keep the "
+                "derates that they were written with")
     report.table(header, rows["nominal"])
     for item, (difference, port, flat_value, view_value) in worst_nominal.items():
         report.note(f"{item} without on-chip variation: view {difference:+.3f} ns at {port}")
