@@ -33,7 +33,33 @@ Hand-off views
    * - ``cse_pair_func.sdc``, ``cse_pair_shift.sdc``, ``cse_top_func.sdc``, ``cse_top_shift.sdc``
      - constraints of each mode
 
-The Liberty views are written from the final database, one corner a session, because with several corners loaded the fast view takes the slow clock-to-output. They are written from the flow's SDC without its driving cells, so the chip's own clock drivers are not counted twice. That SDC bounds the partition's 16 lockup latches to no borrow (``set_max_time_borrow 0``), so each arc from ``clk_core`` or ``clk_bx`` to ``scan_out`` is the latch's own path from the falling edge. In the slow view of ``pair_final_12`` these arcs are 2.27 to 2.50 ns from ``clk_core`` and 2.58 ns from ``clk_bx`` (``scan_out[1]``) at the smallest load. Without the bound, the timer starts the unconstrained path through the latch with the latch's whole borrow window, and the first views of ``pair_final_09`` carried 14.38 ns from ``clk_bx`` to ``scan_out[1]``. The partition's views and SPEF files are copies of those in ``build/cse_pair/views``, from which the top is built. The top's views are written with the partition's view of the same corner loaded for each instance. The slow and typical views use the kit's corners, and the fast view combines the standard cells at -40 C with the SRAMs' fast view at -55 C.
+The Liberty views are written from the final database by ``flow/scripts/pair_views.tcl``, one corner a session, because with several corners loaded the fast view takes the slow clock-to-output. OpenSTA's ``write_timing_model`` writes the model. It counts a driving cell into every arc, the clock pins' too, and it sets the SDC's derates aside. The model is therefore written from a copy of the flow's SDC without its driving cells and port delays, with each input held instead at the transition that the SDC's driver (``sg13g2_buf_4``) gives there, which a session with the flow's SDC measures first. At the slow corner that is 0.167 ns at ``clk_core``, 0.170 ns at ``clk_bx`` and 0.195 ns at ``clk_scan`` for a rising edge. The arcs then see the partition's own clock slews, and the chip's clock drivers are not counted twice. The script then finds each setup and hold arc again from every path end of its input, once with the SDC's derates and once without, and writes the derated value into the view. The rule for each group of the view is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Liberty group
+     - analysis
+     - value in the view
+   * - ``setup_rising``
+     - late (max)
+     - the largest of late data delay less early clock latency plus the register's setup time, over every path end of the input
+   * - ``hold_rising``
+     - early (min)
+     - the largest of late clock latency less early data delay plus the register's hold time
+   * - ``rising_edge``, ``falling_edge``
+     - late and early
+     - nominal clock latency, clock-to-output and output path, as written by the model
+   * - ``min_clock_tree_path``, ``max_clock_tree_path``
+     - none (clock balance)
+     - nominal, as written by the model
+
+Each constraint arc serves only one analysis, so it can carry its own derated extreme. A clock-to-output arc serves both, and the top derates it as a cell delay, by 0.95 for early and 1.05 for late, which gives the same result as derating the partition's own clock tree and output path, so the arc stays nominal. Derating it in the view as well would count the variation twice. The model writes the latest path to each output. Every output leaves one register or one lockup latch through a port buffer, so the earliest path is the same, and the hold analysis at the top is not made optimistic by it. The clock-tree paths are not timing arcs. The top's clock balance reads them midway between the minimum and maximum, as nominal arrivals, so they stay nominal. Because the transitions at the clock pins are now the SDC driver's rather than ideal, the clock-tree paths and clock-to-output arcs are 0.062 to 0.091 ns longer at the slow corner and 0.019 to 0.026 ns longer at the fast corner than in the earlier views.
+
+The arcs that the script finds without derates must equal the model's within 1 ps, or the script stops, so the recomputation is known to follow the model's own. For each corner the model, the transitions and a table of every constraint arc (model, recomputed without derates, with derates) stay in ``build/cse_pair/views/nominal``. The derates alone lengthen the setup arcs by 0.098 to 0.335 ns and the hold arcs by 0.097 to 0.195 ns at the slow corner, and by 0.042 to 0.122 ns and 0.042 to 0.077 ns at the fast corner. The largest are those of ``scan_en``, whose paths run to every scan register. With the transitions as well, the setup arcs are 0.032 to 0.265 ns and the hold arcs 0.093 to 0.255 ns longer than in the earlier views at the slow corner, and 0.021 to 0.102 ns and 0.045 to 0.098 ns longer at the fast corner.
+
+The flow SDC bounds the partition's 16 lockup latches to no borrow (``set_max_time_borrow 0``), so each arc from ``clk_core`` or ``clk_bx`` to ``scan_out`` is the latch's own path from the falling edge. In the slow view of ``pair_final_12`` these arcs are 2.34 to 2.56 ns from ``clk_core`` and 2.64 ns from ``clk_bx`` (``scan_out[1]``) at the smallest load. Without the bound, the timer starts the unconstrained path through the latch with the latch's whole borrow window, and the first views of ``pair_final_09`` carried 14.38 ns from ``clk_bx`` to ``scan_out[1]``. The partition's views and SPEF files are copies of those in ``build/cse_pair/views``, from which the top is built. The top's views are written with the partition's view of the same corner loaded for each instance. The slow and typical views use the kit's corners, and the fast view combines the standard cells at -40 C with the SRAMs' fast view at -55 C.
 
 Each SPEF file is the flow's extraction of the final database with the kit's nominal rules. The slow file carries a capacitance unit of 1.12 pF and the fast file one of 0.88 pF, which scales ground and coupling capacitance alike, as the sign-off's extraction does. For ``pair_final_12`` and ``top_final_18`` the hand-off files equal the sign-off's at every corner, apart from the date line. The top's SPEF holds no partition wiring, so flat timing reads the partition's SPEF into each of ``u_pair0`` to ``u_pair3``. Fill cells have no signal pin and no device, so both netlists leave them out, as the sign-off's own netlists do.
 
@@ -42,20 +68,24 @@ The SDC files are the effective constraints, written by ``write_sdc`` once the f
 Accuracy of the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make measure-views`` times the partition's slow and fast views, each alone in a wrapper with the partition's ports, against flat timing of the partition's netlist with the sign-off's parasitics. Both sides read the ``func`` constraints, with every port budget turned into a delay from the clock port by the reference register's arrival in flat timing. For each port with a budget, the worst setup and the worst hold slack through it are compared. The check fails where the two differ by more than 50 ps, the hold uncertainty, since a larger error can hide a whole hold allowance at the top. ``make measure-views-bad`` times the fast view at the slow corner, which must fail.
+``make measure-views`` times the partition's slow, typical and fast views, each alone in a wrapper with the partition's ports, against flat timing of the partition's netlist with the sign-off's parasitics. Both sides read the ``func`` constraints, with every port budget turned into a delay from the clock port by the reference register's arrival in flat timing. For each port with a budget, the worst setup and the worst hold slack through it are compared. The check fails where the two differ by more than 50 ps, the hold uncertainty, since a larger error can hide a whole hold allowance at the top. ``make measure-views-bad`` times the fast view at the slow corner, and the slow model before its arcs are derated, and both must fail.
 
-The views of ``pair_final_12`` give the differences below, against flat timing with the sign-off's parasitics of ``pair_final_12``. A positive difference is a view more optimistic than flat timing.
+The views of ``pair_final_12`` give the differences below, against flat timing with the sign-off's parasitics of ``pair_final_12``. A positive difference is a view more optimistic than flat timing. The earlier views were written without the derates and with ideal clock edges, and the typical view was not checked then.
 
-======  =====  ============================  ==========================
-corner  check  with the SDC's derates (ns)   without derates (ns)
-======  =====  ============================  ==========================
-slow    setup  +0.148 (``cfg_wdata[7]``)     +0.072 (``cfg_rdata[14]``)
-slow    hold   +0.204 (``fe_word[70]``)      -0.067 (``cfg_rdata[14]``)
-fast    setup  +0.064 (``cfg_wdata[7]``)     +0.019 (``cfg_rdata[14]``)
-fast    hold   +0.069 (``fe_word[70]``)      -0.017 (``cfg_rdata[14]``)
-======  =====  ============================  ==========================
+======  =====  ============================  ============================
+corner  check  earlier views (ns)            views with derates (ns)
+======  =====  ============================  ============================
+slow    setup  +0.148 (``cfg_wdata[7]``)     -0.016 (``stub_word[51]``)
+slow    hold   +0.204 (``fe_word[70]``)      +0.018 (``stub_word[51]``)
+typ     setup  +0.094 (``cfg_wdata[7]``)     -0.013 (``stub_word[51]``)
+typ     hold   +0.118 (``fe_word[70]``)      -0.013 (``fe_word[10]``)
+fast    setup  +0.064 (``cfg_wdata[7]``)     -0.011 (``stub_word[51]``)
+fast    hold   +0.069 (``fe_word[70]``)      -0.012 (``fe_word[4]``)
+======  =====  ============================  ============================
 
-These views fail the check. OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it writes the view, so the setup and hold checks at the inputs carry no on-chip variation of the partition's clock tree and input paths. Timed through the view, the inputs' setup and hold slack is up to 0.204 ns better at the slow corner and 0.069 ns better at the fast corner than in flat timing. Without the derates the views differ by at most 0.072 ns, at the outputs, because they are written with an ideal transition at the clock pins. The top's timing through these views is therefore not its sign-off, and the partitions' boundary paths are judged by flat timing (``make measure-flat``), which meets setup and hold at every corner on ``pair_final_12`` and ``top_final_18``. The top keeps 0.3 ns of hold slack at the partitions' inputs at global routing. The views of ``pair_final_11`` differed by up to 0.205 ns in the same way, those of ``pair_final_10`` by up to 0.185 ns and those of ``pair_final_07`` by up to 0.166 ns, and the fast view of ``pair_final_07`` timed at the slow corner differed by up to 1.787 ns.
+In the earlier views two errors added up at the inputs. The missing derates made the setup and hold checks at the inputs 0.10 to 0.18 ns too optimistic at the slow corner (0.04 to 0.07 ns at the fast corner). The ideal clock edge put the internal clock 0.05 to 0.07 ns early at the slow corner, which made the inputs' hold and the outputs' setup optimistic and the other two checks pessimistic by as much. The views with derates are within 0.018 ns at every port. What remains is an internal clock that arrives 0.011 to 0.018 ns later in the view than in flat timing. The model starts the net from the clock pin to the clock mux as a ramp, which adds 0.01 ns of wire delay and 0.02 ns of slew at the mux, while flat timing carries the driver's waveform through the net. Through the view, the inputs' setup and the outputs' hold therefore read up to 0.018 ns better than flat timing, and the other two checks as much worse.
+
+The top of ``top_final_18`` and ``top_final_19`` was built and signed off on the earlier views, whose boundary figures are not its timing. The partitions' boundary paths of those layouts are judged by flat timing (``make measure-flat``), which meets setup and hold at every corner. Through the new views, a path into a partition's input loses at the top what its constraint arc gained. A path from an output loses 1.05 times the growth of its clock-to-output arc in setup (0.084 ns at the slow corner) and gains 0.95 times it in hold (0.023 ns at the fast corner). Since these views follow flat timing within 0.018 ns, the top's boundary paths should read at least about +0.086 ns of setup and +0.036 ns of hold through them. The top has not yet been built or timed on these views.
 
 Outlines and placement
 ----------------------
@@ -192,14 +222,14 @@ Clocks
 
 ``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The trees are built to keep ``clk_bx`` within 0.3 ns of ``clk_core`` at the crossing flops, against a limit of 0.4 ns, so the chip must keep the difference between the two ports within 0.1 ns. The partition's crossing flops differ by at most 0.086 ns at the slow corner, as measured on the layout of ``pair_final_12``. The top's crossing flops meet the limit but not the 0.3 ns that the trees are built for. In ``top_final_18`` the worst pair, from the lockup latch ``scan_lockup_1`` to the fast-command register ``u_fcmd.bx_tag[0]``, differs by 0.367 ns at the slow corner, and the worst at the typical corner by 0.184 ns (0.423 and 0.219 ns in ``top_final_16``). On this layout the chip must therefore keep the two ports within 0.033 ns of each other at the slow corner, rather than 0.1 ns. ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
 
-The partition's Liberty views carry the latency from each clock pin to the registers as minimum and maximum clock-tree paths. The figures below are the rising edges of the views of ``pair_final_12``, and the falling edges are up to 0.13 ns later.
+The partition's Liberty views carry the latency from each clock pin to the registers as minimum and maximum clock-tree paths. The figures below are the rising edges of the views of ``pair_final_12``, and the falling edges are up to 0.116 ns later. They start from the transition that the SDC's driver gives at the clock pin, and the earlier views, from an ideal edge, were 0.062 to 0.091 ns shorter at the slow corner.
 
 ===========  =======================  =======================  =======================
 view         ``clk_core`` (ns)        ``clk_bx`` (ns)          ``clk_scan`` (ns)
 ===========  =======================  =======================  =======================
-slow         1.443 to 1.869           1.669 to 1.758           1.653 to 2.079
-typical      0.928 to 1.219           1.061 to 1.109           1.064 to 1.355
-fast         0.637 to 0.868           0.729 to 0.762           0.736 to 0.967
+slow         1.523 to 1.949           1.749 to 1.838           1.744 to 2.170
+typical      0.973 to 1.264           1.107 to 1.156           1.114 to 1.405
+fast         0.661 to 0.892           0.753 to 0.787           0.762 to 0.993
 ===========  =======================  =======================  =======================
 
 The ``clk_core`` range includes the SRAM clock pins, which are tapped ahead of the registers. The pin capacitance, from the fast view to the slow one, is 0.073 to 0.091 pF for ``clk_core``, 0.078 to 0.098 pF for ``clk_bx`` and 0.095 to 0.114 pF for ``clk_scan``. With the sign-off extraction, the sign-off of ``pair_final_12`` gives a clock latency of 2.154 ns and a skew of 0.280 ns, and its port registers' mean arrival, from which the partition's budgets count, is 1.914, 1.215 and 0.820 ns for ``clk_core`` and 1.898, 1.189 and 0.800 ns for ``clk_bx`` at the slow, typical and fast corners.

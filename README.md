@@ -14,7 +14,7 @@ Two changes came after the release. The measurements now time one corner a sessi
 
 ## Status
 
-Closed: the partition's sign-off; every sign-off check of the top but its mutants; flat setup and hold in both modes at every corner; the hold-buffer budget at each level and flat; `clk_bx` against `clk_core` at the crossing flops; the partition's clock targets; the scan shift, capture and four-state simulations; the top's SRAM outputs.
+Closed: the partition's sign-off; every sign-off check of the top but its mutants; flat setup and hold in both modes at every corner; the hold-buffer budget at each level and flat; `clk_bx` against `clk_core` at the crossing flops; the partition's clock targets; the scan shift, capture and four-state simulations; the top's SRAM outputs; the partition's Liberty views against its own timing.
 
 Open, each with its figure and cause in `signoff/pending`:
 
@@ -24,7 +24,6 @@ Open, each with its figure and cause in `signoff/pending`:
 | top clock tree | `clk_core` skew 0.636 ns and insertion 3.083 ns, `clk_bx` insertion 3.043 ns, `clk_scan` insertion 3.401 ns, trunk 1.292 ns | 0.6, 3.0, 3.0, 3.0 and 1.2 ns |
 | flat `clk_core` skew | 0.822 ns | 0.8 ns |
 | partition utilization | 54.26% | 52% and 2 points |
-| partition views | up to 0.204 ns optimistic, because `write_timing_model` leaves the derates out | the partition's own timing |
 | antennas into `u_pair3` | two north-edge `scan_in` nets at ratios up to 380 (`top_final_19`) | 200 |
 
 The partition (`pair_final_12`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 30 checks, setup +0.102 ns and hold +0.025 ns. Its utilization stays high because its core is held at the outline of the RTL freeze.
@@ -32,6 +31,8 @@ The partition (`pair_final_12`) passes sign-off: `signoff run signoff/cse_pair.t
 The top (`top_final_19`, built on the partition's views) passes 29 of the sign-off's checks, and its figures are recorded: setup +0.189 ns and hold +0.051 ns in both modes at every corner, the electrical limits, the kit's DRC deck and LVS with the partition's cell taken from the partition's own passing run, levels, antennas as OpenROAD reads them, routing, grid, IR drop, crossings, clocks, exceptions, equivalence, the gate-level runs, the bench and coverage. The pending row of the mutant check lists, for each survivor, the proof or trace that finds no change at the top's ports. Two of them are narrower than the rest. The proof for `frame_select` assumes that its keys arrive in order, which the bench checks and no proof covers. The row-merge survivor does change the box read out for an invalid cluster, which the correlator does not use. A bench check of the partitions' own stub interface cannot stand in for them, because the mutant check simulates the top as one flat netlist in which only the top's ports remain.
 
 The project's own scripts (`make measure`) find flat setup and hold met in both modes at every corner (setup +0.102 ns, hold +0.048 ns), and hold buffers at 1.14% of the partition's cell area, 4.64% of the top's and 2.01% flat. `make checks` passes on both final netlists. The hand-off views of both layouts are written by `make views`.
+
+The partition's Liberty views now carry the SDC's derates in their setup and hold arcs and start from the SDC driver's transition at every input, and `make measure-views` finds them within 0.018 ns of the partition's own timing at every corner (doc/integration.rst). The top's layouts were built and signed off on the earlier views, which read the partition up to 0.204 ns better than its own timing, and the top has not yet been built or timed on the new ones. Flat timing, which does not read the views, judges the partitions' boundaries of those layouts.
 
 `NUM_LABELS` is 24, the value from 24 to 48 whose first synthesis came nearest 17,000 cells (17,213 at 24, 18,746 at 32). A crossing opens at most four clusters, so a lane never holds more than four live labels, and the table's size changes the cell count but not the result (review finding R26). The split path is reached through the `LABEL_LIMIT` register.
 
