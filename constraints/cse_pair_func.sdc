@@ -28,6 +28,10 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# transitions
+# the clock trees are built to 0.22 ns at the slow corner, as the flow's constraints hold them
+set_max_transition -clock_path 0.22 [all_clocks]
+
 # west: front-end word
 set bx_outside [at_mean_arrival clk_bx]
 set_input_delay {*}$bx_outside -max 12.0 [get_ports {fe_word[*]}]

@@ -21,6 +21,10 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# transitions
+# the clock trees are built to 0.22 ns at the slow corner, as the flow's constraints hold them
+set_max_transition -clock_path 0.22 [all_clocks]
+
 # scan chains
 # scan_in comes from the previous partition's lockup latch, which opens on the falling edge of clk_scan
 set scan_outside [at_mean_arrival clk_scan]

@@ -38,6 +38,10 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# transitions
+# the clock trees are built to 0.22 ns at the slow corner, as the flow's constraints hold them
+set_max_transition -clock_path 0.22 [all_clocks]
+
 # west: front-end words and fast command
 set bx_outside [at_mean_arrival clk_bx]
 set west_inputs [get_ports {fe0_word[*] fe1_word[*] fe2_word[*] fe3_word[*] fe_fcmd[*]}]
