@@ -19,6 +19,8 @@ help:
 
 # partition
 PAIR := build/cse_pair
+# the partition's stream as the top, sign-off and hand-off read it, without the writer's dates
+PAIR_GDS := $(PAIR)/final/cse_pair.gds
 PAIR_ENV := LEVEL=cse_pair LEVEL_SETTINGS=flow/cse_pair/settings.tcl FLOW_SCRIPTS=$(SCRIPTS) \
   NETLIST=$(PAIR)/synth/1_synth.v SDC=constraints/cse_pair_flow.sdc \
   STAGE_DIR=$(PAIR)/place REPORTS=$(PAIR)/reports
@@ -205,6 +207,7 @@ include flow/checks.mk
 include flow/measure.mk
 include flow/ci.mk
 include flow/backend.mk
+include flow/gds.mk
 include flow/top_backend.mk
 include flow/signoff.mk
 include flow/views.mk

@@ -42,7 +42,7 @@ pair-final: pair-antenna
 	  env $(PAIR_BACKEND_ENV) ROUTED_DB=$(FINAL_SOURCE) STAGE_DIR=$(PAIR)/final \
 	  $(BACKEND_OPENROAD) $(SCRIPTS)/finish.tcl
 	@$(STAGE) $(PAIR)/stamps/6_gds.stamp $(PAIR)/logs/6_gds.log \
-	  $(PAIR)/stamps/6_final.stamp flow/backend.mk $(SCRIPTS)/gds_dates.py -- \
+	  $(PAIR)/stamps/6_final.stamp flow/backend.mk -- \
 	  $(MAKE) -f Makefile -f flow/backend.mk --no-print-directory pair-gds
 
 # the .lyt finds its lefs relative to the def's folder, so it is generated there.
@@ -55,11 +55,9 @@ pair-gds:
 	  --output $(PAIR)/final/klayout.lyt --lef-files $(PAIR_LEFS) --reference-dir $(PAIR)/final \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=cse_pair -rd in_def=$(PAIR)/final/6_final.def \
-	  -rd in_files="$(PAIR_GDS_FILES)" -rd seal_file="" -rd out_file=$(PAIR)/final/6_final_dated.gds \
+	  -rd in_files="$(PAIR_GDS_FILES)" -rd seal_file="" -rd out_file=$(PAIR)/final/6_final.gds \
 	  -rd tech_file=$(PAIR)/final/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py
-	$(PYTHON_EXE) $(SCRIPTS)/gds_dates.py $(PAIR)/final/6_final_dated.gds $(PAIR)/final/6_final.gds
-	rm $(PAIR)/final/6_final_dated.gds
 
 # the final database is the eco's, which repairs the last misses on the routed database
 FINAL_SOURCE ?= $(PAIR)/route/5_4_antenna.odb

@@ -30,7 +30,7 @@ define signoff_level
 	  grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/$(1).log
 endef
 
-signoff-pair: pair-final-views
+signoff-pair: pair-final-views pair-gds-clean
 	$(call signoff_level,cse_pair)
 
 signoff-top: top-final

@@ -52,17 +52,17 @@ top-antenna: top-eco
 
 # fill, final database, def, netlist and gds
 TOP_GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(PAIR)/final/6_final.gds
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(PAIR_GDS)
 TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PAIR)/views/cse_pair.lef
 
-top-final: top-antenna
+top-final: top-antenna pair-gds-clean
 	@$(STAGE) $(TOP)/stamps/6_final.stamp $(TOP)/logs/6_final.log \
 	  $(TOP)/stamps/5_4_antenna.stamp $(TOP_BACKEND_CONFIG) $(SCRIPTS)/finish.tcl -- \
 	  env $(TOP_BACKEND_ENV) ROUTED_DB=$(TOP)/route/5_4_antenna.odb STAGE_DIR=$(TOP)/final \
 	  $(TOP_BACKEND_OPENROAD) $(SCRIPTS)/finish.tcl
 	@$(STAGE) $(TOP)/stamps/6_gds.stamp $(TOP)/logs/6_gds.log \
-	  $(TOP)/stamps/6_final.stamp $(PAIR)/final/6_final.gds flow/top_backend.mk $(SCRIPTS)/gds_dates.py -- \
+	  $(TOP)/stamps/6_final.stamp $(PAIR_GDS) flow/top_backend.mk $(SCRIPTS)/gds_dates.py -- \
 	  $(MAKE) -f Makefile -f flow/top_backend.mk --no-print-directory top-gds
 
 # the .lyt finds its lefs relative to the def's folder, so it is generated there. The partition's

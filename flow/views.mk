@@ -17,10 +17,10 @@ HANDOFF_PAIR_ENV := $(PAIR_BACKEND_ENV) FINAL_DB=$(PAIR)/final/6_final.odb HANDO
 HANDOFF_PAIR_VIEW_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(PAIR)/stamps/final_views_$(corner).stamp)
 HANDOFF_PAIR_VIEW_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(PAIR)/views/cse_pair_$(corner).lib $(PAIR)/views/cse_pair_$(corner).spef)
 
-handoff-pair: pair-final-views
+handoff-pair: pair-final-views pair-gds-clean
 	@$(STAGE) $(HANDOFF)/stamps/cse_pair_files.stamp $(HANDOFF)/logs/cse_pair_files.log \
-	  $(PAIR)/stamps/6_gds.stamp $(HANDOFF_PAIR_VIEW_STAMPS) flow/views.mk -- \
-	  sh -c 'mkdir -p $(HANDOFF_PAIR) && cp $(PAIR)/final/6_final.gds $(HANDOFF_PAIR)/cse_pair.gds && \
+	  $(PAIR)/stamps/6_gds_clean.stamp $(HANDOFF_PAIR_VIEW_STAMPS) flow/views.mk -- \
+	  sh -c 'mkdir -p $(HANDOFF_PAIR) && cp $(PAIR_GDS) $(HANDOFF_PAIR)/cse_pair.gds && \
 	    cp $(HANDOFF_PAIR_VIEW_FILES) $(HANDOFF_PAIR)/'
 	@$(STAGE) $(HANDOFF)/stamps/cse_pair_netlist.stamp $(HANDOFF)/logs/cse_pair_netlist.log \
 	  $(PAIR)/stamps/6_final.stamp $(PAIR_CONFIG) $(SCRIPTS)/handoff_netlist.tcl flow/views.mk -- \

@@ -22,7 +22,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "cse_pair"
 lef = "$pair_views/cse_pair.lef"
-gds = "build/cse_pair/final/6_final.gds"
+gds = "build/cse_pair/final/cse_pair.gds"
 lib = { slow = "$pair_views/cse_pair_slow.lib", typical = "$pair_views/cse_pair_typ.lib", fast = "$pair_views/cse_pair_fast.lib" }
 
 [[mode]]
