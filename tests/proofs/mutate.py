@@ -69,14 +69,25 @@ MUTANTS = {
             ("module bend_correlator (", "module bend_correlator_mutant ("),
         ]),
     ],
+    # the sign-off draws this mutant in lane 0 alone
     "segment_read": [
         ("cse_sram_256x64.sv", [
-            ("module cse_sram_256x64 (", "module cse_sram_256x64_mutant ("),
-            (".A_REN      (~write),", ".A_REN      (write),"),
+            ("module cse_sram_256x64 (", "module cse_sram_256x64_mutant #(parameter bit MUTATED = 1'b1) ("),
+            (".A_REN      (~write),", ".A_REN      (MUTATED ? write : ~write),"),
         ]),
         ("row_merge.sv", [
             ("module row_merge #(", "module row_merge_mutant #("),
-            ("cse_sram_256x64 u_segment_sram", "cse_sram_256x64_mutant u_segment_sram"),
+            ("cse_sram_256x64 u_segment_sram", "cse_sram_256x64_mutant #(.MUTATED(l == 0)) u_segment_sram"),
+        ]),
+    ],
+    "segment_unread": [
+        ("cse_sram_256x64.sv", [
+            ("module cse_sram_256x64 (", "module cse_sram_256x64_mutant #(parameter bit MUTATED = 1'b1) ("),
+            (".A_REN      (~write),", ".A_REN      (MUTATED ? 1'b0 : ~write),"),
+        ]),
+        ("row_merge.sv", [
+            ("module row_merge #(", "module row_merge_mutant #("),
+            ("cse_sram_256x64 u_segment_sram", "cse_sram_256x64_mutant #(.MUTATED(l == 0)) u_segment_sram"),
         ]),
     ],
     # the sign-off draws this mutant in lane 1 alone
