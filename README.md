@@ -20,7 +20,7 @@ Open, each with its figure and cause in `signoff/pending`:
 
 | item | figure | limit |
 | --- | --- | --- |
-| top mutants | 24 of 30 caught, the six survivors shown unobservable at the top's ports by proof or trace | 26 of 30 |
+| top mutants | 24 of 30 caught, with six survivors that the command leaves undecided and the project's proofs find unobservable (a `tool:` row) | 26 of 30 |
 | top clock tree | `clk_core` skew 0.636 ns and insertion 3.083 ns, `clk_bx` insertion 3.043 ns, `clk_scan` insertion 3.401 ns, trunk 1.292 ns | 0.6, 3.0, 3.0, 3.0 and 1.2 ns |
 | flat `clk_core` skew | 0.822 ns | 0.8 ns |
 | partition utilization | 54.26% | 52% and 2 points |
@@ -28,7 +28,18 @@ Open, each with its figure and cause in `signoff/pending`:
 
 The partition (`pair_final_12`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 30 checks, setup +0.102 ns and hold +0.025 ns. Its utilization stays high because its core is held at the outline of the RTL freeze.
 
-The top (`top_final_19`, built on the partition's views) passes 29 of the sign-off's checks, and its figures are recorded: setup +0.189 ns and hold +0.051 ns in both modes at every corner, the electrical limits, the kit's DRC deck and LVS with the partition's cell taken from the partition's own passing run, levels, antennas as OpenROAD reads them, routing, grid, IR drop, crossings, clocks, exceptions, equivalence, the gate-level runs, the bench and coverage. The pending row of the mutant check lists, for each survivor, the proof or trace that finds no change at the top's ports. Two of them are narrower than the rest. The proof for `frame_select` assumes that its keys arrive in order, which the bench checks and no proof covers. The row-merge survivor does change the box read out for an invalid cluster, which the correlator does not use. A bench check of the partitions' own stub interface cannot stand in for them, because the mutant check simulates the top as one flat netlist in which only the top's ports remain.
+The top (`top_final_19`, built on the partition's views) passes 29 of the sign-off's checks, and its figures are recorded: setup +0.189 ns and hold +0.051 ns in both modes at every corner, the electrical limits, the kit's DRC deck and LVS with the partition's cell taken from the partition's own passing run, levels, antennas as OpenROAD reads them, routing, grid, IR drop, crossings, clocks, exceptions, equivalence, the gate-level runs, the bench and coverage. The mutant check catches 24 of its 30 drawn mutants, two short of the bar. The survivors of the current draw are 3, 16, 18, 23, 25 and 31, and the command decides none of them on the flat top. Its analysis stops at its time limit for five of them. For 18 it finds a change at the strip SRAM's data input in the third cycle, which its miter observes because it cuts the macros out, and which is far too early to reach a port. The project's SymbiYosys proofs in `tests/proofs` pass for all six, so the pending row starts with `tool:`. The proofs for 18 and 23 assume only that `cluster_tag` is 0 during reset, which the row merge's reset gives, and these two are what the bar needs. The others hold under the wider assumptions in the table. The mutant check does not count these proofs, and a bench check of the partitions' own stub interface cannot stand in for them, because the mutant check simulates the top as one flat netlist in which only the top's ports remain.
+
+| survivor | mutant | proof tasks | assumed | result |
+| --- | --- | --- | --- | --- |
+| 3 | `u_select` `ahead[35]` stuck at 1 in `!at_least[x+1]` | `frame_select.sby` `split_stuck` (k-induction, depth 3) and `merge_hold` for the input timing it assumes | keys in order with empty slots last (checked by the bench, no proof), one `stub_stage` pulse a `clk_bx` crossing, clock gates taken as register enables | pass, 114 s and 1.6 s |
+| 16 | `u_pair0` lane 0 segment SRAM's `A_REN` inverted | `row_merge.sby` `segment_read` (k-induction, depth 4, the kit's SRAM model, lane 0 alone) | crossings at least three core cycles apart | pass, 294 s |
+| 18 | `u_pair2` `capture_word[76]` stuck at 0 at the strip SRAM's `A_DIN` (width bit 0 of strip cluster 1) | `correlator.sby` `strip_width` (k-induction, depth 5, every width bit of the strip word free) | `cluster_tag` at 0 during reset | pass, 0.7 s |
+| 23 | `u_pair1` `window_column` without reset | `correlator.sby` `window_column` (k-induction, depth 5) | `cluster_tag` at 0 during reset | pass, 0.8 s |
+| 25 | `u_pair3` `window_strobe` stuck at 1 | `correlator.sby` `window_strobe` (every output but `candidate_strobe`) and `stub_strobe.sby` (a stub's valid bit only with `stub_strobe`, PDR) | `cluster_tag` at 0 during reset, `cluster_valid` at 0 without `cluster_strobe`, and the strobe read by `stub_builder` only into `stub_strobe` and by `stub_merge` only with a stub's valid bit (from the RTL, not proved) | pass, 0.8 s and 8.1 s |
+| 31 | `u_pair1` lane 1 `last_opened` bit 1 stuck at 1 | `row_merge.sby` `last_opened` (k-induction, depth 1, boxes of valid clusters), then `correlator.sby` `invalid_box` and `builder.sby` (PDR) for the boxes of invalid clusters | crossings at least three core cycles apart, segment SRAM read data free and equal in both copies, `cluster_tag` at 0 during reset | pass, 121 s, 130 s and 135 s |
+
+Each task ran alone with yices or ABC's PDR on this machine, on the files of the commit that adds this table. The planted mutants that must fail do so: `split_inverted` (7.1 s) and `merge_ungated` (1.9 s) for `frame_select.sby`, whose cover `split_reached` reaches the mutated split (2.4 s), and `segment_unread` (2.5 s), `last_opened_broken` (34 s) and `last_opened_invalid_box` (833 s, at step 16) for `row_merge.sby`. The correlator, stub-strobe and builder proofs have no planted mutant. Crossings are at least three core cycles apart while `clk_bx` runs at a third of `clk_core`, as it does outside scan, and the row merge's output select gives `cluster_valid` only with `cluster_strobe`.
 
 The project's own scripts (`make measure`) find flat setup and hold met in both modes at every corner (setup +0.102 ns, hold +0.048 ns), and hold buffers at 1.14% of the partition's cell area, 4.64% of the top's and 2.01% flat. `make checks` passes on both final netlists. The hand-off views of both layouts are written by `make views`.
 
@@ -111,7 +122,7 @@ Tools: `signoff`, Yosys 0.69 with its built-in `read_slang`, OpenROAD and OpenST
 | `tb/` | self-checking testbenches `cse_pair_tb.sv` and `cse_top_tb.sv` |
 | `model/` | reference model of both levels and the generators of the bench's cases |
 | `tests/cases/` | bench cases and bad inputs written by the project |
-| `tests/proofs/` | SymbiYosys proofs: survivors of the mutant check shown unobservable (each with a planted mutant that must fail), and the row merge of 0486427 against that of f2dbc72 |
+| `tests/proofs/` | SymbiYosys proofs: survivors of the mutant check shown unobservable (the frame-select and row-merge ones with planted mutants that must fail), and the row merge of 0486427 against that of f2dbc72 |
 | `constraints/` | SDC per level and mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | synthesis settings and the project's Tcl stages |
 | `scripts/` | floorplan check, measurement scripts, scan and four-state simulations |
