@@ -60,7 +60,7 @@ endef
 .PHONY: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad measure-flat-corners-bad
 .PHONY: measure-offgrid measure-offgrid-bad measure-antenna measure-antenna-bad
 
-measure: measure-floorplan measure-clocks measure-hold measure-flat measure-offgrid measure-antenna
+measure: measure-floorplan measure-clocks measure-hold measure-flat measure-offgrid measure-antenna measure-area
 
 measure-bad: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad measure-flat-corners-bad \
   measure-offgrid-bad measure-antenna-bad
@@ -231,3 +231,10 @@ measure-antenna-bad:
 	$(call measure_must_fail,$(MEASURE_BAD)/antenna.log, \
 	  $(MEASURE_PYTHON) scripts/measure/antenna.py $(MEASURE_TOP_GDS) $(MEASURE_BAD)/antenna.rpt --top cse_top \
 	    --work $(MEASURE_BAD)/antenna --threads $(MEASURE_ANTENNA_THREADS) --strip sg13g2_antennanp)
+
+# standard-cell area of the partition by class
+.PHONY: measure-area
+
+measure-area:
+	$(call measure_run,$(MEASURE)/cse_pair/cell_area.txt,$(MEASURE_PAIR_ENV) $(MEASURE_OPENROAD) scripts/measure/cell_area.tcl)
+	@cat $(MEASURE)/cse_pair/cell_area.txt
