@@ -81,9 +81,21 @@ set wire_rc {signal 1.42e-3 2.07e-4 clock 1.48e-3 1.69e-4}
 
 # placement
 set place_density 0.62
-set macro_output_buffer sg13g2_buf_4
+# Each sram output drives a buffer of its own beside the pin, so that the long wire to its reader
+# hangs on a cell. The placer then drew each reading register to its buffer, and the sg13g2_buf_4
+# there drove one register at a median slew of 0.043 ns (0.270 ns at most) with 1.87 ns of setup
+# slack or more at sign-off (pair_final_12), so the smallest buffer serves.
+set macro_output_buffer sg13g2_buf_1
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
+
+# clock tree
+# The tree builder took sg13g2_buf_16 for every buffer of the tree, and at the leaves, which drive
+# eight sinks or fewer within 100 um, their slew was 0.045 ns on average against the 0.22 ns limit
+# (616 buf_16 in the tree, 27,900 um2 or 7.1% of the cell area in pair_final_12). An sg13g2_buf_8 at every leaf
+# kept the registers' mean arrival within 0.01 ns and their spread within 0.012 ns at the clock tree
+# stage, with leaf slews up to 0.127 ns, and took 8,500 um2 off the cell area (pair_final_13).
+set clock_leaf_buffer sg13g2_buf_8
 
 # repair
 # A nand2_1 drove a 715 um net from the row merge to the correlator with no buffer, since the kit's

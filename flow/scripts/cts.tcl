@@ -106,7 +106,29 @@ repair_clock_inverters
 # the kit's fanout limit of 8 binds clock nets too, so leaves take at most 8 sinks.
 # a buffer every 200 um on the trunks gave 0.3 ns less insertion delay than every 100 um
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -distance_between_buffers 200 -repair_clock_nets
+  -distance_between_buffers 200 -repair_clock_nets -sink_clustering_buffer $clock_leaf_buffer
+
+# The tree builder gives the small trees behind the clock gates its one tree buffer, an
+# sg13g2_buf_16, at every leaf too. Each leaf buffer that drives sinks alone takes the leaf master.
+set leaf_master [lindex [get_lib_cells */$clock_leaf_buffer] 0]
+set leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq $clock_leaf_buffer} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set buffered 0
+  foreach pin [[$output getNet] getITerms] {
+    if {$pin ne $output && [regexp {^sg13g2_(buf|inv)_} [[[$pin getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    replace_cell [get_cells [$inst getName]] $leaf_master
+    incr leaves
+  }
+}
+puts "cts: $leaves leaf buffers resized to $clock_leaf_buffer"
 
 detailed_placement
 
