@@ -77,6 +77,11 @@ pair-antenna: pair-eco
 	@cat $(PAIR)/reports/antenna_drc_count.rpt
 
 # views of the final partition for the top, one corner a session
+# write_abstract_lef gives the pins no antenna areas, so the lef that the top reads is the abstract
+# with the gate and diffusion areas of the routed nets, taken from the kit's cell lefs
+PAIR_CELL_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+
 pair-final-views: pair-final
 	@for corner in slow typ fast; do \
 	  $(STAGE) $(PAIR)/stamps/final_views_$$corner.stamp $(PAIR)/logs/final_views_$$corner.log \
@@ -84,6 +89,11 @@ pair-final-views: pair-final
 	    env $(PAIR_BACKEND_ENV) FINAL_DB=$(PAIR)/final/6_final.odb VIEWS=$(PAIR)/views VIEW_CORNER=$$corner \
 	    $(BACKEND_OPENROAD) $(SCRIPTS)/pair_views.tcl || exit 1; \
 	done
+	@$(STAGE) $(PAIR)/stamps/final_lef.stamp $(PAIR)/logs/final_lef.log \
+	  $(PAIR)/stamps/final_views_slow.stamp $(PAIR_CELL_LEFS) $(SCRIPTS)/pin_antenna.py -- \
+	  openroad -python -no_splash $(SCRIPTS)/pin_antenna.py $(PAIR)/final/6_final.odb \
+	    $(PAIR)/views/cse_pair_abstract.lef $(PAIR)/views/cse_pair.lef --cell cse_pair --cell-lef $(PAIR_CELL_LEFS)
+	@cat $(PAIR)/logs/final_lef.log | grep "^pin_antenna"
 
 pair-signoff: pair-final-views
 	signoff run signoff/cse_pair.toml -j $(BACKEND_THREADS) --out build/backend/signoff_pair

@@ -60,10 +60,11 @@ endef
 .PHONY: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad measure-flat-corners-bad
 .PHONY: measure-offgrid measure-offgrid-bad measure-antenna measure-antenna-bad
 
-measure: measure-floorplan measure-clocks measure-hold measure-flat measure-offgrid measure-antenna measure-area
+measure: measure-floorplan measure-clocks measure-hold measure-flat measure-offgrid measure-antenna measure-area \
+  measure-pin-antenna
 
 measure-bad: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad measure-flat-corners-bad \
-  measure-offgrid-bad measure-antenna-bad
+  measure-offgrid-bad measure-antenna-bad measure-pin-antenna-bad
 
 # utilization, outline aspect and channels
 measure-floorplan:
@@ -232,9 +233,44 @@ measure-antenna-bad:
 	  $(MEASURE_PYTHON) scripts/measure/antenna.py $(MEASURE_TOP_GDS) $(MEASURE_BAD)/antenna.rpt --top cse_top \
 	    --work $(MEASURE_BAD)/antenna --threads $(MEASURE_ANTENNA_THREADS) --strip sg13g2_antennanp)
 
-# standard-cell area of the partition by class
-.PHONY: measure-area
+# the partition on its own: utilization, clocks, hold buffers at every corner, cell area by class,
+# and its lef's antenna areas
+.PHONY: measure-pair measure-area measure-pin-antenna measure-pin-antenna-bad
+
+measure-pair: measure-area measure-pin-antenna
+	$(call measure_run,$(MEASURE)/cse_pair/floorplan.txt,$(MEASURE_PAIR_ENV) $(MEASURE_OPENROAD) scripts/measure/floorplan_figures.tcl)
+	$(call measure_run,$(MEASURE)/cse_pair/clocks_func.txt,$(MEASURE_PAIR_ENV) MEASURE_MODE=func $(MEASURE_OPENROAD) scripts/measure/clocks.tcl)
+	$(call measure_run,$(MEASURE)/cse_pair/clocks_shift.txt,$(MEASURE_PAIR_ENV) MEASURE_MODE=shift $(MEASURE_OPENROAD) scripts/measure/clocks.tcl)
+	$(call measure_corners,$(MEASURE)/cse_pair/hold_func,$(MEASURE_PAIR_ENV) MEASURE_MODE=func $(MEASURE_OPENROAD) scripts/measure/hold_area.tcl)
+	$(call measure_corners,$(MEASURE)/cse_pair/hold_shift,$(MEASURE_PAIR_ENV) MEASURE_MODE=shift $(MEASURE_OPENROAD) scripts/measure/hold_area.tcl)
+	@status=0; \
+	$(MEASURE_PYTHON) scripts/measure/floorplan_figures.py --stage $(MEASURE_STAGE) \
+	  $(MEASURE)/cse_pair/floorplan.txt $(MEASURE)/cse_pair/floorplan.rpt || status=1; \
+	$(MEASURE_PYTHON) scripts/measure/clocks.py $(MEASURE)/cse_pair/clocks.rpt \
+	  $(MEASURE)/cse_pair/clocks_func.txt $(MEASURE)/cse_pair/clocks_shift.txt || status=1; \
+	$(MEASURE_PYTHON) scripts/measure/hold_area.py $(MEASURE)/cse_pair/hold_area.rpt \
+	  --pair $(foreach mode,func shift,$(foreach corner,slow typ fast,$(MEASURE)/cse_pair/hold_$(mode)_$(corner).txt)) \
+	  || status=1; exit $$status
 
 measure-area:
 	$(call measure_run,$(MEASURE)/cse_pair/cell_area.txt,$(MEASURE_PAIR_ENV) $(MEASURE_OPENROAD) scripts/measure/cell_area.tcl)
 	@cat $(MEASURE)/cse_pair/cell_area.txt
+
+# the lef's areas against the routed nets, and a diode beside every input that reaches a gate
+MEASURE_PAIR_LEF ?= build/cse_pair/views/cse_pair.lef
+MEASURE_PIN_ANTENNA := openroad -python -no_splash scripts/measure/pin_antenna.py
+MEASURE_PIN_ANTENNA_ARGS := --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell cse_pair
+
+measure-pin-antenna:
+	@mkdir -p $(MEASURE)/cse_pair
+	@$(MEASURE_PIN_ANTENNA) $(MEASURE_PAIR_DB) $(MEASURE_PAIR_LEF) $(MEASURE)/cse_pair/pin_antenna.rpt \
+	  $(MEASURE_PIN_ANTENNA_ARGS) > $(MEASURE)/cse_pair/pin_antenna.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|^pin_antenna" $(MEASURE)/cse_pair/pin_antenna.log; exit $$status
+
+# the same lef with its first gate area taken out must fail
+measure-pin-antenna-bad:
+	@mkdir -p $(MEASURE_BAD)
+	@sed '0,/ANTENNAGATEAREA/{/ANTENNAGATEAREA/d}' $(MEASURE_PAIR_LEF) > $(MEASURE_BAD)/cse_pair.lef
+	$(call measure_must_fail,$(MEASURE_BAD)/pin_antenna.log, \
+	  $(MEASURE_PIN_ANTENNA) $(MEASURE_PAIR_DB) $(MEASURE_BAD)/cse_pair.lef $(MEASURE_BAD)/pin_antenna.rpt \
+	    $(MEASURE_PIN_ANTENNA_ARGS))

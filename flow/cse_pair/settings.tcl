@@ -86,6 +86,7 @@ set place_density 0.62
 # there drove one register at a median slew of 0.043 ns (0.270 ns at most) with 1.87 ns of setup
 # slack or more at sign-off (pair_final_12), so the smallest buffer serves.
 set macro_output_buffer sg13g2_buf_1
+set input_diode sg13g2_antennanp
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 

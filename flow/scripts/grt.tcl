@@ -13,6 +13,73 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# input diodes
+# The top's own diode for a partition input stands up to 200 um from the pin, joined through
+# higher metal, so the gates behind the pin carried the top's wire alone (two scan_in nets at
+# ratios up to 380 against 200, top_final_19). Each input with a gate behind it therefore gets a
+# diode of its own on the free site nearest the pin, fixed there, and the cells around it are
+# legalized again. Inputs that drive nothing get none. The diodes come after the clock tree,
+# because the tree builder's latency balance crashed (signal 11) on the diodes of the clock inputs.
+set diode_master [[ord::get_db] findMaster $input_diode]
+set diode_width [$diode_master getWidth]
+set diode_height [$diode_master getHeight]
+set reach [expr {round(40 * $dbu)}]
+set taken {}
+set count 0
+foreach name [port_names *] {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+      || ![llength [$net getITerms]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] > $pin_y + $reach || [$box yMax] < $pin_y - $reach
+        || [$box xMin] > $pin_x + $reach || [$box xMax] < $pin_x - $reach} {
+      continue
+    }
+    set site [$row getSpacing]
+    set low [expr {max([$box xMin], $pin_x - $reach)}]
+    set high [expr {min([$box xMax] - $diode_width, $pin_x + $reach)}]
+    set x [expr {[$box xMin] + (($low - [$box xMin] + $site - 1) / $site) * $site}]
+    for {} {$x <= $high} {incr x $site} {
+      set distance [expr {abs($x + $diode_width / 2 - $pin_x) + abs([$box yMin] + $diode_height / 2 - $pin_y)}]
+      if {[llength $best] && $distance >= [lindex $best 0]} {
+        continue
+      }
+      set free 1
+      foreach other $taken {
+        lassign $other other_x other_y
+        if {$other_y == [$box yMin] && abs($other_x - $x) < $diode_width} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $distance $x [$box yMin] [$row getOrient]]
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "grt: no free site within 40 um of input $name"
+  }
+  lassign $best distance x y orient
+  set diode [odb::dbInst_create $block $diode_master input_diode_$count]
+  $diode setOrient $orient
+  $diode setLocation $x $y
+  $diode setPlacementStatus FIRM
+  [$diode findITerm A] connect $net
+  lappend taken [list $x $y]
+  incr count
+}
+puts "grt: $count input diodes"
+detailed_placement
+
 # the tree's nets lose their double-spacing rule. With it, the router reruns its overflow loop for
 # every clock net that it drops the rule from, which took over 20 minutes here.
 foreach net [$block getNets] {

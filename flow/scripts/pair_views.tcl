@@ -33,6 +33,6 @@ file copy -force $scaled $views/cse_pair_$corner.spef
 
 write_timing_model -library_name cse_pair_$corner -cell_name cse_pair $views/cse_pair_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/cse_pair.lef
+  write_abstract_lef -bloat_occupied_layers $views/cse_pair_abstract.lef
   write_verilog $views/cse_pair.v
 }
