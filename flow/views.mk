@@ -10,7 +10,8 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 
 views: handoff-pair handoff-top
 
-# partition: the gds, and the liberty and spef that the top was built on, copied from its final views
+# partition: the gds, and the lef, liberty and spef that the top was built on, copied from its final
+# views. The lef replaces the netlist step's bare abstract, for its pins' antenna areas.
 HANDOFF_PAIR := $(HANDOFF)/cse_pair
 HANDOFF_PAIR_ENV := $(PAIR_BACKEND_ENV) FINAL_DB=$(PAIR)/final/6_final.odb HANDOFF=$(HANDOFF_PAIR) \
   HANDOFF_WORK=$(HANDOFF)/work/cse_pair
@@ -25,6 +26,9 @@ handoff-pair: pair-final-views
 	@$(STAGE) $(HANDOFF)/stamps/cse_pair_netlist.stamp $(HANDOFF)/logs/cse_pair_netlist.log \
 	  $(PAIR)/stamps/6_final.stamp $(PAIR_CONFIG) $(SCRIPTS)/handoff_netlist.tcl flow/views.mk -- \
 	  env $(HANDOFF_PAIR_ENV) $(BACKEND_OPENROAD) $(SCRIPTS)/handoff_netlist.tcl
+	@$(STAGE) $(HANDOFF)/stamps/cse_pair_lef.stamp $(HANDOFF)/logs/cse_pair_lef.log \
+	  $(HANDOFF)/stamps/cse_pair_netlist.stamp $(PAIR)/stamps/final_lef.stamp flow/views.mk -- \
+	  cp $(PAIR)/views/cse_pair.lef $(HANDOFF_PAIR)/cse_pair.lef
 	@for mode in $(HANDOFF_MODES); do \
 	  $(STAGE) $(HANDOFF)/stamps/cse_pair_sdc_$$mode.stamp $(HANDOFF)/logs/cse_pair_sdc_$$mode.log \
 	    $(HANDOFF)/stamps/cse_pair_files.stamp $(PAIR)/stamps/6_final.stamp $(PAIR_CONFIG) \
