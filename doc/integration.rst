@@ -21,7 +21,7 @@ Hand-off views
    * - ``cse_pair.gds``, ``cse_top.gds``
      - final layout. The top's contains the partition's cell, which replaces its abstract.
    * - ``cse_pair.lef``, ``cse_top.lef``
-     - abstract with the pins, and every layer that the block uses obstructed over its whole outline
+     - abstract with the pins, and every layer that the block uses obstructed over its whole outline. Each signal pin of ``cse_pair`` carries the gate and diffusion area that its net reaches inside the partition (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``).
    * - ``cse_pair_slow.lib``, ``cse_pair_typ.lib``, ``cse_pair_fast.lib`` and the same for ``cse_top``
      - timing view at each corner
    * - ``cse_pair.v``, ``cse_top.v``
@@ -149,6 +149,8 @@ Positions are pin centres from the partition's lower-left corner in the LEF of `
      - south
      - Metal2
      - directly below the ``scan_in`` pin of the same bit
+
+Every input whose net reaches a gate inside the partition has a diode of its own (``sg13g2_antennanp``) on the free site nearest its pin, so the gates behind a partition input have a diode beside the pin, however the top routes the net to it. The partition's rows end 10.08 um inside its west and east edges and 11.34 um inside its north edge, and where the east pins stand 0.84 um apart up to four diodes share a row, so each diode lies within 14.1 um of its pin (``pair_final_13``). The six unread ``cfg_wdata`` bits have none. The LEF gives every signal pin the gate and diffusion area of its net inside the partition, so the top's antenna check counts the gates and diodes behind the partition's pins.
 
 Blockages and halos
 -------------------

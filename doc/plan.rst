@@ -325,7 +325,7 @@ data               1.2 ns           half the library's limit. Routed and extract
 clock              0.22 ns          150 ps at the typical corner, the clock-pin limit, times 1.46, the ratio of ``sg13g2_buf_8`` delays at the slow and typical corners
 =================  ===============  ===============================================================================
 
-With the data limit in place before the clock tree, placement repair buffers long nets while there is still room beside them. Every SRAM data output drives an ``sg13g2_buf_4`` placed just outside the macro's halo, level with its pin, so that the macro pin sees one buffer input and the long wire to the register that reads it hangs on a cell.
+With the data limit in place before the clock tree, placement repair buffers long nets while there is still room beside them. Every SRAM data output drives an ``sg13g2_buf_1`` placed just outside the macro's halo, level with its pin, so that the macro pin sees one buffer input and the wire to the register that reads it hangs on a cell. The placer draws each reading register to its buffer, and with an ``sg13g2_buf_4`` there the read paths kept at least 1.87 ns of setup slack at sign-off (``pair_final_12``), so the smallest buffer is used.
 
 Floorplan
 ---------
@@ -337,20 +337,20 @@ Utilization is the standard-cell area (fill and decap aside) over the core area 
 
 *A*\ :sub:`core` = *A*\ :sub:`cells` / 0.52 + *A*\ :sub:`macro`, width = sqrt(*A*\ :sub:`core` / 1.6), height = 1.6 x width.
 
-The width is snapped to the 0.48 um site and the height to the 3.78 um row, and a core margin of 10 um on each side gives the outline. The cell area below is estimated from the planned cell count. The outline is derived again with the same formula from the first synthesis, where the floorplan script takes the synthesized cell area with every flop counted as its scan version and adds 15% for tree and repair.
+The width is snapped to the 0.48 um site and the height to the 3.78 um row, and a core margin of 10 um on each side gives the outline. The cell area below is estimated from the planned cell count. The measured column is the final layout of ``pair_final_13`` (``make measure-area``), whose core is held at the outline of the RTL freeze. Its registers include the 16 lockup latches, its other cells the logic, tie cells, port buffers and SRAM output buffers, and its clock tree and repair the tree with its clock gates, the repair and hold buffers and the diodes, 20% of the rest. The cells fill 53.25% of the core less the macros and their halos. The outline is derived again with the same formula from the first synthesis, where the floorplan script takes the synthesized cell area with every flop counted as its scan version and adds 15% for tree and repair.
 
 ==============================================  ===================  =================
 quantity                                        estimate             measured
 ==============================================  ===================  =================
-scan flops (``sg13g2_sdfrbpq_1``, 63.50 um2)    3,200, 203,213 um2   not yet measured
-other cells (about 10.5 um2)                    13,800, 144,900 um2  not yet measured
-clock tree and repair                           15%, 52,217 um2      not yet measured
-standard-cell area *A*\ :sub:`cells`            400,330 um2          not yet measured
+scan flops (``sg13g2_sdfrbpq_1``, 63.50 um2)    3,200, 203,213 um2   2,494, 158,112 um2
+other cells (about 10.5 um2)                    13,800, 144,900 um2  18,516, 161,834 um2
+clock tree and repair                           15%, 52,217 um2      20%, 64,858 um2
+standard-cell area *A*\ :sub:`cells`            400,330 um2          384,803 um2
 macros                                          257,211 um2
 halos (10 um on every side)                     51,636 um2
-*A*\ :sub:`core`                                1,078,712 um2        not yet measured
-core                                            821.28 x 1315.44 um  not yet measured
-outline                                         841.44 x 1338.12 um  not yet measured
+*A*\ :sub:`core`                                1,078,712 um2        1,031,450 um2
+core                                            821.28 x 1315.44 um  802.56 x 1285.20 um
+outline                                         841.44 x 1338.12 um  822.72 x 1307.88 um
 ==============================================  ===================  =================
 
 The 256x64 macro is 784.48 um wide and cannot lie flat in an 821 um core with its halos. The SRAMs are therefore rotated into columns 118.78 um wide with their pin edge facing the logic that uses them. R90 puts the pins on the east side of a column and R270 on the west. Over the macros only Metal5 is free for signals, and Metal5 runs east-west, so data crosses the columns from west to east along the data flow. The columns are centred on the height, which leaves logic bands of about 255 um free to the north and south of the 256x64 columns.

@@ -84,3 +84,12 @@ pair_clean_02,cse_pair,final (sign-off),clk_core,0.102,0.0,0.025,n/a,0,392074,,"
 release_1_0_pair,cse_pair,final (sign-off and release),clk_core,0.102,0.0,0.025,n/a,0,392074,,"make signoff from a fresh clone of 046ef9f, the release commit: databases, DEF, netlists and views byte-identical to pair_final_12, the GDS apart from its time stamps; SIGNOFF PASS with 30 checks and the record of figures; signoff run --release SIGNOFF PASS"
 release_1_0_top,cse_top,final (sign-off and release),clk_core,0.189,0.0,0.051,5,0,517990,,"the same clone: byte-identical to top_final_18 apart from the GDS time stamps; SIGNOFF OPEN, 30 checks pass, mutants 24 of 30 open; signoff run --release SIGNOFF FAIL on the mutants; make signoff 3 steps passed, 2 failed (the top's sign-off, the measurements' listed misses)"
 top_final_19,cse_top,final (sign-off),clk_core,0.189,0.0,0.051,5,0,520372,,"16301e2: top_final_18 with a diode on each of the 438 partition input nets that delay cells had left without one; SIGNOFF OPEN, 29 checks pass, mutants 24 of 30 open, figures recorded; the kit's antenna deck with diodes on each step's layers finds 2 nets over 200 (up to 380) against 6 (up to 670) in top_final_18"
+pair_cts_05,cse_pair,clock tree (trial),clk_core,0.002,0.0,0.040,n/a,n/a,378437,52.37,"pair_final_12's placement, sink buffer sg13g2_buf_4: 205 buf_4 leaves, 418 buf_16 left; clk_core registers 2.024 ns mean slow (+0.118), 2.166 at most, spread 0.341; 189 hold buffers"
+pair_cts_06,cse_pair,clock tree (trial),clk_core,0.001,0.0,0.040,n/a,n/a,379886,52.57,"pair_final_12's placement, sink buffer sg13g2_buf_8: 221 buf_8 leaves, 190 buf_16 leaves left behind the clock gates; registers 1.909 ns mean slow (+0.003), spread 0.287; 177 hold buffers"
+pair_cts_07,cse_pair,clock tree (trial),clk_core,0.001,0.0,0.040,n/a,n/a,379698,52.55,"pair_final_12's placement, buffer list buf_8 and buf_16 with sink buffer buf_8: the characterization kept buf_16 on the trunks, as pair_cts_06"
+pair_cts_08,cse_pair,clock tree (trial),clk_core,0.006,0.0,0.040,n/a,n/a,377981,52.31,"pair_final_12's placement, every tree buffer sg13g2_buf_8 but the root: registers 2.061 ns mean slow (+0.155), 2.219 at most, spread 0.379; 198 hold buffers"
+pair_cts_09,cse_pair,clock tree (trial),clk_core,0.009,0.0,0.041,n/a,n/a,375764,52.00,"pair_final_12's placement, sink buffer buf_8 and the 185 other leaves resized to buf_8: registers 1.912 ns mean slow (+0.006), 2.047 at most, spread 0.302; 175 hold buffers; taken"
+pair_cts_10,cse_pair,clock tree (stopped),clk_core,,,,n/a,n/a,,,"diodes beside all 156 inputs at placement: the tree builder's latency balance crashed (signal 11 in cts::LatencyBalancer::buildGraph) on the diode of clk_bx; diodes moved to global routing"
+pair_final_13,cse_pair,clock tree,clk_core,0.008,0.0,0.041,n/a,n/a,374487,51.82,"leaf buffers sg13g2_buf_8, SRAM output buffers sg13g2_buf_1: registers 1.912 ns mean slow, spread 0.302; 175 hold buffers (2,858 um2)"
+pair_final_13,cse_pair,global route,clk_core,-0.087,-0.490,0.027,967,n/a,382530,52.94,"156 input diodes beside their pins (849 um2); pair_final_12 read -0.158 / +0.030 at 54.14%"
+pair_final_13,cse_pair,final (sign-off),clk_core,0.159,0.0,0.049,n/a,0,384803,53.25,"867cf3e: routed -1.041 / +0.018 on one net into u_bend_correlator.sum_column[15], eco +0.162 / +0.049 kept with 28 SRAM delay cells and 58 hold buffers; 156 input diodes, LEF with antenna areas; SIGNOFF PASS, 30 checks, recorded"

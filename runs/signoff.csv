@@ -2,20 +2,20 @@ name,figure,value
 cse_pair,bench_core_cycles_per_crossing,3
 cse_pair,bench_crossings_lost,0
 cse_pair,bench_latency_cycles,14
-cse_pair,cell_area_um2,392074
+cse_pair,cell_area_um2,384803
 cse_pair,core_area_um2,1.03145e+06
 cse_pair,die_area_um2,1.07602e+06
-cse_pair,excepted_endpoints,5160
+cse_pair,excepted_endpoints,5154
 cse_pair,exceptions,14
-cse_pair,hold_slack_ns,0.025026
+cse_pair,hold_slack_ns,0.048578
 cse_pair,max_delays_ns,64.264
 cse_pair,multicycles,2
 cse_pair,period_ns,8.316
-cse_pair,power_mw,38.0163
-cse_pair,setup_slack_ns,0.102315
+cse_pair,power_mw,35.2533
+cse_pair,setup_slack_ns,0.15883
 cse_pair,synth_cells,22675
-cse_pair,timed_endpoints,15212
-cse_pair,wire_length_um,1.87016e+06
+cse_pair,timed_endpoints,15209
+cse_pair,wire_length_um,1.87241e+06
 cse_top,bench_core_cycles_per_crossing,3
 cse_top,bench_crossings_lost,0
 cse_top,bench_latency_cycles,48

@@ -4,13 +4,15 @@ Vaal-CSE is the cluster-and-stub engine of the pixel-strip module concentrator, 
 
 <img src="runs/cse_top_final.png" alt="cse_top routed" height="480">
 
-The routed top (`top_final_19`, supply straps hidden): the four partitions stand in a column on the west with 20 um channels between them, the two frame-buffer SRAMs at the north-east, and the top's own logic in the strip east of the column. The routed partition is in `runs/cse_pair_final.png` (`pair_final_12`).
+The routed top (`top_final_19`, supply straps hidden): the four partitions stand in a column on the west with 20 um channels between them, the two frame-buffer SRAMs at the north-east, and the top's own logic in the strip east of the column. The routed partition is in `runs/cse_pair_final.png` (`pair_final_13`).
 
 ## Release 1.0
 
 Release 1.0 is commit 046ef9f, and the block is not signed off. From a fresh clone of that commit, `make signoff` ran once end to end and rebuilt both levels byte for byte as `pair_final_12` and `top_final_18`, apart from the time stamps inside the GDS files (`runs/release_1_0.rst`). The partition gives SIGNOFF PASS, and SIGNOFF PASS again under `signoff run --release`. The top gives SIGNOFF OPEN, with its mutant check (24 of 30 caught against 26) as its only open item, and so SIGNOFF FAIL under `--release`, which admits none. `make signoff` ended with 3 steps passed and 2 failed: the top's sign-off and the measurements, whose misses are the rows of `signoff/pending`. The hand-off views of the release were built by `make views` in the same clone.
 
 Two changes came after the release. The measurements now time one corner a session with the parasitics read ahead of the constraints, as sign-off does, so that the partition's hold figures equal sign-off's (`runs/hold_buffers_final_18.rst`). The top's antenna stage now gives a diode to every net into a partition that had lost its own to a later delay cell, after the kit's antenna deck found six such nets over the ratio in the release's GDS (`top_final_19`, `runs/top_final_19_partition_antennas.rst`). Two of them are still over it.
+
+After them, `pair_final_13` (`runs/pair_final_13_area.rst`) takes the partition's clock-tree leaves and SRAM output buffers down to the size that their loads need, which brings its utilization from 54.26% to 53.25%. It also puts a diode beside every partition input that reaches a gate and gives every pin in the partition's LEF the gate and diffusion area of its net. The top has not yet been built on its views, so the top's figures below are those of `top_final_19`, built on `pair_final_12`.
 
 ## Status
 
@@ -23,49 +25,48 @@ Open, each with its figure and cause in `signoff/pending`:
 | top mutants | 24 of 30 caught, the six survivors shown unobservable at the top's ports by proof or trace | 26 of 30 |
 | top clock tree | `clk_core` skew 0.636 ns and insertion 3.083 ns, `clk_bx` insertion 3.043 ns, `clk_scan` insertion 3.401 ns, trunk 1.292 ns | 0.6, 3.0, 3.0, 3.0 and 1.2 ns |
 | flat `clk_core` skew | 0.822 ns | 0.8 ns |
-| partition utilization | 54.26% | 52% and 2 points |
-| partition views | up to 0.204 ns optimistic, because `write_timing_model` leaves the derates out | the partition's own timing |
+| partition views | up to 0.192 ns optimistic (`pair_final_13`), because `write_timing_model` leaves the derates out | the partition's own timing |
 | antennas into `u_pair3` | two north-edge `scan_in` nets at ratios up to 380 (`top_final_19`) | 200 |
 
-The partition (`pair_final_12`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 30 checks, setup +0.102 ns and hold +0.025 ns. Its utilization stays high because its core is held at the outline of the RTL freeze.
+The partition (`pair_final_13`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 30 checks, setup +0.159 ns and hold +0.049 ns. Its cells fill 53.25% of the core less the macros and their halos, with the core held at the outline of the RTL freeze.
 
 The top (`top_final_19`, built on the partition's views) passes 29 of the sign-off's checks, and its figures are recorded: setup +0.189 ns and hold +0.051 ns in both modes at every corner, the electrical limits, the kit's DRC deck and LVS with the partition's cell taken from the partition's own passing run, levels, antennas as OpenROAD reads them, routing, grid, IR drop, crossings, clocks, exceptions, equivalence, the gate-level runs, the bench and coverage. The pending row of the mutant check lists, for each survivor, the proof or trace that finds no change at the top's ports. Two of them are narrower than the rest. The proof for `frame_select` assumes that its keys arrive in order, which the bench checks and no proof covers. The row-merge survivor does change the box read out for an invalid cluster, which the correlator does not use. A bench check of the partitions' own stub interface cannot stand in for them, because the mutant check simulates the top as one flat netlist in which only the top's ports remain.
 
-The project's own scripts (`make measure`) find flat setup and hold met in both modes at every corner (setup +0.102 ns, hold +0.048 ns), and hold buffers at 1.14% of the partition's cell area, 4.64% of the top's and 2.01% flat. `make checks` passes on both final netlists. The hand-off views of both layouts are written by `make views`.
+The project's own scripts (`make measure` on `pair_final_12` and `top_final_19`) find flat setup and hold met in both modes at every corner (setup +0.102 ns, hold +0.048 ns), and hold buffers at 1.14% of the partition's cell area, 4.64% of the top's and 2.01% flat. `make checks` passes on both final netlists. The hand-off views of both layouts are written by `make views`.
 
 `NUM_LABELS` is 24, the value from 24 to 48 whose first synthesis came nearest 17,000 cells (17,213 at 24, 18,746 at 32). A crossing opens at most four clusters, so a lane never holds more than four live labels, and the table's size changes the cell count but not the result (review finding R26). The split path is reached through the `LABEL_LIMIT` register.
 
 ## Targets and results
 
-Figures of the final layouts come from the sign-off command's runs or from the project's own scripts (`make measure`) on the final databases with the sign-off extraction. The commit is the one whose files made the run. `pair_final_12` and `top_final_18` were built by `make` with the files of 37bcc2b, the top on the views of `pair_final_12`, and the release clone of 046ef9f rebuilt both byte for byte (`release_1_0`). `top_final_19` is `top_final_18` with the antenna stage of 16301e2, which gives diodes to 438 nets into the partitions.
+Figures of the final layouts come from the sign-off command's runs or from the project's own scripts (`make measure`) on the final databases with the sign-off extraction. The commit is the one whose files made the run. `pair_final_12` and `top_final_18` were built by `make` with the files of 37bcc2b, the top on the views of `pair_final_12`, and the release clone of 046ef9f rebuilt both byte for byte (`release_1_0`). `top_final_19` is `top_final_18` with the antenna stage of 16301e2, which gives diodes to 438 nets into the partitions. `pair_final_13` was built by `make` with the files of 867cf3e, and the top has not been built on it.
 
 | target | requirement | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| partition throughput | one crossing every 3 core cycles | 3.0 cycles, sustained | `pair_final_12` bench | 37bcc2b |
-| crossings lost | 0 | 0 at both levels | `pair_final_12`, `top_final_19` bench | 37bcc2b, 16301e2 |
-| partition latency | at most 14 core cycles | 14, fixed | `pair_final_12` bench | 37bcc2b |
+| partition throughput | one crossing every 3 core cycles | 3.0 cycles, sustained | `pair_final_13` bench | 867cf3e |
+| crossings lost | 0 | 0 at both levels | `pair_final_13`, `top_final_19` bench | 867cf3e, 16301e2 |
+| partition latency | at most 14 core cycles | 14, fixed | `pair_final_13` bench | 867cf3e |
 | frame latency | at most 48 core cycles | 48, every frame | `top_final_19` bench | 16301e2 |
-| partition size | about 17,000 cells (estimate) | 19,766 logic cells, buffers apart | `pair_final_12` | 37bcc2b |
+| partition size | about 17,000 cells (estimate) | 19,766 logic cells, buffers apart | `pair_final_13` | 867cf3e |
 | top size | about 12,000 cells (estimate) | 20,295 logic cells, buffers apart | `top_final_19` | 16301e2 |
-| partition utilization | 52% | 54.26% routed, against a tolerance of 2 points (miss) | `pair_final_12` | 37bcc2b |
-| partition aspect | about 1.6:1, long side north-south | 1.59, core 802.56 x 1285.20 um | `pair_final_12` | 37bcc2b |
+| partition utilization | 52% | 53.25% routed, within the tolerance of 2 points (54.26% in `pair_final_12`) | `pair_final_13` | 867cf3e |
+| partition aspect | about 1.6:1, long side north-south | 1.59, core 802.56 x 1285.20 um | `pair_final_13` | 867cf3e |
 | top channels | at most 25 um, plain | 20.16 um, no cells or rows | `top_final_19` | 16301e2 |
-| skew within a domain | 0.6 ns per level, 0.8 ns flat | partition `clk_core` 0.422 ns with SRAM clock pins (slow) | `pair_final_12` | 37bcc2b |
+| skew within a domain | 0.6 ns per level, 0.8 ns flat | partition `clk_core` 0.496 ns with SRAM clock pins (slow) | `pair_final_13` | 867cf3e |
 | | | top `clk_core` 0.636 ns, `clk_scan` 0.636 ns (slow, miss); flat `clk_core` 0.821 ns (slow, miss), `clk_scan` 0.746 ns | `top_final_19` | 16301e2 |
-| insertion delay | 3.0 ns per level, 5.1 ns flat | partition `clk_core` 2.153 ns, `clk_scan` 2.405 ns (slow; plan's share 2.0 ns) | `pair_final_12` | 37bcc2b |
+| insertion delay | 3.0 ns per level, 5.1 ns flat | partition `clk_core` 2.212 ns, `clk_scan` 2.511 ns (slow; plan's share 2.0 ns) | `pair_final_13` | 867cf3e |
 | | | top `clk_core` 3.083 ns, `clk_bx` 3.043 ns, `clk_scan` 3.401 ns (slow, miss), `clk_ring` 2.959 ns; flat `clk_core` 3.277 ns, `clk_scan` 3.516 ns (slow) | `top_final_19` | 16301e2 |
 | trunk to the partitions' clock pins | 1.2 ns (plan) | `clk_core` 1.292 ns, `clk_scan` 1.310 ns, `clk_bx` 1.337 ns at the latest partition (slow, miss) | `top_final_19` | 16301e2 |
-| `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.086 ns; top and flat 0.367 ns (slow) | `pair_final_12`, `top_final_19` | 37bcc2b, 16301e2 |
-| hold buffers | under 8% partition, 10% top and flat | partition 4,453 um2 (1.14%); top 24,021 um2 (4.62%); flat 41,831 um2 (2.00%) | `pair_final_12`, `top_final_19` | 37bcc2b, 16301e2 |
-| setup and hold in every mode and corner | no negative slack | partition setup +0.102 ns, hold +0.025 ns | `pair_final_12` | 37bcc2b |
+| `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.130 ns; top and flat 0.367 ns (slow) | `pair_final_13`, `top_final_19` | 867cf3e, 16301e2 |
+| hold buffers | under 8% partition, 10% top and flat | partition 5,790 um2 (1.50%); top 24,021 um2 (4.62%); flat 41,831 um2 (2.00%, with `pair_final_12`) | `pair_final_13`, `top_final_19` | 867cf3e, 16301e2 |
+| setup and hold in every mode and corner | no negative slack | partition setup +0.159 ns, hold +0.049 ns | `pair_final_13` | 867cf3e |
 | | | top setup +0.189 ns, hold +0.051 ns | `top_final_19` | 16301e2 |
 | | | flat setup +0.102 ns (func slow), hold +0.048 ns (func fast), one corner a session | `make measure` on `pair_final_12` and `top_final_19` | 37bcc2b, 16301e2 |
-| static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_12`, `top_final_19` | 37bcc2b, 16301e2 |
-| DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_12`, `top_final_19` | 37bcc2b, 16301e2 |
-| electrical | kit and SDC limits | met at both levels; the worst top SRAM output 9.08 fF against 64 fF | `pair_final_12`, `top_final_19` | 37bcc2b, 16301e2 |
+| static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_13`, `top_final_19` | 867cf3e, 16301e2 |
+| DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_13`, `top_final_19` (on `pair_final_12`) | 867cf3e, 16301e2 |
+| electrical | kit and SDC limits | met at both levels; the worst top SRAM output 9.08 fF against 64 fF | `pair_final_13`, `top_final_19` | 867cf3e, 16301e2 |
 | scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists, and each bad case fails | `make signoff` of `release_1_0` (`pair_final_12`, `top_final_18`) | 046ef9f |
-| antennas | the kit's rule, ratio 200 | OpenROAD's check clean at both levels; the kit's deck with diodes on each step's layers finds two nets into `u_pair3` at up to 380 (miss; six at up to 670 in `top_final_18`) | `top_final_19`, `make measure-antenna` | 16301e2 |
-| mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss) and 19 of 20 | `pair_final_12`, `top_final_19` | 37bcc2b, 16301e2 |
+| antennas | the kit's rule, ratio 200 | OpenROAD's check clean at both levels; the kit's deck with diodes on each step's layers finds two nets into `u_pair3` at up to 380 (miss; six at up to 670 in `top_final_18`); the partition's LEF gives every pin its antenna areas, and every input that reaches a gate has a diode within 14.1 um of its pin (`make measure-pin-antenna`) | `top_final_19`, `make measure-antenna`; `pair_final_13` | 16301e2, 867cf3e |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss) and 19 of 20 | `pair_final_13`, `top_final_19` | 867cf3e, 16301e2 |
 
 ## RTL freeze
 
@@ -98,7 +99,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 
 `make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run` on each level, the project's measurements and their bad cases, and the scan and four-state simulations on the final netlists, and fails unless everything passes with SIGNOFF PASS at both levels. It ran end to end once, from a fresh clone of the release commit 046ef9f, in 2 h 32 min on this machine (`runs/release_1_0.rst`). It failed on the top's mutant check and on the listed misses of the measurements, as `signoff/pending` expects. The flow repeats exactly at the pinned thread counts, so that run rebuilt the recorded layouts byte for byte. Since then `make measure` also runs the kit's antenna deck on the top's GDS (about 15 minutes), and its bad case runs it once more with every diode drawn empty.
 
-Other targets: `make pair-place` and `make top-place` (through detailed placement), `make pair-probe` (a short global route of the placed partition), `make pair-final-views` and `make top-final` (to GDS), `make pair-final-picture`, `make top-final-picture`, `make checks` (scan shift, scan capture and four-state simulations), `make measure` (utilization, skew, insertion delay, hold-buffer area by class, flat timing, the off-grid pin shapes of the top's GDS and its antenna ratios on the final layouts), `make measure-views` (the partition's Liberty views against its own timing), and `make views` (`handoff-pair` and `handoff-top`: GDS, LEF, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF per corner and SDC per mode, in build/handoff/ per level; see doc/integration.rst).
+Other targets: `make pair-place` and `make top-place` (through detailed placement), `make pair-probe` (a short global route of the placed partition), `make pair-final-views` and `make top-final` (to GDS), `make pair-final-picture`, `make top-final-picture`, `make checks` (scan shift, scan capture and four-state simulations), `make measure` (utilization, skew, insertion delay, hold-buffer area by class, flat timing, the off-grid pin shapes of the top's GDS and its antenna ratios on the final layouts, the partition's cell area by class and its LEF's antenna areas), `make measure-pair` (the partition's own part of these), `make measure-views` (the partition's Liberty views against its own timing), and `make views` (`handoff-pair` and `handoff-top`: GDS, LEF, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF per corner and SDC per mode, in build/handoff/ per level; see doc/integration.rst).
 
 Tools: `signoff`, Yosys 0.69 with its built-in `read_slang`, OpenROAD and OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator 5, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit at `$PDK_ROOT`.
 
