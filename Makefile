@@ -129,7 +129,7 @@ PAIR_VIEW_STAMPS := $(foreach corner,slow typ fast,$(PAIR)/stamps/views_$(corner
 else
 PAIR_VIEWS := $(PAIR)/views
 PAIR_VIEWS_TARGET := pair-final-views
-PAIR_VIEW_STAMPS := $(foreach corner,slow typ fast,$(PAIR)/stamps/final_views_$(corner).stamp)
+PAIR_VIEW_STAMPS := $(foreach corner,slow typ fast,$(PAIR)/stamps/final_views_$(corner).stamp) $(PAIR)/stamps/final_lef.stamp
 endif
 export PAIR_VIEWS
 
