@@ -128,4 +128,8 @@ The registers arrive 0.03 ns earlier on average and their latest 0.06 ns later, 
 Not checked
 -----------
 
-The top was not built on these views. Its diodes for the partitions' inputs, put at its global routing, are now redundant, and its sign-off will read the partitions' gate areas from the new LEF. Whether the two ``scan_in`` nets into ``u_pair3`` then pass the kit's antenna deck (``make measure-antenna``) is open until the top is rebuilt. The partition's arrivals moved by 0.04 ns at most, which the top's clock balance must take up. The partition's own GDS was not run through the strict antenna deck, only through the sign-off's antenna and DRC checks. The first detailed route was stopped by a termination signal from outside the flow, about ten minutes in, and was started again from the same global-route database.
+The top was not built on these views. Its diodes for the partitions' inputs, put at its global routing, are now redundant, and its sign-off will read the partitions' gate areas from the new LEF. Whether the two ``scan_in`` nets into ``u_pair3`` then pass the kit's antenna deck (``make measure-antenna``) is open until the top is rebuilt. The partition's arrivals moved by 0.04 ns at most, which the top's clock balance must take up. The partition's own GDS, run through the kit's antenna deck with a diode counted only on each step's layers (``scripts/measure/antenna.py`` with ``--top cse_pair``), fails on four inner nets at cumulative ratios of 200.7 to 209.4 against 200, from the Metal4 step up::
+
+   FAIL Ant.b_Metal4 8 markers, largest value 209.4, first at 179.45, 1008.58 um
+
+Three of them are SRAM data inputs, whose gates lie inside the macros (``A_DIN[60]`` and ``A_DIN[44]`` of the lane 0 segment SRAM, ``A_DIN[51]`` of lane 1), and the fourth is the input of ``fanout2053`` in the row merge. The same deck found no inner net of ``pair_final_12`` over the ratio in the GDS of ``top_final_19``, so these follow from this routing. They lie within the ratio of 220 that the sign-off command's notes on this deck let stand, and the sign-off's antenna check passes them, but ``make measure-antenna`` on a top built on these views will list them, four times over, until the antenna stage gives such nets more diodes. The first detailed route was stopped by a termination signal from outside the flow, about ten minutes in, and was started again from the same global-route database.
