@@ -59,7 +59,7 @@ source $transitions
 set model $views/nominal/cse_pair_$corner.lib
 write_timing_model -library_name cse_pair_$corner -cell_name cse_pair $model
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/cse_pair.lef
+  write_abstract_lef -bloat_occupied_layers $views/cse_pair_abstract.lef
   write_verilog $views/cse_pair.v
 }
 
