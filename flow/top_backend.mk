@@ -10,19 +10,27 @@ TOP_BACKEND_CONFIG := $(TOP_CONFIG) flow/top_backend.mk
 TOP_PAIR_FILES := $(PAIR)/views/cse_pair.lef $(PAIR)/views/cse_pair_slow.lib $(PAIR)/views/cse_pair_typ.lib \
   $(PAIR)/views/cse_pair_fast.lib
 
-.PHONY: top-cts top-grt top-route top-eco top-antenna top-final top-gds top-signoff
+.PHONY: top-cts top-balance top-grt top-route top-eco top-antenna top-final top-gds top-signoff
 
 top-cts: top-place
 	@$(STAGE) $(TOP)/stamps/4_cts.stamp $(TOP)/logs/4_cts.log \
-	  $(TOP)/stamps/3_3_dpl.stamp $(TOP_BACKEND_CONFIG) $(TOP_PAIR_FILES) $(SCRIPTS)/top_reports.tcl $(SCRIPTS)/top_cts.tcl -- \
+	  $(TOP)/stamps/3_3_dpl.stamp $(TOP_BACKEND_CONFIG) $(TOP_PAIR_FILES) $(SCRIPTS)/top_reports.tcl $(SCRIPTS)/top_clocks.tcl $(SCRIPTS)/top_cts.tcl -- \
 	  env $(TOP_BACKEND_ENV) PLACED_DB=$(TOP)/place/3_3_dpl.odb STAGE_DIR=$(TOP)/cts \
 	  $(TOP_BACKEND_OPENROAD) $(SCRIPTS)/top_cts.tcl
 	@cat $(TOP)/reports/cts_wns.rpt $(TOP)/reports/cts_hold_buffers.rpt $(TOP)/reports/cts_windows.rpt
 
-top-grt: top-cts
+# the top's clock bands and leaves on global-route parasitics, in a session of their own
+top-balance: top-cts
+	@$(STAGE) $(TOP)/stamps/4_1_balance.stamp $(TOP)/logs/4_1_balance.log \
+	  $(TOP)/stamps/4_cts.stamp $(TOP_BACKEND_CONFIG) $(SCRIPTS)/top_reports.tcl $(SCRIPTS)/top_clocks.tcl $(SCRIPTS)/top_balance.tcl -- \
+	  env $(TOP_BACKEND_ENV) CTS_DB=$(TOP)/cts/4_cts.odb STAGE_DIR=$(TOP)/cts \
+	  $(TOP_BACKEND_OPENROAD) $(SCRIPTS)/top_balance.tcl
+	@cat $(TOP)/reports/balance_windows.rpt
+
+top-grt: top-balance
 	@$(STAGE) $(TOP)/stamps/5_1_grt.stamp $(TOP)/logs/5_1_grt.log \
-	  $(TOP)/stamps/4_cts.stamp $(TOP_BACKEND_CONFIG) $(SCRIPTS)/top_reports.tcl $(SCRIPTS)/top_grt.tcl -- \
-	  env $(TOP_BACKEND_ENV) CTS_DB=$(TOP)/cts/4_cts.odb STAGE_DIR=$(TOP)/route \
+	  $(TOP)/stamps/4_1_balance.stamp $(TOP_BACKEND_CONFIG) $(SCRIPTS)/top_reports.tcl $(SCRIPTS)/top_clocks.tcl $(SCRIPTS)/top_grt.tcl -- \
+	  env $(TOP_BACKEND_ENV) CTS_DB=$(TOP)/cts/4_1_balance.odb STAGE_DIR=$(TOP)/route \
 	  $(TOP_BACKEND_OPENROAD) $(SCRIPTS)/top_grt.tcl
 	@cat $(TOP)/reports/grt_wns.rpt $(TOP)/reports/grt_hold_buffers.rpt
 	@grep -A 9 "GRT-0096" $(TOP)/logs/5_1_grt.log | grep -E "^(Layer|Metal|Total)"

@@ -111,7 +111,9 @@ set command_fence u_fcmd
 set fence_utilization 0.22
 set fence_west_lane 50.0
 set signal_layers Metal2-Metal5
-set clock_layers Metal2-Metal5
+# The router keeps a clock net that drives no register, the trunk's among them, to the clock layers,
+# and takes the signal layers for the leaves
+set clock_layers Metal4-Metal5
 
 # repair
 # macro inputs, the partitions' and the frame buffers', keep this much hold slack at global route, by

@@ -9,105 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS)
 file mkdir $reports
 
-proc um {value} {
-  return [expr {$value / double($::dbu)}]
-}
-
-proc dbu {value} {
-  return [expr {round($value * $::dbu)}]
-}
-
-proc center {box} {
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# the partition's own insertion delay, midway between the view's min and max clock tree path
-proc partition_latency {corner pin} {
-  global hard_blocks partition_master
-  set views [dict get $hard_blocks $partition_master]
-  set channel [open $views/${partition_master}_$corner.lib]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"$pin\")" $text]
-  set text [string range $text $start [string first "pin(" $text [expr {$start + 1}]]]
-  set times {}
-  foreach kind {min max} {
-    regexp "${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"" $text -> time
-    lappend times $time
-  }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
-}
-
-set partition_clock_pins {clk_core clk_bx clk_scan}
-set partitions [lsort -dictionary [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq $partition_master ? [$inst getName] : [continue]}
-}]]
-set internal {}
-foreach corner {slow fast} {
-  foreach pin $partition_clock_pins {
-    dict set internal $corner $pin [partition_latency $corner $pin]
-  }
-}
-
-# clock arrivals in ns, as {clock corner kind} -> {sink time ...}. A partition's sink is its clock pin
-# plus the view's insertion delay, and "pin" is the pin alone.
-proc clock_arrivals {} {
-  global partitions partition_clock_pins internal partition_master srams
-  sta::worst_slack_cmd max
-  set arrivals {}
-  dict for {clock pins} [::clock_arrival::latencies] {
-    dict for {pin corners} $pins {
-      set master [get_name [[$pin instance] cell]]
-      if {$master eq $partition_master} {
-        continue
-      }
-      set kind [expr {$master in $srams ? "sram" : "register"}]
-      dict for {corner time} $corners {
-        dict lappend arrivals [list $clock $corner $kind] [get_full_name [$pin instance]] [expr {$time * 1e9}]
-      }
-    }
-  }
-  foreach name $partitions {
-    foreach pin_name $partition_clock_pins {
-      set pin [get_pins $name/$pin_name]
-      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
-        dict for {corner time} $corners {
-          set time [expr {$time * 1e9}]
-          dict lappend arrivals [list $clock $corner pin] $name/$pin_name $time
-          dict lappend arrivals [list $clock $corner partition] $name/$pin_name \
-            [expr {$time + [dict get $internal $corner $pin_name]}]
-        }
-      }
-    }
-  }
-  return $arrivals
-}
-
-proc mean_arrival {arrivals key {pattern *}} {
-  set sum 0.0
-  set count 0
-  foreach {name time} [dict get $arrivals $key] {
-    if {[string match $pattern $name]} {
-      set sum [expr {$sum + $time}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
-}
-
-proc report_clock_windows {file} {
-  set arrivals [clock_arrivals]
-  set channel [open $file w]
-  puts $channel [format "%-10s %-6s %-9s %6s %7s %7s %7s %7s" clock corner sinks count min mean max spread]
-  foreach key [lsort [dict keys $arrivals]] {
-    set times [dict values [dict get $arrivals $key]]
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    puts $channel [format "%-10s %-6s %-9s %6d %7.3f %7.3f %7.3f %7.3f" {*}$key [llength $times] \
-      $low [mean_arrival $arrivals $key] $high [expr {$high - $low}]]
-  }
-  close $channel
-}
+source $::env(FLOW_SCRIPTS)/top_clocks.tcl
 
 proc driver_pin {net} {
   set pin [driver_of $net]
@@ -115,43 +17,6 @@ proc driver_pin {net} {
     return $pin
   }
   return [lindex [$net getBTerms] 0]
-}
-
-# a new buffer at the given place drives the pins, and takes its input from their net
-proc buffer_pins {pins master name x y} {
-  set block [ord::get_db_block]
-  set input [[lindex $pins 0] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation [dbu $x] [dbu $y]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_clk]
-  $output setSigType CLOCK
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $output
-  }
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $output
-  return $buffer
-}
-
-proc loads_of {net} {
-  set driver [driver_of $net]
-  return [lmap pin [$net getITerms] {expr {$pin eq $driver ? [continue] : $pin}}]
-}
-
-# the buffer's loads move to its input net
-proc bypass_buffer {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm X] getNet]
-  foreach pin [$output getITerms] {
-    if {[$pin getInst] ne $buffer} {
-      $pin disconnect
-      $pin connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
 }
 
 # clock root
@@ -188,6 +53,196 @@ foreach name $partitions {
     [[$block findInst $name] findITerm $pin] disconnect
   }
 }
+
+# clk_scan reached the top's registers 0.32 ns after clk_core at the slow corner (top_final_19),
+# because the tree builder took the port's net to the three muxes as a clock net of its own and put
+# two sg13g2_buf_16 stages ahead of the muxes. The muxes' scan inputs leave the port while the trees
+# are built and join it again after, so that both inputs of a mux come straight from their ports.
+set scan_mux_pins {}
+foreach pin [[$block findNet clk_scan] getITerms] {
+  if {[string match sg13g2_mux2* [[[$pin getInst] getMaster] getName]]} {
+    lappend scan_mux_pins $pin
+    $pin disconnect
+  }
+}
+
+# tap drivers
+# a delay chain of small buffers goes in between each mux and its tap driver after the tree is
+# built, so the tree's roots stay on a strong driver. Driven by the last buf_2 of the chain, the
+# root net of clk_core reached 0.376 ns of transition (top_final_19).
+set tap_master sg13g2_buf_16
+set tap_drivers {}
+dict for {clock mux} $clock_muxes {
+  set net [[$mux findITerm X] getNet]
+  dict set tap_drivers $clock [buffer_pins [loads_of $net] $tap_master ${clock}_tap {*}[center [$mux getBBox]]]
+}
+
+# clock gates
+# An enable group of up to 379 registers sat on one sg13g2_slgcp_1, with a deep tree below it and
+# the tree builder's delay buffers on every other branch, and 15 u_merge control registers behind
+# one gate were the late tail of clk_core (top_final_19). Every gate now takes at most
+# gate_sink_limit registers, split into compact groups by halving the larger side of the group's
+# outline, and a copy of the gate with the same enable and clock stands at each group's centre.
+set gate_sink_limit 8
+proc split_by_outline {loads groups} {
+  if {$groups <= 1} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 0]
+    lappend ys [lindex $load 1]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set first [expr {$groups / 2}]
+  set cut [expr {int(round([llength $loads] * double($first) / $groups))}]
+  return [concat [split_by_outline [lrange $loads 0 [expr {$cut - 1}]] $first] \
+    [split_by_outline [lrange $loads $cut end] [expr {$groups - $first}]]]
+}
+
+proc move_to_centre {inst loads} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    set sum_x [expr {$sum_x + [lindex $load 0]}]
+    set sum_y [expr {$sum_y + [lindex $load 1]}]
+  }
+  $inst setLocation [dbu [expr {$sum_x / [llength $loads]}]] [dbu [expr {$sum_y / [llength $loads]}]]
+  $inst setPlacementStatus PLACED
+}
+
+set gate_copies 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {![string match sg13g2_slgcp_* [$master getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach pin [loads_of $output] {
+    lassign [center [[$pin getInst] getBBox]] x y
+    lappend loads [list $x $y $pin]
+  }
+  if {[llength $loads] <= $gate_sink_limit} {
+    continue
+  }
+  set groups [split_by_outline $loads [expr {int(ceil([llength $loads] / double($gate_sink_limit)))}]]
+  move_to_centre $gate [lindex $groups 0]
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block $master [$gate getName]_copy_[incr gate_copies]]
+    move_to_centre $copy $group
+    foreach name {CLK GATE SCE} {
+      [$copy findITerm $name] connect [[$gate findITerm $name] getNet]
+    }
+    set net [odb::dbNet_create $block [$copy getName]_clk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $group {
+      set pin [lindex $load 2]
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+}
+puts "clock gates: $gate_copies copies, at most $gate_sink_limit registers a gate"
+
+# ungated registers
+# The tree builder grew the registers that no gate drives into a tree of their own, over the whole
+# strip, and matched it to the gated branches with a chain of delay buffers at its root; its
+# registers then spread over 0.87 ns at the slow corner, against 0.52 ns for the gated ones (4_cts
+# of the gate split). The ungated registers of each tap take a buffer for every group of at most
+# gate_sink_limit, as the gates do, so the tree sees one kind of branch.
+set group_master sg13g2_buf_2
+set register_groups 0
+dict for {clock tap} $tap_drivers {
+  set loads {}
+  foreach pin [loads_of [[$tap findITerm X] getNet]] {
+    set master [[$pin getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_slgcp_* [$master getName]]} {
+      continue
+    }
+    lassign [center [[$pin getInst] getBBox]] x y
+    lappend loads [list $x $y $pin]
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  foreach group [split_by_outline $loads [expr {int(ceil([llength $loads] / double($gate_sink_limit)))}]] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $group {
+      set sum_x [expr {$sum_x + [lindex $load 0]}]
+      set sum_y [expr {$sum_y + [lindex $load 1]}]
+    }
+    buffer_pins [lmap load $group {lindex $load 2}] $group_master ${clock}_group_[incr register_groups] \
+      [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  }
+}
+puts "ungated registers: $register_groups groups"
+
+# far bands
+# The top's registers spread over the strip's 4 mm, and one tree from a root at mid-height took about
+# 1.8 ns to reach the far ends, padded the near branches to match and spread its registers over
+# 0.66 ns at global route (the gate split). With a band at each of the trunk's four branch ends the
+# two middle bands were reached over the trunk's detour and came 0.46 ns after the others at the
+# clock tree. The sinks beyond the trunk's two splits now hang from the trunk at the far partitions'
+# clock pins, each band behind a copy of the core clock mux, and the middle keeps the root. While the
+# trees are built the copies take the port, and the tree that the builder grows on the port's net is
+# taken out again once the trunk is in place.
+set pin_y {}
+set trunk_x 0.0
+foreach name $partitions {
+  lassign [center [[[$block findInst $name] findITerm clk_core] getBBox]] x y
+  dict set pin_y $name $y
+  set trunk_x [expr {max($trunk_x, $x + 6.0)}]
+}
+set core_mux [dict get $clock_muxes clk_core]
+set core_tap [dict get $tap_drivers clk_core]
+set by_height [lsort -real -index 1 [lmap {name y} $pin_y {list $name $y}]]
+set far_south [lindex $by_height 0 0]
+set far_north [lindex $by_height end 0]
+set south_split [expr {([lindex $by_height 0 1] + [lindex $by_height 1 1]) / 2}]
+set north_split [expr {([lindex $by_height end 1] + [lindex $by_height end-1 1]) / 2}]
+set band_loads [dict create $far_south {} $far_north {}]
+foreach pin [loads_of [[$core_tap findITerm X] getNet]] {
+  set y [lindex [center [[$pin getInst] getBBox]] 1]
+  if {$y < $south_split} {
+    dict lappend band_loads $far_south $pin
+  } elseif {$y > $north_split} {
+    dict lappend band_loads $far_north $pin
+  }
+}
+set band_muxes {}
+set band_taps {}
+dict for {name loads} $band_loads {
+  set place [list [expr {$trunk_x + 12.0}] [dict get $pin_y $name]]
+  set mux [odb::dbInst_create $block [$core_mux getMaster] core_clock_mux_$name]
+  foreach pin_name {A0 S} {
+    [$mux findITerm $pin_name] connect [[$core_mux findITerm $pin_name] getNet]
+  }
+  set output [odb::dbNet_create $block core_clk_$name]
+  $output setSigType CLOCK
+  [$mux findITerm X] connect $output
+  set tap [odb::dbInst_create $block [$db findMaster $tap_master] clk_core_tap_$name]
+  [$tap findITerm A] connect $output
+  set band_net [odb::dbNet_create $block clk_core_tap_${name}_clk]
+  $band_net setSigType CLOCK
+  [$tap findITerm X] connect $band_net
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $band_net
+  }
+  $mux setPlacementStatus PLACED
+  $tap setPlacementStatus PLACED
+  $mux setLocation [dbu [lindex $place 0]] [dbu [lindex $place 1]]
+  $tap setLocation [dbu [expr {[lindex $place 0] + 12.0}]] [dbu [lindex $place 1]]
+  dict set band_muxes $name $mux
+  dict set band_taps $name $tap
+}
+puts "far bands: [join [lmap name [dict keys $band_loads] {format "%s %d" $name [llength [dict get $band_loads $name]]}] {, }]"
 detailed_placement
 
 # top trees
@@ -247,62 +302,122 @@ proc split_clock_fanout {limit master} {
 puts "clock nets: [split_clock_fanout $clock_fanout_limit sg13g2_buf_16] buffers under nets over the fanout limit"
 detailed_placement
 
-# trunks
-# every partition has a branch of its own from the root for each of its three clock pins. The branches
-# of one partition have their buffers at the same places, so clk_scan leaves the trunk where clk_core
-# does and shift is balanced like func. Each branch has the same number of buffers, spaced evenly
-# along it, so the near partitions differ from the far ones only by wire. With an sg13g2_buf_8 every
-# 400 um the partitions' clk_core pins were reached at 1.428 to 1.799 ns at the slow corner
-# (top_route_13), and with an sg13g2_buf_16 every 800 um, half the stages, at 1.076 to 1.420 ns
-# (top_route_14), against the plan's 1.2 ns for the trunk.
-set trunk_root_buffer sg13g2_buf_16
-set trunk_buffer sg13g2_buf_16
-set trunk_buffer_distance 800.0
-set branches {}
-set longest 0.0
-foreach name $partitions {
-  lassign [center [[[$block findInst $name] findITerm clk_core] getBBox]] pin_x pin_y
-  set end_x [expr {$pin_x + 6.0}]
-  set length [expr {abs($pin_y - $root_y) + ($root_x - $end_x)}]
-  set longest [expr {max($longest, $length)}]
-  dict set branches $name [list $end_x $pin_y $length]
+foreach pin $scan_mux_pins {
+  $pin connect [$block findNet clk_scan]
 }
-set stages [expr {int(ceil($longest / $trunk_buffer_distance)) + 1}]
 
-foreach clock $partition_clock_pins {
-  set port_net [$block findNet $clock]
-  set root [odb::dbInst_create $block [$db findMaster $trunk_root_buffer] trunk_${clock}_root]
-  $root setLocation [dbu $root_x] [dbu $root_y]
-  $root setPlacementStatus PLACED
-  [$root findITerm A] connect $port_net
-  set root_net [odb::dbNet_create $block trunk_${clock}_root_clk]
-  $root_net setSigType CLOCK
-  [$root findITerm X] connect $root_net
-  dict for {name branch} $branches {
-    lassign $branch end_x pin_y length
-    set net $root_net
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      # up or down the strip first, then west to the pin
-      set distance [expr {$length * $stage / ($stages - 1)}]
-      set rise [expr {abs($pin_y - $root_y)}]
-      if {$distance <= $rise} {
-        set x $root_x
-        set y [expr {$root_y + ($pin_y > $root_y ? 1 : -1) * $distance}]
-      } else {
-        set x [expr {$root_x - ($distance - $rise)}]
-        set y $pin_y
-      }
-      set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] trunk_${clock}_${name}_$stage]
-      $buffer setLocation [dbu $x] [dbu $y]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block trunk_${clock}_${name}_${stage}_clk]
-      $net setSigType CLOCK
-      [$buffer findITerm X] connect $net
+# the tree on the core port's net fed the band muxes only while their trees were built, and the
+# middle's mux takes the port straight again
+dict for {name mux} $band_muxes {
+  [$mux findITerm A0] disconnect
+}
+[$core_mux findITerm A0] disconnect
+set port_buffers {}
+set nets [list [$block findNet clk_core]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach pin [loads_of $net] {
+    set inst [$pin getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $inst ni $port_buffers} {
+      lappend port_buffers $inst
+      lappend nets [[$inst findITerm X] getNet]
     }
-    [[$block findInst $name] findITerm $clock] connect $net
   }
 }
+foreach inst $port_buffers {
+  set output [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+[$core_mux findITerm A0] connect [$block findNet clk_core]
+puts "core port: [llength $port_buffers] tree buffers taken out"
+
+# trunks
+# One balanced tree for each clock feeds the four partitions. From the root a shared segment runs
+# west to the column's edge and there splits north and south; each half runs to the point midway
+# between its two partitions' clock pins and splits again into two branches of equal length, so
+# every pin sees the same buffers and the same wire and the pairs share their segments. The
+# clocks' trees have their buffers at the same places, so clk_scan leaves each tap where clk_core
+# does and shift is balanced like func. The trunk's nets take a double-width rule on Metal4 and
+# Metal5 (doc/plan.rst). Each partition with a chain of its own reached its clk_core pin at 0.975
+# to 1.230 ns at the slow corner (top_final_19), the near partitions early by their shorter wire.
+set trunk_master sg13g2_buf_16
+set trunk_spacing 700.0
+create_ndr -name trunk -width {Metal4 0.40 Metal5 0.40} -spacing {Metal4 0.42 Metal5 0.42}
+
+set halves {}
+foreach name [dict keys $pin_y] {
+  dict lappend halves [expr {[dict get $pin_y $name] > $root_y ? "north" : "south"}] $name
+}
+
+# buffer positions along a straight run, the first one at its start
+proc run_positions {x0 y0 x1 y1 spacing} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $spacing)))}]
+  set places {}
+  for {set step 0} {$step < $count} {incr step} {
+    lappend places [list [expr {$x0 + ($x1 - $x0) * $step / $count}] [expr {$y0 + ($y1 - $y0) * $step / $count}]]
+  }
+  return $places
+}
+
+proc trunk_buffer {clock name place input} {
+  global block db trunk_master
+  set buffer [odb::dbInst_create $block [$db findMaster $trunk_master] trunk_${clock}_$name]
+  $buffer setLocation [dbu [lindex $place 0]] [dbu [lindex $place 1]]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block trunk_${clock}_${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  lappend ::trunk_nets [$output getName]
+  return $output
+}
+
+# a chain of buffers along the run, and the net after its last buffer
+proc trunk_run {clock name places input} {
+  set net $input
+  set stage 0
+  foreach place $places {
+    set net [trunk_buffer $clock ${name}_[incr stage] $place $net]
+  }
+  return $net
+}
+
+set trunk_nets {}
+set trunk_roots {}
+set branch_nets {}
+foreach clock $partition_clock_pins {
+  set root_net [trunk_buffer $clock root [list $root_x $root_y] [$block findNet $clock]]
+  dict set trunk_roots $clock [$block findInst trunk_${clock}_root]
+  dict for {half names} $halves {
+    set split_y 0.0
+    foreach name $names {
+      set split_y [expr {$split_y + [dict get $pin_y $name] / [llength $names]}]
+    }
+    set places [lrange [run_positions $root_x $root_y $trunk_x $root_y $trunk_spacing] 1 end]
+    lappend places [list $trunk_x $root_y]
+    set places [concat $places [lrange [run_positions $trunk_x $root_y $trunk_x $split_y $trunk_spacing] 1 end]]
+    set split_net [trunk_run $clock $half $places $root_net]
+    foreach name $names {
+      set end_net [trunk_run $clock $name \
+        [run_positions $trunk_x $split_y $trunk_x [dict get $pin_y $name] $trunk_spacing] $split_net]
+      [[$block findInst $name] findITerm $clock] connect $end_net
+      dict set branch_nets [list $clock $name] $end_net
+    }
+  }
+}
+foreach name $trunk_nets {
+  assign_ndr -ndr trunk -net $name
+}
+dict for {name mux} $band_muxes {
+  [$mux findITerm A0] connect [dict get $branch_nets [list clk_core $name]]
+  [$mux findITerm A1] connect [dict get $branch_nets [list clk_scan $name]]
+}
+dict set band_muxes root $core_mux
+dict set band_taps root $core_tap
+puts "trunk: [llength $trunk_nets] nets under the trunk rule"
 detailed_placement
 
 set ::clock_tree_built 1
@@ -345,7 +460,24 @@ proc delay_rounds {measure insert} {
 }
 
 set delay_count 0
-foreach clock {clk_core clk_bx clk_ring} {
+# bands to the partitions' arrival
+# the middle and each far band are brought to the partitions' mean by buffers between its mux and its
+# tap, counted on the band's own registers, found through its tree's buffers and gates
+dict for {name mux} $band_muxes {
+  set members [band_registers [dict get $band_taps $name]]
+  delay_rounds {
+    set arrivals [clock_arrivals]
+    set top [band_mean_of $arrivals clk_core $members]
+    set target [expr {min([mean_arrival $arrivals {clk_core slow partition} */clk_core], $top_register_latency)}]
+    puts [format "band %s: %d registers %.3f ns, target %.3f ns" $name [dict size $members] $top $target]
+    list $target $top
+  } {
+    set net [[$mux findITerm X] getNet]
+    buffer_pins [loads_of $net] $delay_buffer clk_core_${name}_delay_[incr delay_count] {*}[center [$mux getBBox]]
+  }
+}
+
+foreach clock {clk_bx clk_ring} {
   set mux [dict get $clock_muxes $clock]
   delay_rounds {
     set arrivals [clock_arrivals]
@@ -362,23 +494,6 @@ foreach clock {clk_core clk_bx clk_ring} {
   } {
     set net [[$mux findITerm X] getNet]
     buffer_pins [loads_of $net] $delay_buffer ${clock}_root_delay_[incr delay_count] {*}[center [$mux getBBox]]
-  }
-}
-
-# partitions to the top's registers, where the top's trees exceed the trunk
-delay_rounds {
-  set arrivals [clock_arrivals]
-  set top [mean_arrival $arrivals {clk_core slow register}]
-  set target [mean_arrival $arrivals {clk_core slow partition} */clk_core]
-  puts [format "partitions: clk_core %.3f ns, top registers %.3f ns" $target $top]
-  list $top $target
-} {
-  incr delay_count
-  dict for {name branch} $branches {
-    foreach clock $partition_clock_pins {
-      buffer_pins [list [[$block findInst $name] findITerm $clock]] $delay_buffer \
-        trunk_${clock}_${name}_delay_$delay_count {*}[lrange $branch 0 1]
-    }
   }
 }
 

@@ -10,50 +10,31 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS)
 file mkdir $reports
+source $::env(FLOW_SCRIPTS)/top_clocks.tcl
 
 # partition antennas
-# the partition's abstract has no antenna area, so a net across its edge can break the rule in the gds
-# while check_antennas passes. A diode is placed beside every input pin of a partition and beside every
-# gate that a partition output drives, before the router fixes the layers of those nets.
+# The partition's LEF gives every input pin the gate area behind it and the diode beside it, so
+# check_antennas judges the nets into a partition. A net that a partition drives reaches the top's
+# gates over the top's own layers, which the partition's driver joins only from its pin, so a diode
+# is placed beside every gate that a partition output drives before the router fixes the layers.
 set diode_master [$db findMaster sg13g2_antennanp]
 set diode_count 0
-proc add_diode {net x y} {
-  global block diode_master diode_count
-  set diode [odb::dbInst_create $block $diode_master partition_antenna_[incr diode_count]]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-}
-
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition_master} {
     continue
   }
-  set outline [$inst getBBox]
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    if {![$pin isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[$pin isInputSignal]} {
-      # just outside the partition's east or west edge. The channels have no rows, so a diode for a
-      # pin on the north or south edge goes to the nearer of the two.
-      set step [expr {round(3.0 * $dbu)}]
-      if {$x - [$outline xMin] < [$outline xMax] - $x} {
-        set x [expr {[$outline xMin] - $step}]
-      } else {
-        set x [expr {[$outline xMax] + $step}]
-      }
-      add_diode $net $x $y
-    } elseif {[$pin isOutputSignal]} {
-      foreach load [$net getITerms] {
-        set gate [$load getInst]
-        if {[$load isInputSignal] && ![[$gate getMaster] isBlock]} {
-          add_diode $net {*}[$gate getLocation]
-        }
+    foreach load [$net getITerms] {
+      set gate [$load getInst]
+      if {[$load isInputSignal] && ![[$gate getMaster] isBlock]} {
+        set diode [odb::dbInst_create $block $diode_master partition_antenna_[incr diode_count]]
+        $diode setLocation {*}[$gate getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
       }
     }
   }
@@ -71,9 +52,10 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # the tree's nets lose their double-spacing rule, since the router reruns its overflow loop for
-# every clock net that it drops the rule from
+# every clock net that it drops the rule from. The trunk keeps its own rule.
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "trunk"} {
     $net setNonDefaultRule NULL
   }
 }
@@ -82,6 +64,7 @@ pin_access
 global_route -congestion_iterations 2 -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corner_slack $reports/grt_wns_before.rpt
+
 
 # electrical and timing repair on global-route parasitics
 repair_design
@@ -118,3 +101,5 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -digits 3 > $reports/grt_hold.rpt
 report_design_area > $reports/grt_area.rpt
+report_clock_windows $reports/grt_windows.rpt
+report_clock_tail $reports/grt_clock_tail.rpt slow
