@@ -35,6 +35,10 @@ report_clock_windows $reports/balance_windows_tree.rpt
 # Each band's chain between its mux and its tap is set again here on the global route's parasitics,
 # with buffers taken out as well as put in, towards the same targets as at the tree.
 set chain_buffer sg13g2_buf_2
+# From global route to the routed extraction the top's registers came 0.166 ns earlier at the slow
+# corner and the partitions' clock pins 0.075 ns earlier (top_final_19), so the bands aim this much
+# after the partitions' mean here.
+set clock_bias 0.09
 set chain_step 0.13
 set chain_tolerance 0.05
 proc band_chain {tap} {
@@ -65,7 +69,7 @@ proc reroute {} {
 
 set chain_added 0
 proc balance_bands {} {
-  global bands block chain_buffer chain_step chain_tolerance top_register_latency
+  global bands block chain_buffer chain_step chain_tolerance top_register_latency clock_bias
   set added 0
   for {set round 1} {$round <= 4} {incr round} {
     set arrivals [clock_arrivals]
@@ -77,7 +81,8 @@ proc balance_bands {} {
       if {$clock eq "clk_ring"} {
         set target $core_mean
       } else {
-        set target [expr {min([mean_arrival $arrivals [list $clock slow partition] */$clock], $top_register_latency)}]
+        set target [expr {min([mean_arrival $arrivals [list $clock slow partition] */$clock] + $clock_bias, \
+          $top_register_latency)}]
       }
       set steps [expr {int(round(($target - $mean) / $chain_step))}]
       puts [format "bands round %d: %s %.3f ns, target %.3f ns, %+d buffers" $round $name $mean $target $steps]
@@ -116,7 +121,7 @@ report_clock_windows $reports/balance_windows_bands.rpt
 set leaf_buffer sg13g2_buf_1
 set leaf_step 0.07
 set leaf_window 0.30
-set sram_window 0.40
+set sram_advance 0.20
 set leaf_added 0
 for {set round 1} {$round <= 2} {incr round} {
   set arrivals [clock_arrivals]
@@ -130,33 +135,24 @@ for {set round 1} {$round <= 2} {incr round} {
       }
     }
     set latest [tcl::mathfunc::max {*}[dict values $times]]
-    set sram_times {}
-    if {[dict exists $arrivals [list $clock slow sram]]} {
-      set sram_times [dict get $arrivals [list $clock slow sram]]
-    }
     foreach leaf [leaf_nets [$block findInst $name]] {
       lassign $leaf net driver registers
       set leaf_times [lmap register $registers {expr {[dict exists $times $register] ? [dict get $times $register] : [continue]}}]
-      set window $leaf_window
-      if {![llength $leaf_times]} {
-        # an sram keeps its clock advance, but no more than the skew limit leaves
-        set leaf_times [lmap register $registers {expr {[dict exists $sram_times $register] ? [dict get $sram_times $register] : [continue]}}]
-        set window $sram_window
-      }
       if {![llength $leaf_times]} {
         continue
       }
-      set delay [expr {min($latest - $window - [tcl::mathfunc::min {*}$leaf_times], $latest - [tcl::mathfunc::max {*}$leaf_times])}]
+      set delay [expr {min($latest - $leaf_window - [tcl::mathfunc::min {*}$leaf_times], $latest - [tcl::mathfunc::max {*}$leaf_times])}]
       set count [expr {int($delay / $leaf_step)}]
       if {$count > 0} {
         lappend edits $driver $count
       }
     }
   }
-  # an sram whose clock pin the tree stage moved up the tree sits on no leaf of its own
+  # An sram whose clock pin the tree stage moved up the tree sits on no leaf of its own. It keeps at
+  # most sram_advance on the registers' mean, which the bands' chains leave in place.
+  set register_mean [mean_arrival $arrivals {clk_core slow register}]
   dict for {sram time} [dict get $arrivals {clk_core slow sram}] {
-    set latest [tcl::mathfunc::max {*}[lmap {register time} [dict get $arrivals {clk_core slow register}] {set time}]]
-    set count [expr {int(($latest - $sram_window - $time) / $leaf_step)}]
+    set count [expr {int(($register_mean - $sram_advance - $time) / $leaf_step)}]
     if {$count > 0} {
       lappend edits [$block findInst [string map {[ \\[ ] \\]} $sram]] $count
     }
