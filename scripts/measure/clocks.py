@@ -96,9 +96,11 @@ def main():
         arrivals = defaultdict(list)
         partition_pins = defaultdict(list)
         mid = {}
+        bounds = {}
         for clock, kind, corner, early, late, pin in figures["sinks"]:
             middle = (early + late) / 2
             mid[(clock, corner, pin)] = middle
+            bounds[(clock, corner, pin)] = (early, late)
             if kind == "partition":
                 partition_pins[(clock, corner)].append((middle, late, pin))
             else:
@@ -123,7 +125,7 @@ def main():
                 skew = max(middles) - min(middles)
                 skew_registers = max(registers) - min(registers) if registers else 0.0
                 rows.append([clock, corner, len(registers), len(srams), f"{insertion_min:.3f}", f"{insertion_max:.3f}",
-                             f"{mean:.3f}", f"{skew:.3f}", f"{skew_registers:.3f}"])
+                             f"{mean:.3f}", f"{skew:.3f}", f"{skew_registers:.3f}", f"{insertion_max - insertion_min:.3f}"])
                 report.judge(f"{mode}/{clock}/{corner}/skew", skew <= skew_target,
                              f"{skew:.3f} ns with SRAM clock pins ({skew_registers:.3f} without), at most {skew_target}")
                 report.judge(f"{mode}/{clock}/{corner}/insertion", insertion_max <= insertion_target,
@@ -132,7 +134,8 @@ def main():
                     if registers:
                         advances.append([clock, corner, pin, f"{sum(registers) / len(registers) - middle:+.3f}"])
         report.table(["clock", "corner", "registers", "SRAMs", "insertion min", "insertion max", "mean", "skew",
-                      "skew, registers only"], rows)
+                      "skew, registers only", "spread, derated"], rows)
+        report.line("The derated spread is the latest late arrival less the earliest early one, for reference.")
         if advances:
             report.line("SRAM clock advance, the mean register arrival less the SRAM clock pin arrival (ns):")
             report.table(["clock", "corner", "SRAM clock pin", "advance"], advances)
@@ -157,6 +160,7 @@ def main():
             rows = []
             for corner in CORNERS:
                 worst = None
+                worst_derated = None
                 for launch_clock, launch, capture_clock, capture in figures["crossings"]:
                     key_launch = (launch_clock, corner, launch)
                     key_capture = (capture_clock, corner, capture)
@@ -166,12 +170,17 @@ def main():
                     difference = mid[key_capture] - mid[key_launch]
                     if worst is None or abs(difference) > abs(worst[0]):
                         worst = (difference, launch, capture)
+                    early_launch, late_launch = bounds[key_launch]
+                    early_capture, late_capture = bounds[key_capture]
+                    derated = max(late_capture - early_launch, late_launch - early_capture)
+                    worst_derated = max(worst_derated, derated) if worst_derated is not None else derated
                 if worst is None:
                     continue
-                rows.append([corner, len(figures["crossings"]), f"{worst[0]:+.3f}", worst[1], worst[2]])
+                rows.append([corner, len(figures["crossings"]), f"{worst[0]:+.3f}", worst[1], worst[2],
+                             f"{worst_derated:.3f}"])
                 report.judge(f"{mode}/crossing/{corner}", abs(worst[0]) <= targets["crossing_ns"],
                              f"{worst[0]:+.3f} ns capture less launch, at most {targets['crossing_ns']} either way")
-            report.table(["corner", "pairs", "worst difference", "launch", "capture"], rows)
+            report.table(["corner", "pairs", "worst difference", "launch", "capture", "worst derated"], rows)
 
         # slew at every clock tree pin
         sdc = Path("constraints") / f"{'cse_top' if flat else level}_{mode}.sdc"
