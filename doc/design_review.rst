@@ -177,3 +177,33 @@ The architecture of Vaal-CSE was reviewed before design work by working concrete
      - The plan reads the requirements' "sorted by bend" as magnitude first with the sign last, and "input-to-output latency 16 crossings" as first crossing to header. Neither reading was stated as one.
      - Both readings are stated in *Vaal-CSE design plan* as the project's interpretation of the requirements.
      - Documents only; the latency is measured by ``cse_top_tb +test=workload`` (48 core cycles).
+
+Review of the clock trunk change
+--------------------------------
+
+The plan's paragraph on one balanced trunk per clock was reviewed against the requirements and the plan alone, by working the column's geometry and the kit's figures through it. A path from the root to any partition pin is about 2.6 mm, which takes about 0.8 ns at the slow corner on double-width Metal4 with an ``sg13g2_buf_16`` every 800 um, inside the 1.2 ns trunk budget, while at default width the same path takes what the far branches took before. Findings C1 to C3 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - C1
+     - serious
+     - The top's latest clock sinks were 15 scan flops on one ``sg13g2_slgcp_1``. On about 41 fF its output reaches 0.27 to 0.32 ns of transition at the slow corner, over the 0.22 ns clock limit and the fanout limit of 8, and the 1,058 um net that feeds it adds about 0.2 ns of delay. With the clock transition as a sign-off constraint, this fails.
+     - Every gate drives at most eight registers within about 70 um, with larger enable groups split over copies of the gate. The matching delay is made of delay cells on short nets at the tap. A clock net at default width stays under about 600 um, and a longer one takes the trunk's rule.
+     - Clock transition at every clock-tree pin, each corner and mode, in ``make signoff`` (sign-off's electrical check and ``make measure-clocks``), and the top's skew and insertion delay in the clock script.
+   * - C2
+     - medium
+     - Read with derates, as the latest late arrival against the earliest early one, the plan's windows give 1.08 ns flat and 0.87 ns within the top, and a shared trunk gives back only about 0.065 ns of common-path credit. The plan did not say which arrivals skew is taken on.
+     - Skew and the crossing difference are taken on nominal arrivals, midway between early and late, as a tree is usually measured. On-chip variation with common-path credit is judged by setup and hold at every corner. The clock script reports the derated spread beside the nominal one, and the top's own spread is built to about 0.3 ns so that both readings have room.
+     - The clock script per level and flat, nominal and derated, and flat setup and hold at every corner (``make measure``).
+   * - C3
+     - medium
+     - With a tree of its own for each clock, ``clk_bx`` and ``clk_core`` share no cell, so 5% derates on 2.4 to 3.0 ns of latency leave 0.24 to 0.30 ns between them at a crossing flop before any nominal difference, against the plan's 0.3 ns.
+     - The two clocks of each crossing group leave the same tap through matched chains routed side by side, and the top's crossing flops sit at the early end of its window.
+     - The crossing difference at every crossing flop, nominal and derated, in the clock script.

@@ -67,9 +67,46 @@ proc reroute {} {
   estimate_parasitics -global_routing
 }
 
+# crossing flops
+# clk_bx and clk_core share no cell at the top, so the clk_bx band is set against the clk_core
+# registers that launch into or capture from clk_bx registers, where the crossing difference is
+# taken, rather than against the partitions' clk_bx pins.
+set crossing_core {}
+set arrivals [clock_arrivals]
+set core_times [dict get $arrivals {clk_core slow register}]
+foreach {name time} [dict get $arrivals {clk_bx slow register}] {
+  set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$cell eq ""} {
+    continue
+  }
+  set inputs {}
+  set outputs {}
+  foreach data [get_pins -of_objects $cell] {
+    set direction [get_property $data direction]
+    if {$direction eq "output"} {
+      lappend outputs $data
+    } elseif {$direction eq "input" && ![get_property $data is_register_clock]} {
+      lappend inputs $data
+    }
+  }
+  set others {}
+  if {[llength $inputs]} {
+    set others [concat $others [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled]]
+  }
+  if {[llength $outputs]} {
+    set others [concat $others [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled]]
+  }
+  foreach other $others {
+    if {![catch {get_full_name [$other instance]} other_name] && [dict exists $core_times $other_name]} {
+      dict set crossing_core $other_name 1
+    }
+  }
+}
+puts "crossing flops: [dict size $crossing_core] clk_core registers next to clk_bx"
+
 set chain_added 0
 proc balance_bands {} {
-  global bands block chain_buffer chain_step chain_tolerance top_register_latency clock_bias
+  global bands block chain_buffer chain_step chain_tolerance top_register_latency clock_bias crossing_core
   set added 0
   for {set round 1} {$round <= 4} {incr round} {
     set arrivals [clock_arrivals]
@@ -80,6 +117,8 @@ proc balance_bands {} {
       set mean [band_mean_of $arrivals $clock $members]
       if {$clock eq "clk_ring"} {
         set target $core_mean
+      } elseif {$clock eq "clk_bx" && [dict size $crossing_core]} {
+        set target [band_mean_of $arrivals clk_core $crossing_core]
       } else {
         set target [expr {min([mean_arrival $arrivals [list $clock slow partition] */$clock] + $clock_bias, \
           $top_register_latency)}]
