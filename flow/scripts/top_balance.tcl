@@ -187,15 +187,6 @@ for {set round 1} {$round <= 2} {incr round} {
       }
     }
   }
-  # An sram whose clock pin the tree stage moved up the tree sits on no leaf of its own. It keeps at
-  # most sram_advance on the registers' mean, which the bands' chains leave in place.
-  set register_mean [mean_arrival $arrivals {clk_core slow register}]
-  dict for {sram time} [dict get $arrivals {clk_core slow sram}] {
-    set count [expr {int(($register_mean - $sram_advance - $time) / $leaf_step)}]
-    if {$count > 0} {
-      lappend edits [$block findInst [string map {[ \\[ ] \\]} $sram]] $count
-    }
-  }
   puts "leaves round $round: [expr {[llength $edits] / 2}] leaves delayed"
   if {![llength $edits]} {
     break
@@ -215,6 +206,43 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 puts "leaves: $leaf_added buffers"
 balance_bands
+
+# sram clock advance
+# Counted in the leaf rounds, before the bands' chains moved again, the srams' own delay stages put
+# their clock pins 0.05 ns after the registers' mean at global route (the first run of this stage),
+# where the plan gives them about 0.2 ns ahead for the read path, and the routed top then missed
+# hold at their data inputs. Once the bands are set, each sram clock pin is brought to
+# sram_advance ahead of the registers' mean, within sram_tolerance, by taking out the stages before
+# its pin or putting more in.
+set sram_step 0.10
+set sram_tolerance 0.05
+set arrivals [clock_arrivals]
+set register_mean [mean_arrival $arrivals {clk_core slow register}]
+set sram_edits 0
+dict for {sram time} [dict get $arrivals {clk_core slow sram}] {
+  set pin [[$block findInst [string map {[ \\[ ] \\]} $sram]] findITerm A_CLK]
+  set advance [expr {$register_mean - $time}]
+  set steps [expr {int(round(($advance - $sram_advance) / $sram_step))}]
+  puts [format "sram %s: advance %.3f ns, %+d stages" $sram $advance $steps]
+  if {abs($advance - $sram_advance) <= $sram_tolerance} {
+    continue
+  }
+  for {set step 0} {$step < abs($steps)} {incr step} {
+    if {$steps > 0} {
+      buffer_pins [list $pin] $leaf_buffer clock_leaf_delay_[incr leaf_added] {*}[center [$pin getBBox]]
+    } else {
+      set driver [[driver_of [$pin getNet]] getInst]
+      if {![string match clock_leaf_delay_* [$driver getName]]} {
+        break
+      }
+      bypass_buffer $driver
+    }
+    incr sram_edits
+  }
+}
+if {$sram_edits} {
+  reroute
+}
 report_clock_windows $reports/balance_windows.rpt
 
 write_stage 4_1_balance

@@ -39,6 +39,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The trunk's nets run up to 700 um on Metal4 and Metal5 to buffer and mux inputs, and with the
+# partitions' pins no longer given a diode at the top, the antenna stage put diodes on two of them
+# after the eco and the router then left them open under the trunk's rule (DRT-0206, the first run
+# of this tree). Every gate on a trunk net gets its diode here, before the nets are routed.
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "trunk"} {
+    continue
+  }
+  foreach load [$net getITerms] {
+    set gate [$load getInst]
+    if {[$load isInputSignal] && ![[$gate getMaster] isBlock]} {
+      set diode [odb::dbInst_create $block $diode_master partition_antenna_[incr diode_count]]
+      $diode setLocation {*}[$gate getLocation]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
+  }
+}
 puts "partition antennas: $diode_count diodes"
 global_connect
 detailed_placement
