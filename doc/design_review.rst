@@ -207,3 +207,73 @@ The plan's paragraph on one balanced trunk per clock was reviewed against the re
      - With a tree of its own for each clock, ``clk_bx`` and ``clk_core`` share no cell, so 5% derates on 2.4 to 3.0 ns of latency leave 0.24 to 0.30 ns between them at a crossing flop before any nominal difference, against the plan's 0.3 ns.
      - The two clocks of each crossing group leave the same tap through matched chains routed side by side, and the top's crossing flops sit at the early end of its window.
      - The crossing difference at every crossing flop, nominal and derated, in the clock script.
+
+Review of the built clock tree
+------------------------------
+
+The tree that ``top_final_20`` builds differs from the plan's paragraph in several ways (*Vaal-CSE design plan*, Clock tree), so it was reviewed in the same way, against the requirements and the plan alone, by a reviewer who had no part in building it. The review read the plan's clock tree section and the flow's clock scripts before the first routed run of the tree, so its findings are risks worked from the geometry and the kit's Liberty, not measured failures. Findings C4 to C14 come from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - C4
+     - medium
+     - Gate copies and register groups are split by count alone. A group wider than the tree builder's 100 um cluster leaves its gate on two buffer inputs, which with 150 um of wire reaches 0.37 ns of transition at the slow corner against 0.22 ns.
+     - Split until every group lies within about 70 um, or check after the tree that every gate and group driver has one load.
+     - After the tree stage of ``top_final_20`` each of the 436 gates and register-group drivers has exactly one load, the tree builder's buffer. Clock transition at every clock-tree pin in the clock script and sign-off's electrical check.
+   * - C5
+     - medium
+     - A band's target is the partitions' mean plus 0.09 ns, capped at 2.80 ns, and the cap decides once the partitions' mean passes 2.71 ns. The 0.09 ns comes from a tree without bands or leaf stages, and the 0.30 ns window counts back from the latest register, so the latest can reach the mean plus 0.30 ns.
+     - The plan gives the target with its cap. The bias is derived again from the first routed run of this tree.
+     - The balance stage's windows against the routed clock script (top insertion 3.0 ns, flat skew 0.8 ns).
+   * - C6
+     - medium
+     - The SRAM clock advance is capped at 0.3 ns by the tree stage and pulled to 0.2 ns by the balance stage, each ``sg13g2_buf_1`` before ``A_CLK`` takes about 0.10 ns rather than the 0.07 ns counted, and the plan's SRAM section still uses 0.3 ns. With the earliest register near the SRAM, an SRAM data input may need a third delay cell for hold.
+     - One figure, measured against the registers' mean, in both stages and the plan.
+     - Hold at SRAM inputs at every corner, the hold-buffer report and the SRAM advance in the clock script.
+   * - C7
+     - medium
+     - At the top ``clk_bx`` and ``clk_core`` share only their ports, so the derate floor of C3 stays, and with both trees set to the same mean a crossing flop anywhere in its 0.30 ns window can differ by up to about 0.43 ns nominal.
+     - The balance stage sets the ``clk_bx`` chain against the ``clk_core`` registers that exchange data with ``clk_bx`` (da8a33e). Matched chains side by side are not built.
+     - The crossing difference at every crossing flop, nominal and derated, in the clock script.
+   * - C8
+     - minor
+     - The top's scan chains are stitched before the bands exist and cross the band boundaries with no lockup latch, so in shift those hops see the bands' offset and their variation.
+     - Hold repair in shift mode covers these hops; the plan says so.
+     - Shift-mode hold at the fast corner, top and flat, and the shift simulation (``make checks``).
+   * - C9
+     - minor
+     - ``u_pair1`` and ``u_pair2`` are fed by the trunk while the middle band beside them hangs from the root, so their boundary paths share no clock cell and carry about 0.28 ns of variation at the slow corner.
+     - The hold estimate counts this source. Hold repair at the top's boundary covers it.
+     - Top and flat hold at the fast corner, and the hold-buffer area report.
+   * - C10
+     - minor
+     - Every gate copy and register group has a leaf buffer of the tree builder's one kind, ``sg13g2_buf_16``, where an ``sg13g2_buf_8`` reaches 0.053 ns on eight flops and 100 um.
+     - Leaves of ``sg13g2_buf_8`` at the top as in the partition.
+     - The top's clock-tree area and clock transition.
+   * - C11
+     - minor
+     - The router's clock layers hold every clock net that drives no register, not only the trunk, so short nets from gates to their leaf buffers need via stacks and take Metal4 inside the fences.
+     - The plan says that the range covers every such net and why.
+     - Global-route overflow and detailed-route violations against ``top_final_19``.
+   * - C12
+     - note
+     - The far bands' mux copies take the same inputs and select as the core mux, and gate copies keep their enables. Nothing shows a failure, but equivalence has not yet seen the copies.
+     - None.
+     - Sign-off's equiv and rtl checks of ``top_final_20``.
+   * - C13
+     - note
+     - On paper the partitions reach about 2.9 ns and the top 2.4 to 2.9 ns, about 0.5 to 0.6 ns flat. The balance is set at the slow corner only and leaves 0.03 to 0.05 ns of offset at the fast corner.
+     - None.
+     - The clock script per level and flat, both modes, every corner.
+   * - C14
+     - minor
+     - The plan's text and the scripts differed: four trunk buffers a path, not five; several figures named no run.
+     - The text corrected and each figure's run named.
+     - This document against the logs of ``4_cts`` and ``4_1_balance``.

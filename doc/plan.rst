@@ -420,7 +420,7 @@ Clock ports, ``clk_scan`` included, enter at mid-height on the east edge. The ro
 Trunk
 ~~~~~
 
-Each of ``clk_core``, ``clk_bx`` and ``clk_scan`` has one balanced trunk to the four partitions' clock pins. From its root a shared segment runs west to the column's east edge and splits there into a north and a south segment, each ending midway between its two partitions' clock pins, where it splits again into one branch for each partition. Every root-to-pin path is about 2.4 mm long and passes the same five ``sg13g2_buf_16`` (root, corner, mid-segment, split and branch), so the four pins arrive together and each pair shares its segment. The three trunks have their buffers at the same places, so ``clk_scan`` leaves every tap where ``clk_core`` does and ``shift`` is balanced like ``func``.
+Each of ``clk_core``, ``clk_bx`` and ``clk_scan`` has one balanced trunk to the four partitions' clock pins. From its root a shared segment runs west to the column's east edge and splits there into a north and a south segment, each ending midway between its two partitions' clock pins, where it splits again into one branch for each partition. Every root-to-pin path is about 2.4 mm long and passes the same four ``sg13g2_buf_16`` (root, corner, mid-segment and split), so the four pins arrive together and each pair shares its segment. The three trunks have their buffers at the same places, so ``clk_scan`` leaves every tap where ``clk_core`` does and ``shift`` is balanced like ``func``.
 
 The trunk's nets take a non-default rule on Metal4 and Metal5, derived from the kit's technology LEF:
 
@@ -433,19 +433,19 @@ sheet resistance          0.103 ohm/sq      0.103 ohm/sq       ``RESISTANCE RPER
 resistance                0.515 ohm/um      0.258 ohm/um       sheet resistance over width
 ========================  ================  =================  ==================================================
 
-Doubling the width halves the resistance, and doubling the spacing keeps the coupling of the wider wire below that of a default one. The router keeps every clock net that drives no register, the trunk's among them, on Metal4 and Metal5 (``set_routing_layers -clock``), and the leaves on the signal layers. The buffers stand at most 700 um apart. At global route on the rule, a 615 um segment of ``sg13g2_buf_16`` took 0.023 ns of wire delay and reached 0.092 ns of transition at the slow corner, against 0.032 ns on 595 um at default width, so the 0.22 ns clock limit leaves room at this spacing.
+Doubling the width halves the resistance, and doubling the spacing keeps the coupling of the wider wire below that of a default one. The router keeps every clock net that drives no register on Metal4 and Metal5 (``set_routing_layers -clock``), the trunk's and the top's inner tree nets alike, because its clock layer range can't be given to single nets. The leaves take the signal layers. The buffers stand at most 700 um apart. At global route on the rule (a trial on ``top_final_19``'s tree stage), a 615 um segment of ``sg13g2_buf_16`` took 0.023 ns of wire delay and reached 0.092 ns of transition at the slow corner, against 0.032 ns on 595 um at default width, so the 0.22 ns clock limit leaves room at this spacing.
 
 Top's own trees
 ~~~~~~~~~~~~~~~
 
 Synthesis gives one ``sg13g2_slgcp_1`` to each enable, and the largest enable groups held up to 379 registers. Before the tree is built, every gate is split into copies with the same clock and enables, each driving at most eight registers in a compact group (the group's outline is halved along its longer side until a group holds eight), and the copy stands at its group's centre. The tree builder then puts one buffer below each copy, so a gate drives one buffer input and its transition stays well under 0.22 ns, where one gate on 15 clock pins would reach 0.27 to 0.32 ns. The registers that no gate drives are grouped the same way, eight at most, each group behind an ``sg13g2_buf_2``, so that the tree sees one kind of branch.
 
-The sinks of ``clk_core`` within the trunk's two splits hang from the root's mux. The sinks beyond the north split (the frame buffers, the formatter and the stub registers of ``u_pair3``) and beyond the south split hang from the trunk at the far partition's clock pin, each band behind a copy of the core clock mux fed by the ``clk_core`` and ``clk_scan`` branches of that partition. From a single root at mid-height the tree had to span 4 mm, padded its near branches to the far ends and spread its registers over 0.66 ns at global route. ``clk_bx`` and ``clk_ring`` keep their root. Each mux drives its tree through a chain of ``sg13g2_buf_2`` on short nets and an ``sg13g2_buf_16`` tap, so the tree's root stays on a strong driver whatever the chain's length. The tree builder once took the ``clk_scan`` port's net to the muxes for a clock net of its own and put two buffer stages ahead of them, which made ``clk_scan`` 0.32 ns later than ``clk_core`` at the top's registers (``top_final_19``). The muxes' scan inputs are therefore off the port while the trees are built.
+The sinks of ``clk_core`` within the trunk's two splits hang from the root's mux. The sinks beyond the north split (the frame buffers, the formatter and the stub registers of ``u_pair3``) and beyond the south split hang from the trunk at the far partition's clock pin, each band behind a copy of the core clock mux fed by the ``clk_core`` and ``clk_scan`` branches of that partition. From a single root at mid-height the tree had to span 4 mm, padded its near branches to the far ends and spread its registers over 0.66 ns at global route (``top_cts_20``, ``runs/top_final_20_clock.rst``). ``clk_bx`` and ``clk_ring`` keep their root. Each mux drives its tree through a chain of ``sg13g2_buf_2`` on short nets and an ``sg13g2_buf_16`` tap, so the tree's root stays on a strong driver whatever the chain's length. The tree builder once took the ``clk_scan`` port's net to the muxes for a clock net of its own and put two buffer stages ahead of them, which made ``clk_scan`` 0.32 ns later than ``clk_core`` at the top's registers (``top_final_19``). The muxes' scan inputs are therefore off the port while the trees are built.
 
 Balance
 ~~~~~~~
 
-The tree stage sets each chain from placement estimates, which give the trunk's wide nets the resistance of every other clock net. A balance stage of its own then routes the top globally and, on those parasitics, sets every chain again, taking buffers out as well as putting them in, so that each band's registers meet the partitions' mean (their pin arrival plus the midpoint of the view's clock-tree path) plus 0.09 ns. The 0.09 ns is the difference that ``top_final_19`` showed between global route and the routed extraction: 0.166 ns earlier at the top's registers, 0.075 ns at the partitions' pins. A leaf net whose registers all come more than 0.30 ns before the latest register of its band then takes ``sg13g2_buf_1`` stages ahead of its driver, and the chains are set once more. An SRAM clock pin keeps at most 0.2 ns of advance on the registers' mean (see *SRAM clock advance*).
+The tree stage sets each chain from placement estimates, which give the trunk's wide nets the resistance of every other clock net. A balance stage of its own then routes the top globally and, on those parasitics, sets every chain again, taking buffers out as well as putting them in, so that each band's registers meet the partitions' mean (their pin arrival plus the midpoint of the view's clock-tree path) plus 0.09 ns, and never more than 2.80 ns (``top_register_latency``). The ``clk_bx`` band is set instead against the ``clk_core`` registers that launch into or capture from ``clk_bx`` registers, since the two clocks share no cell at the top. The 0.09 ns is the difference that ``top_final_19`` showed between global route and the routed extraction: 0.166 ns earlier at the top's registers, 0.075 ns at the partitions' pins. A leaf net whose registers all come more than 0.30 ns before the latest register of its band then takes ``sg13g2_buf_1`` stages ahead of its driver, and the chains are set once more. An SRAM clock pin keeps at most 0.2 ns of advance on the registers' mean (see *SRAM clock advance*).
 
 Clock transition is a sign-off constraint of both levels in both modes (``set_max_transition -clock_path 0.22``), which sign-off's electrical check judges at every clock pin at the slow and fast corners and the project's clock script at every clock-tree pin at each corner.
 

@@ -93,3 +93,12 @@ pair_cts_10,cse_pair,clock tree (stopped),clk_core,,,,n/a,n/a,,,"diodes beside a
 pair_final_13,cse_pair,clock tree,clk_core,0.008,0.0,0.041,n/a,n/a,374487,51.82,"leaf buffers sg13g2_buf_8, SRAM output buffers sg13g2_buf_1: registers 1.912 ns mean slow, spread 0.302; 175 hold buffers (2,858 um2)"
 pair_final_13,cse_pair,global route,clk_core,-0.087,-0.490,0.027,967,n/a,382530,52.94,"156 input diodes beside their pins (849 um2); pair_final_12 read -0.158 / +0.030 at 54.14%"
 pair_final_13,cse_pair,final (sign-off),clk_core,0.159,0.0,0.049,n/a,0,384803,53.25,"867cf3e: routed -1.041 / +0.018 on one net into u_bend_correlator.sum_column[15], eco +0.162 / +0.049 kept with 28 SRAM delay cells and 58 hold buffers; 156 input diodes, LEF with antenna areas; SIGNOFF PASS, 30 checks, recorded"
+top_cts_20,cse_top,global route (trial),clk_core,0.014,0.0,0.019,0,n/a,540929,,"top_final_19's placement: gates split to 8 registers, ungated registers in groups of 8, balanced trunk under the double-width rule; clk_core registers 2.502 to 3.164 ns slow at global route (0.662), late tail the formatter and two lockup latches"
+top_cts_21,cse_top,global route (trial),clk_core,,,,0,n/a,,,"a band of the top's sinks at each of the trunk's four branch ends: the middle bands came 0.46 ns late over the trunk's detour; clk_core registers 2.159 to 3.158 ns at global route"
+top_cts_22,cse_top,clock tree (trial),clk_core,-0.001,-0.001,0.040,n/a,n/a,543627,,"middle from the root, far bands from the trunk at u_pair0 and u_pair3: 2.461 to 3.087 ns at the tree's estimate, 2.169 to 3.200 ns at global route"
+top_balance_22a,cse_top,global route (stopped),clk_core,,,,n/a,n/a,,,"band chains set again on global-route parasitics in the global-route session: 2.280 to 2.997 ns, then repair_design stopped with EST-0104 after the buffers taken out"
+top_balance_22b,cse_top,global route (trial),clk_core,0.001,0.0,0.033,0,n/a,562384,,"balance as a stage of its own, leaves delayed to 0.30 ns of the band's latest: registers 2.408 to 2.797 ns after repair, SRAM clock pins 0.35 ns ahead; hold buffers 3.99%"
+top_balance_22c,cse_top,balance (trial),clk_core,,,,n/a,n/a,,,"SRAM pins held to 0.40 ns of the latest register: the rule missed, since the band chains moved after it; registers 2.353 to 2.779 ns, SRAMs 2.278 ns"
+top_final_20,cse_top,balance,clk_core,,,,n/a,n/a,,,"da8a33e on pair_final_13's views: clk_core registers 2.548 to 2.929 ns slow at global route after the balance (0.381), SRAM clock pins 2.761 to 2.769 ns, 0.03 ns after the registers' mean; 1,223 leaf stages"
+top_final_20,cse_top,global route,clk_core,0.013,0.0,0.011,0,n/a,562840,,"hold buffers 1,461 (3.96%)"
+top_final_20,cse_top,detailed route (stopped),clk_core,0.112,0.0,-0.024,0,0,,,"eco +0.020 / -0.005 kept, hold at SRAM data inputs; the antenna stage put diodes on two trunk nets and its route left them open under the trunk's rule (DRT-0206), so the run stopped there"
