@@ -3,9 +3,9 @@ Integration of cse_top and cse_pair
 
 ``cse_top`` is the cluster-and-stub engine of the concentrator as one hard block. It contains four ``cse_pair`` partitions in a column along its west edge and, in a strip along its east edge, the merge, the frame buffers, the formatter and the ring controller. Front-end words enter on the west edge, stub frames leave on the east edge, and the register ring and the scan ports are on the north edge. The partition is itself a hard block, built once and placed four times in R0. The chip team places ``cse_top``, the top's own flow places ``cse_pair``, and flat timing reads the views of both, so both blocks are described here.
 
-The partition is signed off and the top is not. The partition's sign-off of ``pair_final_12`` passes every check (SIGNOFF PASS), with setup slack of 0.102 ns and hold slack of 0.025 ns. The top's sign-off of ``top_final_18``, built on the partition's views of ``pair_final_12``, gives SIGNOFF OPEN with 29 checks passing. It meets setup by 0.189 ns and hold by 0.051 ns in both modes at every corner, and passes the kit's DRC deck and LVS (with the partition's cell taken from the partition's own passing run), levels, routing, antenna, grid, IR-drop, clock, electrical, crossing, equivalence and gate-level checks. One item stays open: its mutants are caught 24 of 30 (80%) against a bar of 85%. With each frame-buffer SRAM output buffered at its pin, the largest load on an SRAM output is 9.08 fF (``u_buffer.g_buffer[1].u_sram.u_macro/A_DOUT[57]``) against the limit of 64 fF. Each figure names the run that made it.
+The partition is signed off and the top is not. The partition's sign-off of ``pair_final_13`` passes every check (SIGNOFF PASS), with setup slack of 0.159 ns and hold slack of 0.049 ns. The top's sign-off of ``top_final_21``, built on the partition's views of ``pair_final_13``, passes 29 checks. It meets setup by 0.278 ns and hold by 0.022 ns in both modes at every corner, and passes the kit's DRC deck and LVS (with the partition's cell taken from the partition's own passing run), levels, routing, antenna, grid, IR-drop, clock, electrical, crossing, equivalence and gate-level checks. Its mutants stay open, caught 24 of 30 (80%) against a bar of 85%, with six survivors that the sign-off command leaves undecided and the project's proofs find unobservable. The release's layouts, ``pair_final_12`` and ``top_final_18``, are described below where a figure names them. Each figure names the run that made it.
 
-Release 1.0 (commit 046ef9f) hands off these two layouts, rebuilt byte for byte from a clean checkout. Its top has six nets into ``u_pair3`` over the kit's antenna ratio of 200, at ratios of 210 to 670, which the sign-off command does not check because the partition's abstract has no gate area. They are the ``scan_in[1]``, ``[2]``, ``[3]``, ``[4]``, ``[6]`` and ``[10]`` pins on the partition's north edge, each driven by a delay cell in the west band. The later layout ``top_final_19`` gives every net into a partition a diode and leaves two of them over the ratio (``scan_in[2]`` and ``scan_in[3]``, up to 380). The chip's own antenna check of the assembled layout must therefore include the partitions' gates.
+Release 1.0 (commit 046ef9f) hands off ``pair_final_12`` and ``top_final_18``, rebuilt byte for byte from a clean checkout. Its top has six nets into ``u_pair3`` over the kit's antenna ratio of 200, at ratios of 210 to 670, which the sign-off command did not check because the partition's abstract had no gate area. From ``pair_final_13`` on, every partition input that reaches a gate has its own diode beside its pin and the partition's LEF carries every pin's gate and diffusion area, and in ``top_final_21`` the kit's deck finds no net into a partition over the ratio. It still finds seven other nets at 200.3 to 235 (``signoff/pending``), so the chip's own antenna check of the assembled layout must include the partitions' gates.
 
 Hand-off views
 --------------
@@ -85,7 +85,7 @@ fast    hold   +0.069 (``fe_word[70]``)      -0.012 (``fe_word[4]``)
 
 In the earlier views two errors added up at the inputs. The missing derates made the setup and hold checks at the inputs 0.10 to 0.18 ns too optimistic at the slow corner (0.04 to 0.07 ns at the fast corner). The ideal clock edge put the internal clock 0.05 to 0.07 ns early at the slow corner, which made the inputs' hold and the outputs' setup optimistic and the other two checks pessimistic by as much. The views with derates are within 0.018 ns at every port. What remains is an internal clock that arrives 0.011 to 0.018 ns later in the view than in flat timing. The model starts the net from the clock pin to the clock mux as a ramp, which adds 0.01 ns of wire delay and 0.02 ns of slew at the mux, while flat timing carries the driver's waveform through the net. Through the view, the inputs' setup and the outputs' hold therefore read up to 0.018 ns better than flat timing, and the other two checks as much worse.
 
-The top of ``top_final_18`` and ``top_final_19`` was built and signed off on the earlier views, whose boundary figures are not its timing. The partitions' boundary paths of those layouts are judged by flat timing (``make measure-flat``), which meets setup and hold at every corner. Through the new views, a path into a partition's input loses at the top what its constraint arc gained. A path from an output loses 1.05 times the growth of its clock-to-output arc in setup (0.084 ns at the slow corner) and gains 0.95 times it in hold (0.023 ns at the fast corner). Since these views follow flat timing within 0.018 ns, the top's boundary paths should read at least about +0.086 ns of setup and +0.036 ns of hold through them. The top has not yet been built or timed on these views.
+The top of ``top_final_18`` and ``top_final_19`` was built and signed off on the earlier views, whose boundary figures are not its timing. ``top_final_21`` is built and signed off on these views, and flat timing of it meets setup by 0.159 ns and hold by 0.017 ns at its worst corners.
 
 Outlines and placement
 ----------------------
@@ -222,7 +222,7 @@ Each figure is the worse rail of the level. The other rail drops 0.773 mV (``VSS
 Clocks
 ------
 
-``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The trees are built to keep ``clk_bx`` within 0.3 ns of ``clk_core`` at the crossing flops, against a limit of 0.4 ns, so the chip must keep the difference between the two ports within 0.1 ns. The partition's crossing flops differ by at most 0.086 ns at the slow corner, as measured on the layout of ``pair_final_12``. The top's crossing flops meet the limit but not the 0.3 ns that the trees are built for. In ``top_final_18`` the worst pair, from the lockup latch ``scan_lockup_1`` to the fast-command register ``u_fcmd.bx_tag[0]``, differs by 0.367 ns at the slow corner, and the worst at the typical corner by 0.184 ns (0.423 and 0.219 ns in ``top_final_16``). On this layout the chip must therefore keep the two ports within 0.033 ns of each other at the slow corner, rather than 0.1 ns. ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
+``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The trees are built to keep ``clk_bx`` within 0.3 ns of ``clk_core`` at the crossing flops, against a limit of 0.4 ns, so the chip must keep the difference between the two ports within 0.1 ns. The partition's crossing flops differ by at most 0.130 ns at the slow corner (``pair_final_13``). At the top the balance stage sets ``clk_bx`` against the ``clk_core`` registers that exchange data with it, and in ``top_final_21`` the worst pair differs by 0.101 ns at the slow corner, 0.111 ns at the typical one and 0.109 ns at the fast one (0.360, 0.279 and 0.224 ns taken with derates). Flat, across the partitions and the top, the worst pair differs by 0.220 ns at the slow corner. ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
 
 The partition's Liberty views carry the latency from each clock pin to the registers as minimum and maximum clock-tree paths. The figures below are the rising edges of the views of ``pair_final_12``, and the falling edges are up to 0.116 ns later. They start from the transition that the SDC's driver gives at the clock pin, and the earlier views, from an ideal edge, were 0.062 to 0.091 ns shorter at the slow corner.
 
@@ -236,18 +236,18 @@ fast         0.661 to 0.892           0.753 to 0.787           0.762 to 0.993
 
 The ``clk_core`` range includes the SRAM clock pins, which are tapped ahead of the registers. The pin capacitance, from the fast view to the slow one, is 0.073 to 0.091 pF for ``clk_core``, 0.078 to 0.098 pF for ``clk_bx`` and 0.095 to 0.114 pF for ``clk_scan``. With the sign-off extraction, the sign-off of ``pair_final_12`` gives a clock latency of 2.154 ns and a skew of 0.280 ns, and its port registers' mean arrival, from which the partition's budgets count, is 1.914, 1.215 and 0.820 ns for ``clk_core`` and 1.898, 1.189 and 0.800 ns for ``clk_bx`` at the slow, typical and fast corners.
 
-The top's Liberty views of ``top_final_18`` are written by ``make handoff-top``. The project's own measurement of that layout gives the slow-corner figures below, in which the insertion delay of ``clk_core``, ``clk_bx`` and ``clk_scan`` and the skew of ``clk_core`` and ``clk_scan`` are over their limits of 3.0 ns and 0.6 ns per level. Insertion delay is the latest late arrival, and skew is taken between arrivals midway between early and late, so the derates cancel. The sign-off's own clock check of the top passes.
+The top's own measurement of ``top_final_21`` (``make measure``, with the sign-off extraction) gives the slow-corner figures below, all within their limits of 3.0 ns and 0.6 ns per level. Insertion delay is the latest late arrival, and skew is taken between arrivals midway between early and late, so the derates cancel. The trunk reaches the partitions' ``clk_core`` pins at 0.804 to 0.846 ns (0.888 ns late), ``clk_scan`` within 0.05 ns likewise, and ``clk_bx`` at 0.749 to 0.819 ns. The top's hand-off views of this layout have not been written yet (``make views``).
 
 ============  =========  =====================  ==========
 clock         mode       insertion delay (ns)   skew (ns)
 ============  =========  =====================  ==========
-``clk_core``  ``func``   3.083                  0.636
-``clk_bx``    ``func``   3.043                  0.005
-``clk_ring``  ``func``   2.959                  0.062
-``clk_scan``  ``shift``  3.401                  0.636
+``clk_core``  ``func``   2.866                  0.417
+``clk_bx``    ``func``   2.698                  0.013
+``clk_ring``  ``func``   2.872                  0.278
+``clk_scan``  ``shift``  2.928                  0.491
 ============  =========  =====================  ==========
 
-Flat timing of the same layouts with both levels' sign-off parasitics gives a ``clk_core`` skew of 0.822 ns at the slow corner, over the flat limit of 0.8 ns. Every other flat skew and insertion delay is within its limit of 0.8 ns and 5.1 ns.
+Flat timing of ``pair_final_13`` and ``top_final_21`` with both levels' sign-off parasitics gives a ``clk_core`` skew of 0.570 ns and insertion delay of 3.025 ns at the slow corner. Flat ``clk_scan`` skew in ``shift`` is 0.802 ns, over the flat limit of 0.8 ns, between the top's SRAM clock pins and the partitions' ``clk_scan`` sinks, which come about 0.3 ns after their ``clk_core`` sinks.
 
 Port budgets
 ------------

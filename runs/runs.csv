@@ -102,3 +102,5 @@ top_balance_22c,cse_top,balance (trial),clk_core,,,,n/a,n/a,,,"SRAM pins held to
 top_final_20,cse_top,balance,clk_core,,,,n/a,n/a,,,"da8a33e on pair_final_13's views: clk_core registers 2.548 to 2.929 ns slow at global route after the balance (0.381), SRAM clock pins 2.761 to 2.769 ns, 0.03 ns after the registers' mean; 1,223 leaf stages"
 top_final_20,cse_top,global route,clk_core,0.013,0.0,0.011,0,n/a,562840,,"hold buffers 1,461 (3.96%)"
 top_final_20,cse_top,detailed route (stopped),clk_core,0.112,0.0,-0.024,0,0,,,"eco +0.020 / -0.005 kept, hold at SRAM data inputs; the antenna stage put diodes on two trunk nets and its route left them open under the trunk's rule (DRT-0206), so the run stopped there"
+top_final_21,cse_top,global route,clk_core,-0.014,-0.014,0.039,0,n/a,561990,,"bc3af65: trunk gates with diodes (500 at partition outputs and trunk gates), SRAM advance set after the bands: SRAMs 0.21 and 0.12 ns ahead; hold buffers 1,407 (3.82%)"
+top_final_21,cse_top,final (sign-off),clk_core,0.278,0.0,0.022,0,0,566301,,"routed +0.278 / +0.022, eco kept the routed database, antenna stage added no diode; sign-off 29 passed, mutants open, record renewed with --record over the checks that make the figures; clk_core skew 0.417 ns and insertion 2.866 ns, clk_scan 0.491 and 2.928 ns (make measure)"

@@ -19,17 +19,17 @@ cse_pair,wire_length_um,1.87241e+06
 cse_top,bench_core_cycles_per_crossing,3
 cse_top,bench_crossings_lost,0
 cse_top,bench_latency_cycles,48
-cse_top,cell_area_um2,520372
+cse_top,cell_area_um2,566301
 cse_top,core_area_um2,7.76019e+06
 cse_top,die_area_um2,7.84541e+06
-cse_top,excepted_endpoints,2498
+cse_top,excepted_endpoints,2490
 cse_top,exceptions,29
-cse_top,hold_slack_ns,0.050793
+cse_top,hold_slack_ns,0.021809
 cse_top,max_delays_ns,173.264
 cse_top,multicycles,3
 cse_top,period_ns,8.316
-cse_top,power_mw,181.423
-cse_top,setup_slack_ns,0.189194
+cse_top,power_mw,179.874
+cse_top,setup_slack_ns,0.278475
 cse_top,synth_cells,22621
-cse_top,timed_endpoints,16737
-cse_top,wire_length_um,3.12923e+06
+cse_top,timed_endpoints,17326
+cse_top,wire_length_um,3.1647e+06

@@ -43,3 +43,26 @@ run                               tree stage estimate   global route          wh
     [ERROR DRT-0206] checkConnectivity error.
 
 Those nets had lost their diodes with the top's diodes at the partitions' inputs, which the partition's LEF now makes unnecessary for the partition's own gates but which had also covered the trunk's buffer and mux inputs. ``top_final_21`` (bc3af65) sets the SRAM advance once the bands are balanced and gives every gate on a trunk net a diode before global routing.
+
+Result
+------
+
+``top_final_21`` routed with no router violation, setup +0.278 ns and hold +0.022 ns, so the eco kept the routed database and the antenna stage added no diode. ``signoff run signoff/cse_top.toml`` passed 29 checks (DRC, LVS with the partition's cell taken from its own passing run, equivalence with the gate and mux copies, electrical with the clock transition limit, antenna with the partition's LEF areas) and failed the record of figures, which had moved with the new tree (cell area 566,301 against 520,372 um2). The figures were renewed with ``--record`` over the checks that make them, and the mutant check stays open. ``make measure``:
+
+=====================================  ==================  ==================
+figure (slow corner)                   ``top_final_19``    ``top_final_21``
+=====================================  ==================  ==================
+trunk, ``clk_core`` pins (nominal)     0.975 to 1.230 ns   0.804 to 0.846 ns
+trunk, ``clk_bx`` pins (nominal)       1.027 to 1.273 ns   0.749 to 0.819 ns
+top ``clk_core`` skew / insertion      0.636 / 3.083 ns    0.417 / 2.866 ns
+top ``clk_bx`` insertion               3.043 ns            2.698 ns
+top ``clk_scan`` skew / insertion      0.636 / 3.401 ns    0.491 / 2.928 ns
+crossing flops, nominal / derated      0.367 / 0.642 ns    0.101 / 0.360 ns
+flat ``clk_core`` skew                 0.821 ns            0.570 ns
+flat ``clk_scan`` skew                 0.746 ns            0.802 ns
+worst clock transition                 0.377 ns            0.613 ns
+flat setup / hold                      +0.102 / +0.048 ns  +0.159 / +0.017 ns
+hold buffers, top / flat               4.62 / 2.00%        3.79 / 2.12%
+=====================================  ==================  ==================
+
+Three figures miss. The ``clk_bx`` trunk pins spread 0.070 ns against the plan's 0.05 ns, and were not traced. Flat ``clk_scan`` skew is 0.802 ns against 0.8 ns, from the top's SRAM clock pins to the partitions' ``clk_scan`` sinks, which come about 0.3 ns after their ``clk_core`` sinks. Eleven clock-tree pins are over 0.22 ns, the worst 0.613 ns at the tree buffer below clock gate ``_36347_``, whose eight ``clk_ring`` registers lie over 567 um: the gate split went by count, so that gate kept its place (review finding C4). The kit's antenna deck finds one top net at 235, the frame buffer's SRAM clock behind its new delay stage, two at about 201, and four inside the partition (``signoff/pending``). Not run on this layout: the hand-off views (``make views``) and the scan and four-state simulations.
