@@ -47,7 +47,7 @@ Those nets had lost their diodes with the top's diodes at the partitions' inputs
 Result
 ------
 
-``top_final_21`` routed with no router violation, setup +0.278 ns and hold +0.022 ns, so the eco kept the routed database and the antenna stage added no diode. ``signoff run signoff/cse_top.toml`` passed 29 checks (DRC, LVS with the partition's cell taken from its own passing run, equivalence with the gate and mux copies, electrical with the clock transition limit, antenna with the partition's LEF areas) and failed the record of figures, which had moved with the new tree (cell area 566,301 against 520,372 um2). The figures were renewed with ``--record`` over the checks that make them, and the mutant check stays open. ``make measure``:
+``top_final_21`` routed with no router violation, setup +0.278 ns and hold +0.022 ns, so the eco kept the routed database and the antenna stage added no diode. ``signoff run signoff/cse_top.toml`` passed 29 checks (DRC, LVS with the partition's cell taken from its own passing run, equivalence with the gate and mux copies, electrical with the clock transition limit, antenna with the partition's LEF areas) and failed the record of figures, which had moved with the new tree (cell area 566,301 against 520,372 um2). The figures were renewed with ``--record`` over the checks that make them, and a second run of those 12 checks with the record check passed all 13. The mutant check stays open. ``make measure``:
 
 =====================================  ==================  ==================
 figure (slow corner)                   ``top_final_19``    ``top_final_21``

@@ -29,7 +29,7 @@ Open, each with its figure and cause in `signoff/pending`:
 
 The partition (`pair_final_13`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 30 checks, setup +0.159 ns and hold +0.049 ns. Its cells fill 53.25% of the core less the macros and their halos, with the core held at the outline of the RTL freeze.
 
-The top (`top_final_21`, built on `pair_final_13`'s views) passes 29 of the sign-off's checks: setup +0.278 ns and hold +0.022 ns in both modes at every corner, the electrical limits with the clock transition held to 0.22 ns at every clock pin, the kit's DRC deck and LVS with the partition's cell taken from the partition's own passing run, levels, antennas as the sign-off reads them through the partition's LEF, routing, grid, IR drop, crossings, clocks, exceptions, equivalence with the copied clock gates and muxes, the gate-level runs, the bench and coverage. Its full run failed on the record of figures, which moved with the new tree and was renewed with `--record` over the checks that make them. The mutant check catches 24 of its 30 drawn mutants, two short of the bar. The survivors of the current draw are 3, 16, 18, 23, 25 and 31, and the command decides none of them on the flat top. Its analysis stops at its time limit for five of them. For 18 it finds a change at the strip SRAM's data input in the third cycle, which its miter observes because it cuts the macros out, and which is far too early to reach a port. The project's SymbiYosys proofs in `tests/proofs` pass for all six, so the pending row starts with `tool:`. The proofs for 18 and 23 assume only that `cluster_tag` is 0 during reset, which the row merge's reset gives, and these two are what the bar needs. The others hold under the wider assumptions in the table. The mutant check does not count these proofs, and a bench check of the partitions' own stub interface cannot stand in for them, because the mutant check simulates the top as one flat netlist in which only the top's ports remain.
+The top (`top_final_21`, built on `pair_final_13`'s views) passes 29 of the sign-off's checks: setup +0.278 ns and hold +0.022 ns in both modes at every corner, the electrical limits with the clock transition held to 0.22 ns at every clock pin, the kit's DRC deck and LVS with the partition's cell taken from the partition's own passing run, levels, antennas as the sign-off reads them through the partition's LEF, routing, grid, IR drop, crossings, clocks, exceptions, equivalence with the copied clock gates and muxes, the gate-level runs, the bench and coverage. Its full run failed on the record of figures, which moved with the new tree and was renewed with `--record` over the checks that make them; a second run of those checks with the record check then passed all 13. The mutant check catches 24 of its 30 drawn mutants, two short of the bar. The survivors of the current draw are 3, 16, 18, 23, 25 and 31, and the command decides none of them on the flat top. Its analysis stops at its time limit for five of them. For 18 it finds a change at the strip SRAM's data input in the third cycle, which its miter observes because it cuts the macros out, and which is far too early to reach a port. The project's SymbiYosys proofs in `tests/proofs` pass for all six, so the pending row starts with `tool:`. The proofs for 18 and 23 assume only that `cluster_tag` is 0 during reset, which the row merge's reset gives, and these two are what the bar needs. The others hold under the wider assumptions in the table. The mutant check does not count these proofs, and a bench check of the partitions' own stub interface cannot stand in for them, because the mutant check simulates the top as one flat netlist in which only the top's ports remain.
 
 | survivor | mutant | proof tasks | assumed | result |
 | --- | --- | --- | --- | --- |
