@@ -65,4 +65,4 @@ flat setup / hold                      +0.102 / +0.048 ns  +0.159 / +0.017 ns
 hold buffers, top / flat               4.62 / 2.00%        3.79 / 2.12%
 =====================================  ==================  ==================
 
-Three figures miss. The ``clk_bx`` trunk pins spread 0.070 ns against the plan's 0.05 ns, and were not traced. Flat ``clk_scan`` skew is 0.802 ns against 0.8 ns, from the top's SRAM clock pins to the partitions' ``clk_scan`` sinks, which come about 0.3 ns after their ``clk_core`` sinks. Eleven clock-tree pins are over 0.22 ns, the worst 0.613 ns at the tree buffer below clock gate ``_36347_``, whose eight ``clk_ring`` registers lie over 567 um: the gate split went by count, so that gate kept its place (review finding C4). The kit's antenna deck finds one top net at 235, the frame buffer's SRAM clock behind its new delay stage, two at about 201, and four inside the partition (``signoff/pending``). Not run on this layout: the hand-off views (``make views``) and the scan and four-state simulations.
+Three figures miss. The ``clk_bx`` trunk pins spread 0.070 ns against the plan's 0.05 ns, and were not traced. Flat ``clk_scan`` skew is 0.802 ns against 0.8 ns, from the top's SRAM clock pins to the partitions' ``clk_scan`` sinks, which come about 0.3 ns after their ``clk_core`` sinks. Eleven clock-tree pins are over 0.22 ns, the worst 0.613 ns at the tree buffer below clock gate ``_36347_``, whose eight ``clk_ring`` registers lie over 567 um: the gate split went by count, so that gate kept its place (review finding C4). The kit's antenna deck finds one top net at 235, the frame buffer's SRAM clock behind its new delay stage, two at about 201, and four inside the partition (``signoff/pending``). ``make checks`` passes on the final netlists of ``pair_final_13`` and ``top_final_21``: every chain flushes, each clock's capture keeps the other clocks' flops, and no control output is unknown after reset, while its three bad cases fail. Not run on this layout: the hand-off views (``make views``).

@@ -14,7 +14,7 @@ Since the release, both levels have been rebuilt. The partition (`pair_final_13`
 
 ## Status
 
-Closed: the partition's sign-off; every sign-off check of the top but its mutants; the top's clock skew and insertion delay in every clock, mode and corner; flat `clk_core` skew; the trunk's `clk_core` and `clk_scan` pins within 0.05 ns; flat setup and hold in both modes at every corner; the hold-buffer budget at each level and flat; `clk_bx` against `clk_core` at the crossing flops, within the plan's 0.3 ns; partition utilization; the partition's Liberty views against its own timing; the nets into the partitions under the kit's antenna deck; the scan shift, capture and four-state simulations of release 1.0.
+Closed: the partition's sign-off; every sign-off check of the top but its mutants; the top's clock skew and insertion delay in every clock, mode and corner; flat `clk_core` skew; the trunk's `clk_core` and `clk_scan` pins within 0.05 ns; flat setup and hold in both modes at every corner; the hold-buffer budget at each level and flat; `clk_bx` against `clk_core` at the crossing flops, within the plan's 0.3 ns; partition utilization; the partition's Liberty views against its own timing; the nets into the partitions under the kit's antenna deck; the scan shift, capture and four-state simulations.
 
 Open, each with its figure and cause in `signoff/pending`:
 
@@ -42,7 +42,7 @@ The top (`top_final_21`, built on `pair_final_13`'s views) passes 29 of the sign
 
 Each task ran alone with yices or ABC's PDR on this machine, on the files of the commit that adds this table. The planted mutants that must fail do so: `split_inverted` (7.1 s) and `merge_ungated` (1.9 s) for `frame_select.sby`, whose cover `split_reached` reaches the mutated split (2.4 s), and `segment_unread` (2.5 s), `last_opened_broken` (34 s) and `last_opened_invalid_box` (833 s, at step 16) for `row_merge.sby`. The correlator, stub-strobe and builder proofs have no planted mutant. Crossings are at least three core cycles apart while `clk_bx` runs at a third of `clk_core`, as it does outside scan, and the row merge's output select gives `cluster_valid` only with `cluster_strobe`.
 
-The project's own scripts (`make measure` on `pair_final_13` and `top_final_21`) find flat setup and hold met in both modes at every corner (setup +0.159 ns, hold +0.017 ns), and hold buffers at 1.50% of the partition's cell area, 3.79% of the top's and 2.12% flat. The scan and four-state simulations (`make checks`) and the hand-off views (`make views`) were last run on the release's layouts.
+The project's own scripts (`make measure` on `pair_final_13` and `top_final_21`) find flat setup and hold met in both modes at every corner (setup +0.159 ns, hold +0.017 ns), and hold buffers at 1.50% of the partition's cell area, 3.79% of the top's and 2.12% flat. The scan shift, capture and four-state simulations (`make checks`) pass on both final netlists, and each of their bad cases fails. The hand-off views (`make views`) were last written for the release's layouts.
 
 The partition's Liberty views now carry the SDC's derates in their setup and hold arcs and start from the SDC driver's transition at every input, and `make measure-views` finds them within 0.018 ns of the partition's own timing at every corner (doc/integration.rst). The top `top_final_21` is built and signed off on these views.
 
@@ -76,7 +76,7 @@ Figures of the final layouts come from the sign-off command's runs or from the p
 | static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_13`, `top_final_21` | 867cf3e, bc3af65 |
 | DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_13`, `top_final_21` | 867cf3e, bc3af65 |
 | electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; the clock script finds 11 of the top's clock-tree pins over 0.22 ns (miss) | `pair_final_13`, `top_final_21` | 867cf3e, bc3af65 |
-| scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists, and each bad case fails | `make signoff` of `release_1_0` (`pair_final_12`, `top_final_18`) | 046ef9f |
+| scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists, and each bad case fails | `make checks` on `pair_final_13` and `top_final_21` | 867cf3e, bc3af65 |
 | antennas | the kit's rule, ratio 200 | OpenROAD's and sign-off's checks clean at both levels, sign-off reading the partition's LEF areas; the kit's deck with diodes on each step's layers finds no net into a partition over the ratio and seven other nets at 200.3 to 235 (miss); every partition input that reaches a gate has a diode within 14.1 um of its pin (`make measure-pin-antenna`) | `top_final_21`, `make measure-antenna`; `pair_final_13` | bc3af65, 867cf3e |
 | mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss, `tool:`) and 19 of 20 | `pair_final_13`, `top_final_21` | 867cf3e, bc3af65 |
 
