@@ -104,3 +104,4 @@ top_final_20,cse_top,global route,clk_core,0.013,0.0,0.011,0,n/a,562840,,"hold b
 top_final_20,cse_top,detailed route (stopped),clk_core,0.112,0.0,-0.024,0,0,,,"eco +0.020 / -0.005 kept, hold at SRAM data inputs; the antenna stage put diodes on two trunk nets and its route left them open under the trunk's rule (DRT-0206), so the run stopped there"
 top_final_21,cse_top,global route,clk_core,-0.014,-0.014,0.039,0,n/a,561990,,"bc3af65: trunk gates with diodes (500 at partition outputs and trunk gates), SRAM advance set after the bands: SRAMs 0.21 and 0.12 ns ahead; hold buffers 1,407 (3.82%)"
 top_final_21,cse_top,final (sign-off),clk_core,0.278,0.0,0.022,0,0,566301,,"routed +0.278 / +0.022, eco kept the routed database, antenna stage added no diode; sign-off 29 passed, mutants open, record renewed with --record over the checks that make the figures; clk_core skew 0.417 ns and insertion 2.866 ns, clk_scan 0.491 and 2.928 ns (make measure)"
+top_final_22,cse_top,global route (trial),clk_core,0.001,0.0,0.033,0,n/a,643958,,"work in a branch of its own, not landed: gates and ungated groups split until each lies within 70 um (758 gate copies, 658 groups) and srams at 0.1 ns of advance; the cells grow by about 82,000 um2 over top_final_21 at global route, and clk_core registers spread 2.559 to 3.016 ns there against 2.543 to 2.917 ns"
