@@ -130,6 +130,42 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $leaves leaf buffers resized to $clock_leaf_buffer"
 
+# clk_scan port
+# The tree builder grows a tree of its own on the clk_scan port's net (an sg13g2_buf_16 and two
+# sg13g2_buf_8) ahead of the two clock muxes, whose clk_core and clk_bx inputs take their ports
+# straight. In shift the partition's registers then came about 0.3 ns later than in func (insertion
+# 2.511 ns against 2.212 ns at the slow corner, pair_final_13), and flat clk_scan skew read 0.802 ns
+# (top_final_21). The port tree's buffers come out, and the muxes take the port's net.
+set scan_port_net [$block findNet clk_scan]
+set scan_port_buffers {}
+set scan_port_loads {}
+set nets [list $scan_port_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[string match clkbuf_* [$inst getName]] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      lappend scan_port_buffers $inst
+      lappend nets [[$inst findITerm X] getNet]
+    } elseif {$net ne $scan_port_net} {
+      lappend scan_port_loads $pin
+    }
+  }
+}
+foreach inst $scan_port_buffers {
+  set output [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+foreach pin $scan_port_loads {
+  $pin connect $scan_port_net
+}
+puts "cts: [llength $scan_port_buffers] tree buffers taken out of the clk_scan port, [llength $scan_port_loads] loads on the port"
+
 detailed_placement
 
 set ::clock_tree_built 1

@@ -84,6 +84,13 @@ dict for {clock mux} $clock_muxes {
 # gate_sink_limit registers, split into compact groups by halving the larger side of the group's
 # outline, and a copy of the gate with the same enable and clock stands at each group's centre.
 set gate_sink_limit 8
+# A gate of eight ring registers spread over 567 um kept the place that synthesis gave it and fed its
+# tree buffer, which the tree builder put among the registers, over a 300 um net at 0.613 ns of
+# transition at the slow corner (top_final_21, finding C4). A gate's groups are split further until
+# each spans at most gate_group_span in x and in y, and every gate stands at its group's centre. Of
+# the 34 gates of top_final_21's placement, splitting by count gave 338 groups and a span of 150 um
+# gives 407; a span of 70 um for gates and ungated groups alike cost about 82,000 um2 (top_final_22).
+set gate_group_span 150.0
 proc split_by_outline {loads groups} {
   if {$groups <= 1} {
     return [list $loads]
@@ -101,6 +108,25 @@ proc split_by_outline {loads groups} {
   set cut [expr {int(round([llength $loads] * double($first) / $groups))}]
   return [concat [split_by_outline [lrange $loads 0 [expr {$cut - 1}]] $first] \
     [split_by_outline [lrange $loads $cut end] [expr {$groups - $first}]]]
+}
+
+# groups of at most limit loads, each at most span um wide and high
+proc compact_groups {loads limit span} {
+  set count [expr {int(ceil([llength $loads] / double($limit)))}]
+  while {1} {
+    set groups [split_by_outline $loads $count]
+    set widest 0.0
+    foreach group $groups {
+      set xs [lmap load $group {lindex $load 0}]
+      set ys [lmap load $group {lindex $load 1}]
+      set widest [expr {max($widest, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    }
+    if {$widest <= $span || $count >= [llength $loads]} {
+      return $groups
+    }
+    incr count
+  }
 }
 
 proc move_to_centre {inst loads} {
@@ -126,10 +152,10 @@ foreach gate [$block getInsts] {
     lassign [center [[$pin getInst] getBBox]] x y
     lappend loads [list $x $y $pin]
   }
-  if {[llength $loads] <= $gate_sink_limit} {
+  if {![llength $loads]} {
     continue
   }
-  set groups [split_by_outline $loads [expr {int(ceil([llength $loads] / double($gate_sink_limit)))}]]
+  set groups [compact_groups $loads $gate_sink_limit $gate_group_span]
   move_to_centre $gate [lindex $groups 0]
   foreach group [lrange $groups 1 end] {
     set copy [odb::dbInst_create $block $master [$gate getName]_copy_[incr gate_copies]]

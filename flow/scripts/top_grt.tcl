@@ -58,6 +58,24 @@ foreach net [$block getNets] {
     }
   }
 }
+# The kit's antenna deck found a frame buffer's clock net at 235 on Metal2, since the balance stage
+# drives it from a delay stage away from the pin (top_final_21). Each sram clock pin gets a diode
+# beside it.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $partition_master} {
+    continue
+  }
+  set pin [$inst findITerm A_CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  lassign [center [$pin getBBox]] x y
+  set diode [odb::dbInst_create $block $diode_master sram_clock_antenna_[incr diode_count]]
+  $diode setLocation [dbu $x] [dbu $y]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$pin getNet]
+}
 puts "partition antennas: $diode_count diodes"
 global_connect
 detailed_placement
