@@ -135,8 +135,22 @@ puts "cts: $leaves leaf buffers resized to $clock_leaf_buffer"
 # sg13g2_buf_8) ahead of the two clock muxes, whose clk_core and clk_bx inputs take their ports
 # straight. In shift the partition's registers then came about 0.3 ns later than in func (insertion
 # 2.511 ns against 2.212 ns at the slow corner, pair_final_13), and flat clk_scan skew read 0.802 ns
-# (top_final_21). The port tree's buffers come out, and the muxes take the port's net.
+# (top_final_21). The tree's lower buffers come out and the muxes take the output of its first one,
+# which stays as the port's buffer: with no buffer at all, sign-off's electrical check failed the
+# port, which switches in func without being a clock there (pair_final_14).
 set scan_port_net [$block findNet clk_scan]
+set scan_port_first {}
+foreach pin [$scan_port_net getITerms] {
+  set inst [$pin getInst]
+  if {[$pin isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+    set scan_port_first $inst
+    break
+  }
+}
+if {$scan_port_first eq ""} {
+  error "cts: no tree buffer on the clk_scan port's net"
+}
+set scan_port_output [[$scan_port_first findITerm X] getNet]
 set scan_port_buffers {}
 set scan_port_loads {}
 set nets [list $scan_port_net]
@@ -149,7 +163,9 @@ while {[llength $nets]} {
     }
     set inst [$pin getInst]
     if {[string match clkbuf_* [$inst getName]] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-      lappend scan_port_buffers $inst
+      if {$inst ne $scan_port_first} {
+        lappend scan_port_buffers $inst
+      }
       lappend nets [[$inst findITerm X] getNet]
     } elseif {$net ne $scan_port_net} {
       lappend scan_port_loads $pin
@@ -162,9 +178,11 @@ foreach inst $scan_port_buffers {
   odb::dbNet_destroy $output
 }
 foreach pin $scan_port_loads {
-  $pin connect $scan_port_net
+  if {[$pin getNet] ne $scan_port_output} {
+    $pin connect $scan_port_output
+  }
 }
-puts "cts: [llength $scan_port_buffers] tree buffers taken out of the clk_scan port, [llength $scan_port_loads] loads on the port"
+puts "cts: [llength $scan_port_buffers] tree buffers taken out of the clk_scan port, [llength $scan_port_loads] loads on its first buffer [$scan_port_first getName]"
 
 detailed_placement
 

@@ -233,9 +233,49 @@ set far_north [lindex $by_height end 0]
 set south_split [expr {([lindex $by_height 0 1] + [lindex $by_height 1 1]) / 2}]
 set north_split [expr {([lindex $by_height end 1] + [lindex $by_height end-1 1]) / 2}]
 set band_loads [dict create $far_south {} $far_north {}]
+# The registers of a module that holds an sram hang from the sram's band. The frame buffer's pack
+# registers lie 300 um either side of the north split, and once the gate copies stood at their
+# groups' centres some of them came from the middle band, 0.07 ns before the sram's clock at the
+# fast corner, against the 0.38 ns of hold that its data inputs need; the eco then put 496 delay
+# cells at the srams' inputs (top_final_23).
+proc band_of_height {y} {
+  global south_split north_split far_south far_north
+  if {$y < $south_split} {
+    return $far_south
+  } elseif {$y > $north_split} {
+    return $far_north
+  }
+  return root
+}
+set module_bands {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $srams} {
+    dict set module_bands [lindex [split [$inst getName] .] 0] \
+      [band_of_height [lindex [center [$inst getBBox]] 1]]
+  }
+}
+proc module_band {inst} {
+  global module_bands
+  set names [list [$inst getName]]
+  if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    set names [lmap pin [loads_of [[$inst findITerm X] getNet]] {[$pin getInst] getName}]
+  }
+  foreach name $names {
+    set module [lindex [split $name .] 0]
+    if {[dict exists $module_bands $module]} {
+      return [dict get $module_bands $module]
+    }
+  }
+  return ""
+}
 foreach pin [loads_of [[$core_tap findITerm X] getNet]] {
   set y [lindex [center [[$pin getInst] getBBox]] 1]
-  if {$y < $south_split} {
+  set band [module_band [$pin getInst]]
+  if {$band eq $far_south || $band eq $far_north} {
+    dict lappend band_loads $band $pin
+  } elseif {$band eq "root"} {
+    continue
+  } elseif {$y < $south_split} {
     dict lappend band_loads $far_south $pin
   } elseif {$y > $north_split} {
     dict lappend band_loads $far_north $pin
