@@ -225,8 +225,8 @@ The tree that ``top_final_20`` builds differs from the plan's paragraph in sever
    * - C4
      - medium
      - Gate copies and register groups are split by count alone. A group wider than the tree builder's 100 um cluster leaves its gate on two buffer inputs, which with 150 um of wire reaches 0.37 ns of transition at the slow corner against 0.22 ns.
-     - Split until every group lies within about 70 um, or check after the tree that every gate and group driver has one load.
-     - After the tree stage of ``top_final_20`` each of the 436 gates and register-group drivers has exactly one load, the tree builder's buffer. Clock transition at every clock-tree pin in the clock script and sign-off's electrical check.
+     - Split until every group lies within about 70 um, or check after the tree that every gate and group driver has one load. Built after release 1.1: every gate stands at its group's centre and gate groups are split until each spans at most 150 um, since 70 um for gates and register groups alike added about 95,000 um2 of cells (``top_final_22``). The frame buffer's registers hang from their SRAMs' band (``top_final_23``).
+     - After the tree stage of ``top_final_20`` each of the 436 gates and register-group drivers has exactly one load, the tree builder's buffer. Clock transition at every clock-tree pin in the clock script and sign-off's electrical check: 11 pins over 0.22 ns at ``top_final_21`` (release 1.1), the worst 0.613 ns below a gate of eight registers over 567 um that the split by count had left in place; 5 pins over at ``top_final_24`` (b1d41c6), the worst 0.270 ns at a leaf buffer of the middle band's tree, and 0.252 ns at an ungated register group's buffer, whose groups are still split by count (``signoff/pending``, ``clock_slew``).
    * - C5
      - medium
      - A band's target is the partitions' mean plus 0.09 ns, capped at 2.80 ns, and the cap decides once the partitions' mean passes 2.71 ns. The 0.09 ns comes from a tree without bands or leaf stages, and the 0.30 ns window counts back from the latest register, so the latest can reach the mean plus 0.30 ns.

@@ -438,33 +438,36 @@ Doubling the width halves the resistance, and doubling the spacing keeps the cou
 Top's own trees
 ~~~~~~~~~~~~~~~
 
-Synthesis gives one ``sg13g2_slgcp_1`` to each enable, and the largest enable groups held up to 379 registers. Before the tree is built, every gate is split into copies with the same clock and enables, each driving at most eight registers in a compact group (the group's outline is halved along its longer side until a group holds eight), and the copy stands at its group's centre. The tree builder then puts one buffer below each copy, so a gate drives one buffer input and its transition stays well under 0.22 ns, where one gate on 15 clock pins would reach 0.27 to 0.32 ns. The registers that no gate drives are grouped the same way, eight at most, each group behind an ``sg13g2_buf_2``, so that the tree sees one kind of branch.
+Synthesis gives one ``sg13g2_slgcp_1`` to each enable, and the largest enable groups held up to 379 registers. Before the tree is built, every gate is split into copies with the same clock and enables, each driving at most eight registers in a compact group (the group's outline is halved along its longer side until every group holds at most eight and spans at most 150 um in x and in y), and every gate and copy stands at its group's centre. A gate of eight ``clk_ring`` registers over 567 um, which a split by count alone had left where synthesis put it, fed its tree buffer over a 300 um net at 0.613 ns of transition at the slow corner (``top_final_21``, review finding C4). At 150 um the 34 gates of that placement give 407 groups, against 338 by count alone; a span of 70 um for gates and register groups alike added about 95,000 um2 of cells at the tree stage (``top_final_22``). The tree builder then puts one buffer below each copy, so a gate drives one buffer input and its transition stays well under 0.22 ns, where one gate on 15 clock pins would reach 0.27 to 0.32 ns. The registers that no gate drives are grouped the same way, eight at most, each group behind an ``sg13g2_buf_2``, so that the tree sees one kind of branch.
 
-The sinks of ``clk_core`` within the trunk's two splits hang from the root's mux. The sinks beyond the north split (the frame buffers, the formatter and the stub registers of ``u_pair3``) and beyond the south split hang from the trunk at the far partition's clock pin, each band behind a copy of the core clock mux fed by the ``clk_core`` and ``clk_scan`` branches of that partition. From a single root at mid-height the tree had to span 4 mm, padded its near branches to the far ends and spread its registers over 0.66 ns at global route (``top_cts_20``, ``runs/top_final_20_clock.rst``). ``clk_bx`` and ``clk_ring`` keep their root. Each mux drives its tree through a chain of ``sg13g2_buf_2`` on short nets and an ``sg13g2_buf_16`` tap, so the tree's root stays on a strong driver whatever the chain's length. The tree builder once took the ``clk_scan`` port's net to the muxes for a clock net of its own and put two buffer stages ahead of them, which made ``clk_scan`` 0.32 ns later than ``clk_core`` at the top's registers (``top_final_19``). The muxes' scan inputs are therefore off the port while the trees are built.
+The sinks of ``clk_core`` within the trunk's two splits hang from the root's mux. The sinks beyond the north split (the frame buffers, the formatter and the stub registers of ``u_pair3``) and beyond the south split hang from the trunk at the far partition's clock pin, each band behind a copy of the core clock mux fed by the ``clk_core`` and ``clk_scan`` branches of that partition. From a single root at mid-height the tree had to span 4 mm, padded its near branches to the far ends and spread its registers over 0.66 ns at global route (``top_cts_20``, ``runs/top_final_20_clock.rst``). The registers of a module that holds an SRAM hang from that SRAM's band whatever their height: the frame buffer's pack registers lie up to 300 um either side of the north split, and once its gate copies stood at their groups' centres some of them came from the middle band, 0.07 ns before the SRAM's clock at the fast corner against the 0.38 ns of hold that its data inputs need, and the eco put 496 delay cells at those inputs (``top_final_23``). ``clk_bx`` and ``clk_ring`` keep their root. Each mux drives its tree through a chain of ``sg13g2_buf_2`` on short nets and an ``sg13g2_buf_16`` tap, so the tree's root stays on a strong driver whatever the chain's length. The tree builder once took the ``clk_scan`` port's net to the muxes for a clock net of its own and put two buffer stages ahead of them, which made ``clk_scan`` 0.32 ns later than ``clk_core`` at the top's registers (``top_final_19``). The muxes' scan inputs are therefore off the port while the trees are built.
 
 Balance
 ~~~~~~~
 
-The tree stage sets each chain from placement estimates, which give the trunk's wide nets the resistance of every other clock net. A balance stage of its own then routes the top globally and, on those parasitics, sets every chain again, taking buffers out as well as putting them in, so that each band's registers meet the partitions' mean (their pin arrival plus the midpoint of the view's clock-tree path) plus 0.09 ns, and never more than 2.80 ns (``top_register_latency``). The ``clk_bx`` band is set instead against the ``clk_core`` registers that launch into or capture from ``clk_bx`` registers, since the two clocks share no cell at the top. The 0.09 ns is the difference that ``top_final_19`` showed between global route and the routed extraction: 0.166 ns earlier at the top's registers, 0.075 ns at the partitions' pins. A leaf net whose registers all come more than 0.30 ns before the latest register of its band then takes ``sg13g2_buf_1`` stages ahead of its driver, and the chains are set once more. An SRAM clock pin keeps at most 0.2 ns of advance on the registers' mean (see *SRAM clock advance*).
+The tree stage sets each chain from placement estimates, which give the trunk's wide nets the resistance of every other clock net. A balance stage of its own then routes the top globally and, on those parasitics, sets every chain again, taking buffers out as well as putting them in, so that each band's registers meet the partitions' mean (their pin arrival plus the midpoint of the view's clock-tree path) plus 0.09 ns, and never more than 2.80 ns (``top_register_latency``). The ``clk_bx`` band is set instead against the ``clk_core`` registers that launch into or capture from ``clk_bx`` registers, since the two clocks share no cell at the top. The 0.09 ns is the difference that ``top_final_19`` showed between global route and the routed extraction: 0.166 ns earlier at the top's registers, 0.075 ns at the partitions' pins. A leaf net whose registers all come more than 0.30 ns before the latest register of its band then takes ``sg13g2_buf_1`` stages ahead of its driver, and the chains are set once more. An SRAM clock pin keeps at most 0.2 ns of advance on the registers' mean (see *SRAM clock advance*). Its delay stages leave an SRAM's clock pin at the end of a Metal2 net that the kit's antenna deck found at a ratio of 235 (``top_final_21``), so every SRAM clock pin takes a diode beside it before global routing.
 
 Clock transition is a sign-off constraint of both levels in both modes (``set_max_transition -clock_path 0.22``), which sign-off's electrical check judges at every clock pin at the slow and fast corners and the project's clock script at every clock-tree pin at each corner.
 
-Inside the partition the tree builder balances about 3,500 sinks behind the clock gates, with ``sg13g2_buf_8`` at the leaves and ``sg13g2_buf_16`` above them. With the mux (0.30 ns slow), the gate (0.24 ns slow) and about 0.23 ns for each of the five buffer levels with wire, the partition's insertion delay is about 1.7 ns at the slow corner.
+Inside the partition the tree builder balances about 3,500 sinks behind the clock gates, with ``sg13g2_buf_8`` at the leaves and ``sg13g2_buf_16`` above them. With the mux (0.30 ns slow), the gate (0.24 ns slow) and about 0.23 ns for each of the five buffer levels with wire, the partition's insertion delay is about 1.7 ns at the slow corner. The tree builder also grew a tree of its own on the ``clk_scan`` port's net, an ``sg13g2_buf_16`` and two ``sg13g2_buf_8`` ahead of the two clock muxes, which put the partition's registers 0.21 ns later in ``shift`` than in ``func`` at the tree stage (``pair_final_13``) and flat ``clk_scan`` skew at 0.802 ns (``top_final_21``). The two lower buffers are taken out once the tree is built, and the muxes take the output of the first, which stays as the port's buffer: sign-off's electrical check wants a buffer or pad at every port that switches, and ``clk_scan`` switches in ``func`` without being a clock there, so with no buffer at all it failed (``pair_final_14``). At the tree stage the registers' mean arrival in ``shift`` is then 0.12 ns after that in ``func`` at the slow corner (``pair_final_15``), against 0.22 ns with the port's tree (``pair_final_13``) and 0.01 ns with no buffer (``pair_final_14``).
 
 Insertion-delay budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The trunk and the partition's own tree add up at the partition's registers, while the top's own registers must stay within the 3.0 ns limit per level. All ``clk_core`` sinks of the hierarchy must then fall within one 0.8 ns window. With 1.3 ns of trunk and 2.5 ns inside the partition, the partition's sinks reach 3.8 ns while the top's stop at 3.0 ns, so the difference alone takes the whole 0.8 ns, and with 0.6 ns of skew per level (partition 3.2 to 3.8 ns, top 2.4 to 3.0 ns) the flat skew is 1.4 ns. The budget is therefore set so that trunk plus partition latency is at most 3.2 ns.
 
-=====================================  ============  ======================================
-item                                   budget (ns)   arithmetic
-=====================================  ============  ======================================
-trunk, clock port to partition pin     1.2
-partition, clock pin to sink           1.4 to 2.0    per level, within 3.0 and 0.6 ns skew
-partition sinks, flat                  2.6 to 3.2    1.2 + 1.4 to 1.2 + 2.0
-top sinks, flat and per level          2.4 to 3.0    within 3.0 and 0.6 ns skew
-all ``clk_core`` sinks, flat           2.4 to 3.2    3.2 - 2.4 = 0.8 ns skew, 3.2 ns within 5.1
-=====================================  ============  ======================================
+The first budget gave the trunk 1.2 ns and the partition 1.4 to 2.0 ns. The balanced trunk reaches the partitions' pins at 0.80 to 0.89 ns (late arrivals, ``top_final_21``), so the split is re-derived from what is built: the trunk keeps 0.9 ns, and the partition's share becomes 1.5 to 2.3 ns, which its tree meets at 1.75 to 2.21 ns (``pair_final_13``). The flat window is unchanged.
+
+=====================================  ============  ======================================  ==========================================
+item                                   budget (ns)   arithmetic                              built, slow corner (ns)
+=====================================  ============  ======================================  ==========================================
+trunk, clock port to partition pin     0.9                                                   0.80 to 0.89 (``top_final_21``)
+partition, clock pin to sink           1.5 to 2.3    per level, within 3.0 and 0.6 ns skew   1.75 to 2.21 (``pair_final_13``)
+partition sinks, flat                  2.4 to 3.2    0.9 + 1.5 to 0.9 + 2.3                  up to 3.03 (``top_final_21``, flat)
+top sinks, flat and per level          2.4 to 3.0    within 3.0 and 0.6 ns skew              2.45 to 2.87 (``top_final_21``)
+all ``clk_core`` sinks, flat           2.4 to 3.2    3.2 - 2.4 = 0.8 ns skew, 3.2 ns within  0.570 ns skew (``top_final_21``, flat)
+                                                     5.1
+=====================================  ============  ======================================  ==========================================
 
 The windows are limits. The trees are built to sit inside them with registers spread over at most 0.3 ns (see the next section), and the top delays its own registers to the window above. The same windows hold for ``clk_bx`` and for ``clk_scan`` in ``shift``. The ``clk_bx`` trees are built to the same latency as the ``clk_core`` trees at the capture band, and the project's clock script adds delay at the ``clk_bx`` root when the two differ at crossing flops by more than 0.3 ns, which leaves 0.1 ns of the 0.4 ns limit for the chip's own difference at the two ports. The skew and insertion script measures every window per level and flat, at every corner and in both modes, with SRAM clock pins counted as sinks.
 

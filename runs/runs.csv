@@ -105,3 +105,9 @@ top_final_20,cse_top,detailed route (stopped),clk_core,0.112,0.0,-0.024,0,0,,,"e
 top_final_21,cse_top,global route,clk_core,-0.014,-0.014,0.039,0,n/a,561990,,"bc3af65: trunk gates with diodes (500 at partition outputs and trunk gates), SRAM advance set after the bands: SRAMs 0.21 and 0.12 ns ahead; hold buffers 1,407 (3.82%)"
 top_final_21,cse_top,final (sign-off),clk_core,0.278,0.0,0.022,0,0,566301,,"routed +0.278 / +0.022, eco kept the routed database, antenna stage added no diode; sign-off 29 passed, mutants open, record renewed with --record over the checks that make the figures; clk_core skew 0.417 ns and insertion 2.866 ns, clk_scan 0.491 and 2.928 ns (make measure)"
 top_final_22,cse_top,global route (trial),clk_core,0.001,0.0,0.033,0,n/a,643958,,"work in a branch of its own, not landed: gates and ungated groups split until each lies within 70 um (758 gate copies, 658 groups) and srams at 0.1 ns of advance; the cells grow by about 82,000 um2 over top_final_21 at global route, and clk_core registers spread 2.559 to 3.016 ns there against 2.543 to 2.917 ns"
+release_1_1_pair,cse_pair,final (sign-off and release),clk_core,0.159,0.0,0.049,n/a,0,384803,,"make signoff from a fresh clone of ce1b205, the release commit: databases, DEF, netlists, views and GDS identical to pair_final_13 (the SPEF apart from its date line); SIGNOFF PASS with 30 checks and the record of figures; signoff run --release SIGNOFF PASS (mutants 28 of 30 and 17 of 20)"
+release_1_1_top,cse_top,final (sign-off and release),clk_core,0.278,0.0,0.022,0,0,566301,,"the same clone: identical to top_final_21 (the SPEF apart from its date line); SIGNOFF OPEN, 30 checks pass, mutants 24 of 30 open with the same six survivors; signoff run --release SIGNOFF FAIL on the mutants (24 of 30 against 26); make signoff 3 steps passed, 2 failed (the top's sign-off; the measurements: clock transition at 11 top clock-tree pins, flat clk_scan skew 0.802 ns, seven nets over the kit's antenna ratio)"
+pair_final_14,cse_pair,final (sign-off),clk_core,0.032,0.0,0.052,n/a,0,383640,,"make signoff from a fresh clone of 7655799: the clk_scan port's three tree buffers taken out, the muxes on the port (clk_scan 0.01 ns after clk_core at the tree stage, 0.22 before); routed -0.039 / +0.022, eco +0.032 / +0.052 kept; SIGNOFF FAIL: electrical (clk_scan meets the muxes with no buffer, and switches in func without being a clock there) and the record (excepted endpoints 5,152 against 5,154)"
+top_final_23,cse_top,antenna (stopped),clk_core,0.130,0.0,-0.023,0,n/a,563865,,"the same clone, on pair_final_14's views: gates split to 150 um and moved to their groups (373 copies), a diode at each sram clock pin; global route +0.011 / +0.029 with 3.07% hold buffers, clk_core registers 2.623 to 3.065 ns there; routed +0.072 / -0.027, eco +0.130 / -0.023 with 496 delay cells at the frame buffers' data inputs, whose pack registers had come to the middle band 0.07 ns before the srams' clock (fast); the antenna stage's route after 6 diodes on the eco's nets stopped with DRT-0206 on the trunk net trunk_clk_scan_north_2_clk"
+pair_final_15,cse_pair,final (sign-off),clk_core,0.148,0.0,0.054,n/a,0,384243,,"b1d41c6 (working build): the clk_scan port keeps the tree's first buffer and the muxes take its output (clk_scan 0.12 ns after clk_core at the tree stage); routed -0.020 / +0.008, eco +0.148 / +0.050 kept; SIGNOFF PASS, 30 checks, the record renewed with --record"
+top_final_24,cse_top,final (sign-off),clk_core,0.349,0.0,0.014,0,0,561056,,"b1d41c6 on pair_final_15's views (working build): the frame buffer's registers in their srams' band, gates at their groups' centres within 150 um (373 copies); global route -0.009 / +0.042 with 2.19% hold buffers, no overflow; routed +0.349 / +0.014, nothing for the eco, no antenna diode; SIGNOFF OPEN, 29 checks pass, mutants 24 of 30 open, record renewed with --record; make measure: flat clk_scan skew 0.631 ns, flat clk_core 0.572 ns, flat setup +0.148 / hold +0.014 ns, 5 clock-tree pins over 0.22 ns (worst 0.270), hold buffers 2.17% top and 1.64% flat"

@@ -4,32 +4,41 @@ Vaal-CSE is the cluster-and-stub engine of the pixel-strip module concentrator, 
 
 <img src="runs/cse_top_final.png" alt="cse_top routed" height="480">
 
-The routed top (`top_final_21`, supply straps hidden): the four partitions stand in a column on the west with 20 um channels between them, the two frame-buffer SRAMs at the north-east, and the top's own logic in the strip east of the column. The routed partition is in `runs/cse_pair_final.png` (`pair_final_13`).
+The routed top (`top_final_24`, supply straps hidden): the four partitions stand in a column on the west with 20 um channels between them, the two frame-buffer SRAMs at the north-east, and the top's own logic in the strip east of the column. The routed partition is in `runs/cse_pair_final.png` (`pair_final_15`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 046ef9f, and the block is not signed off. From a fresh clone of that commit, `make signoff` ran once end to end and rebuilt both levels byte for byte as `pair_final_12` and `top_final_18`, apart from the time stamps inside the GDS files (`runs/release_1_0.rst`). The partition gives SIGNOFF PASS, and SIGNOFF PASS again under `signoff run --release`. The top gives SIGNOFF OPEN, with its mutant check (24 of 30 caught against 26) as its only open item, and so SIGNOFF FAIL under `--release`, which admits none. `make signoff` ended with 3 steps passed and 2 failed: the top's sign-off and the measurements, whose misses are the rows of `signoff/pending`. The hand-off views of the release were built by `make views` in the same clone.
+Release 1.1 is commit ce1b205, and the block is not signed off (`runs/release_1_1.rst`). From a fresh clone of that commit, `make signoff` ran once end to end and rebuilt both levels as `pair_final_13` and `top_final_21`, file for file, GDS included. The partition gives SIGNOFF PASS with 30 checks, and SIGNOFF PASS again under `signoff run --release`. The top gives SIGNOFF OPEN: 30 checks pass and its mutant check (24 of 30 caught against 26) is its only open item, so `--release`, which admits none, gives SIGNOFF FAIL. `make signoff` ended with 3 steps passed and 2 failed: the top's sign-off, and the project's measurements, which miss on the top's clock transition (11 clock-tree pins over 0.22 ns, worst 0.613 ns), flat `clk_scan` skew (0.802 ns against 0.8) and the kit's antenna deck (seven nets at 200.3 to 235). The hand-off views of the release (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, for both levels) were built by `make views` in the same clone.
 
-Since the release, both levels have been rebuilt. The partition (`pair_final_13`, `runs/pair_final_13_area.rst`) takes its clock-tree leaves and SRAM output buffers down to the size that their loads need, which brings its utilization from 54.26% to 53.25%, puts a diode beside every input that reaches a gate, and gives every pin of its LEF the gate and diffusion area of its net. Its timing views now carry the SDC's derates in their setup and hold arcs (`runs/pair_views_12_derates.rst`). The top (`top_final_21`, `runs/top_final_21_clock.rst`) has a new clock tree: one balanced trunk per clock on Metal4 and Metal5 under a double-width rule, clock gates and ungated registers in groups of eight, its far bands fed from the trunk, and a balance stage on global-route parasitics. The top's own diodes at partition inputs are gone, since the partition's LEF now lets the top's check see those nets. Both levels write their GDS without the stream's dates, so a rebuilt stream is byte-identical and the top's LVS takes the partition's cell from its own passing run. Clock transition is a sign-off constraint at both levels. Release 1.1 has not been made: `make signoff` has not yet run from a clean checkout of these files.
+Release 1.0 (046ef9f, `runs/release_1_0.rst`) was the first such run.
+
+Since the release, both levels have been rebuilt in a working checkout, not yet from a clean one, as `pair_final_15` and `top_final_24` (b1d41c6):
+
+- The partition's `clk_scan` port had a tree of three buffers ahead of its two clock muxes, which put its registers 0.22 ns later in `shift` than in `func`. The muxes now take the tree's first buffer, which stays as the port's buffer (with none, sign-off's electrical check failed the port, `pair_final_14`). Flat `clk_scan` skew falls from 0.802 to 0.631 ns, and the partition passes sign-off (SIGNOFF PASS, 30 checks, setup +0.148 ns, hold +0.054 ns).
+- Every top clock gate stands at its group's centre, and gate groups are split until each spans at most 150 um (review finding C4). Clock-tree pins over 0.22 ns fall from 11 (worst 0.613 ns) to 5 (worst 0.270 ns), and the top's cells from 566,301 to 561,056 um2.
+- The frame buffer's registers hang from their SRAMs' band, since with gate copies on either side of the north split the eco put 496 delay cells at the SRAMs' data inputs and the run stopped (`top_final_23`).
+- Each SRAM clock pin has a diode beside it.
+
+The top gives SIGNOFF OPEN on its mutants alone, with setup +0.349 ns and hold +0.014 ns, and the record of figures was renewed with `--record` on both levels.
 
 ## Status
 
-Closed: the partition's sign-off; every sign-off check of the top but its mutants; the top's clock skew and insertion delay in every clock, mode and corner; flat `clk_core` skew; the trunk's `clk_core` and `clk_scan` pins within 0.05 ns; flat setup and hold in both modes at every corner; the hold-buffer budget at each level and flat; `clk_bx` against `clk_core` at the crossing flops, within the plan's 0.3 ns; partition utilization; the partition's Liberty views against its own timing; the nets into the partitions under the kit's antenna deck; the scan shift, capture and four-state simulations.
+The figures here are of the working builds after the release, `pair_final_15` and `top_final_24` (b1d41c6), unless a row names another run; release 1.1's own figures are in `runs/release_1_1.rst`.
+
+Closed: the partition's sign-off; every sign-off check of the top but its mutants; the top's clock skew and insertion delay in every clock, mode and corner; flat skew in every domain, mode and corner (`clk_core` 0.572 ns, `clk_scan` 0.631 ns, slow); flat setup and hold in both modes at every corner; the hold-buffer budget at each level and flat; `clk_bx` against `clk_core` at the crossing flops, within the plan's 0.3 ns at the top (0.257 ns) and the 0.4 ns limit flat (0.260 ns); partition utilization; the partition's insertion delay within the plan's re-derived share; the partition's views against its own timing; scan shift, capture and four-state.
 
 Open, each with its figure and cause in `signoff/pending`:
 
 | item | figure | limit |
 | --- | --- | --- |
 | top mutants | 24 of 30 caught, with six survivors that the command leaves undecided and the project's proofs find unobservable (a `tool:` row) | 26 of 30 |
-| clock transition | 11 of the top's clock-tree pins over the limit, worst 0.613 ns below a clock gate whose registers lie over 567 um (`top_final_21`) | 0.22 ns |
-| flat `clk_scan` skew | 0.802 ns in `shift` at the slow corner | 0.8 ns |
-| `clk_bx` trunk pins | 0.070 ns apart at the slow corner | 0.05 ns (plan) |
-| partition insertion delay | 2.212 ns at the slow corner | 2.0 ns (plan's share) |
-| kit's antenna deck | seven nets at 200.3 to 235, the worst the frame buffer's SRAM clock net | 200 |
+| clock transition | 5 of the top's clock-tree pins over the limit, worst 0.270 ns at a leaf buffer's input (11 and 0.613 ns at release 1.1) | 0.22 ns |
+| `clk_core` trunk pins | 0.051 ns apart at the slow corner (`clk_bx` 0.031, `clk_scan` 0.039 ns) | 0.05 ns (plan) |
+| kit's antenna deck | seven nets at 200.3 to 235 at release 1.1 (`top_final_21`), the worst a frame buffer's SRAM clock net; the deck's run on `top_final_24` had not ended when this was written | 200 |
 
-The partition (`pair_final_13`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 30 checks, setup +0.159 ns and hold +0.049 ns. Its cells fill 53.25% of the core less the macros and their halos, with the core held at the outline of the RTL freeze.
+The partition (`pair_final_15`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 30 checks, setup +0.148 ns and hold +0.054 ns. Its cells fill 53.17% of the core less the macros and their halos (53.25% at `pair_final_13`), with the core held at the outline of the RTL freeze.
 
-The top (`top_final_21`, built on `pair_final_13`'s views) passes 29 of the sign-off's checks: setup +0.278 ns and hold +0.022 ns in both modes at every corner, the electrical limits with the clock transition held to 0.22 ns at every clock pin, the kit's DRC deck and LVS with the partition's cell taken from the partition's own passing run, levels, antennas as the sign-off reads them through the partition's LEF, routing, grid, IR drop, crossings, clocks, exceptions, equivalence with the copied clock gates and muxes, the gate-level runs, the bench and coverage. Its full run failed on the record of figures, which moved with the new tree and was renewed with `--record` over the checks that make them; a second run of those checks with the record check then passed all 13. The mutant check catches 24 of its 30 drawn mutants, two short of the bar. The survivors of the current draw are 3, 16, 18, 23, 25 and 31, and the command decides none of them on the flat top. Its analysis stops at its time limit for five of them. For 18 it finds a change at the strip SRAM's data input in the third cycle, which its miter observes because it cuts the macros out, and which is far too early to reach a port. The project's SymbiYosys proofs in `tests/proofs` pass for all six, so the pending row starts with `tool:`. The proofs for 18 and 23 assume only that `cluster_tag` is 0 during reset, which the row merge's reset gives, and these two are what the bar needs. The others hold under the wider assumptions in the table. The mutant check does not count these proofs, and a bench check of the partitions' own stub interface cannot stand in for them, because the mutant check simulates the top as one flat netlist in which only the top's ports remain.
+The top (`top_final_24`, built on `pair_final_15`'s views) passes 29 of the sign-off's checks: setup +0.349 ns and hold +0.014 ns in both modes at every corner, the electrical limits with the clock transition held to 0.22 ns at every clock pin, the kit's DRC deck and LVS with the partition's cell taken from the partition's own passing run, levels, antennas as the sign-off reads them through the partition's LEF, and the record of figures, renewed with `--record`. Its mutant check is open at 24 of 30 against 26; the command decides none of the six survivors, and each has a passing project proof:
 
 | survivor | mutant | proof tasks | assumed | result |
 | --- | --- | --- | --- | --- |
@@ -42,15 +51,15 @@ The top (`top_final_21`, built on `pair_final_13`'s views) passes 29 of the sign
 
 Each task ran alone with yices or ABC's PDR on this machine, on the files of the commit that adds this table. The planted mutants that must fail do so: `split_inverted` (7.1 s) and `merge_ungated` (1.9 s) for `frame_select.sby`, whose cover `split_reached` reaches the mutated split (2.4 s), and `segment_unread` (2.5 s), `last_opened_broken` (34 s) and `last_opened_invalid_box` (833 s, at step 16) for `row_merge.sby`. The correlator, stub-strobe and builder proofs have no planted mutant. Crossings are at least three core cycles apart while `clk_bx` runs at a third of `clk_core`, as it does outside scan, and the row merge's output select gives `cluster_valid` only with `cluster_strobe`.
 
-The project's own scripts (`make measure` on `pair_final_13` and `top_final_21`) find flat setup and hold met in both modes at every corner (setup +0.159 ns, hold +0.017 ns), and hold buffers at 1.50% of the partition's cell area, 3.79% of the top's and 2.12% flat. The scan shift, capture and four-state simulations (`make checks`) pass on both final netlists, and each of their bad cases fails. The hand-off views (`make views`) were last written for the release's layouts.
+The project's own scripts (`make measure` on `pair_final_15` and `top_final_24`) find flat setup and hold met in both modes at every corner (setup +0.148 ns, hold +0.014 ns), and hold buffers at 1.45% of the partition's cell area, 2.17% of the top's and 1.64% flat. The scan shift, capture and four-state simulations (`make checks`) passed on the release's final netlists (`pair_final_13`, `top_final_21`), and each of their bad cases failed; they were not run on `pair_final_15` and `top_final_24`.
 
-The partition's Liberty views now carry the SDC's derates in their setup and hold arcs and start from the SDC driver's transition at every input, and `make measure-views` finds them within 0.018 ns of the partition's own timing at every corner (doc/integration.rst). The top `top_final_21` is built and signed off on these views.
+The partition's Liberty views now carry the SDC's derates in their setup and hold arcs and start from the SDC driver's transition at every input, and `make measure-views` finds them within 0.018 ns of the partition's own timing at every corner (doc/integration.rst). These figures are of `pair_final_13`'s views, on which release 1.1's top was built. On `pair_final_15`'s views, which `top_final_24` is built on, `make measure-views` passes at every corner with the views at most 0.021 ns optimistic (hold, slow corner).
 
 `NUM_LABELS` is 24, the value from 24 to 48 whose first synthesis came nearest 17,000 cells (17,213 at 24, 18,746 at 32). A crossing opens at most four clusters, so a lane never holds more than four live labels, and the table's size changes the cell count but not the result (review finding R26). The split path is reached through the `LABEL_LIMIT` register.
 
 ## Targets and results
 
-Figures of the final layouts come from the sign-off command's runs or from the project's own scripts (`make measure`) on the final databases with the sign-off extraction. The commit is the one whose files made the run. `pair_final_12` and `top_final_18` were built by `make` with the files of 37bcc2b, the top on the views of `pair_final_12`, and the release clone of 046ef9f rebuilt both byte for byte (`release_1_0`). `top_final_19` is `top_final_18` with the antenna stage of 16301e2, which gives diodes to 438 nets into the partitions. `pair_final_13` was built by `make` with the files of 867cf3e, and `top_final_21` with those of bc3af65 on `pair_final_13`'s views.
+Figures of the final layouts come from the sign-off command's runs or from the project's own scripts (`make measure`) on the final databases with the sign-off extraction. The commit is the one whose files made the run. `pair_final_12` and `top_final_18` were built by `make` with the files of 37bcc2b, the top on the views of `pair_final_12`, and the release clone of 046ef9f rebuilt both byte for byte (`release_1_0`). `top_final_19` is `top_final_18` with the antenna stage of 16301e2, which gives diodes to 438 nets into the partitions. `pair_final_13` was built by `make` with the files of 867cf3e, and `top_final_21` with those of bc3af65 on `pair_final_13`'s views. The release clone of ce1b205 rebuilt both file for file (`release_1_1`). `pair_final_15` and `top_final_24` were built by `make` in a working checkout with the files of b1d41c6, the top on `pair_final_15`'s views.
 
 | target | requirement | measured | run | commit |
 | --- | --- | --- | --- | --- |
@@ -60,25 +69,25 @@ Figures of the final layouts come from the sign-off command's runs or from the p
 | frame latency | at most 48 core cycles | 48, every frame | `top_final_21` bench | bc3af65 |
 | partition size | about 17,000 cells (estimate) | 19,766 logic cells, buffers apart | `pair_final_13` | 867cf3e |
 | top size | about 12,000 cells (estimate) | 20,295 logic cells, buffers apart | `top_final_19` | 16301e2 |
-| partition utilization | 52% | 53.25% routed, within the tolerance of 2 points (54.26% in `pair_final_12`) | `pair_final_13` | 867cf3e |
+| partition utilization | 52% | 53.17% routed, within the tolerance of 2 points (54.26% in `pair_final_12`) | `pair_final_15` | b1d41c6 |
 | partition aspect | about 1.6:1, long side north-south | 1.59, core 802.56 x 1285.20 um | `pair_final_13` | 867cf3e |
 | top channels | at most 25 um, plain | 20.16 um, no cells or rows | `top_final_19` | 16301e2 |
-| skew within a domain | 0.6 ns per level, 0.8 ns flat | partition `clk_core` 0.496 ns with SRAM clock pins (slow) | `pair_final_13` | 867cf3e |
-| | | top `clk_core` 0.417 ns, `clk_scan` 0.491 ns (slow); flat `clk_core` 0.570 ns, `clk_scan` 0.802 ns (slow, miss) | `top_final_21` | bc3af65 |
-| insertion delay | 3.0 ns per level, 5.1 ns flat | partition `clk_core` 2.212 ns, `clk_scan` 2.511 ns (slow; plan's share 2.0 ns) | `pair_final_13` | 867cf3e |
-| | | top `clk_core` 2.866 ns, `clk_bx` 2.698 ns, `clk_scan` 2.928 ns, `clk_ring` 2.872 ns; flat `clk_core` 3.025 ns, `clk_scan` 3.253 ns (slow) | `top_final_21` | bc3af65 |
-| trunk to the partitions' clock pins | 1.2 ns, the four pins within 0.05 ns (plan) | latest `clk_core` 0.888 ns, `clk_scan` 0.873 ns, `clk_bx` 0.860 ns (slow); pins within 0.042 ns for `clk_core` and `clk_scan`, 0.070 ns for `clk_bx` (miss) | `top_final_21` | bc3af65 |
-| `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.130 ns; top 0.101 ns, flat 0.220 ns (slow) | `pair_final_13`, `top_final_21` | 867cf3e, bc3af65 |
-| hold buffers | under 8% partition, 10% top and flat | partition 5,790 um2 (1.50%); top 21,448 um2 (3.79%); flat 44,607 um2 (2.12%) | `pair_final_13`, `top_final_21` | 867cf3e, bc3af65 |
-| setup and hold in every mode and corner | no negative slack | partition setup +0.159 ns, hold +0.049 ns | `pair_final_13` | 867cf3e |
-| | | top setup +0.278 ns, hold +0.022 ns | `top_final_21` | bc3af65 |
-| | | flat setup +0.159 ns (func slow), hold +0.017 ns (func fast), one corner a session | `make measure` on `pair_final_13` and `top_final_21` | 867cf3e, bc3af65 |
-| static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_13`, `top_final_21` | 867cf3e, bc3af65 |
-| DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_13`, `top_final_21` | 867cf3e, bc3af65 |
-| electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; the clock script finds 11 of the top's clock-tree pins over 0.22 ns (miss) | `pair_final_13`, `top_final_21` | 867cf3e, bc3af65 |
+| skew within a domain | 0.6 ns per level, 0.8 ns flat | partition `clk_core` 0.493 ns with SRAM clock pins (slow) | `pair_final_15` | b1d41c6 |
+| | | top `clk_core` 0.429 ns, `clk_scan` 0.420 ns (slow); flat `clk_core` 0.572 ns, `clk_scan` 0.631 ns (slow; 0.802 ns at release 1.1) | `top_final_24` | b1d41c6 |
+| insertion delay | 3.0 ns per level, 5.1 ns flat | partition `clk_core` 2.220 ns, `clk_scan` 2.358 ns (slow; plan's share 2.3 ns, re-derived) | `pair_final_15` | b1d41c6 |
+| | | top `clk_core` 2.884 ns, `clk_bx` 2.782 ns, `clk_scan` 2.908 ns, `clk_ring` 2.758 ns; flat `clk_core` 3.013 ns, `clk_scan` 3.127 ns (slow) | `top_final_24` | b1d41c6 |
+| trunk to the partitions' clock pins | 0.9 ns (plan, re-derived), the four pins within 0.05 ns (plan) | latest `clk_core` 0.879 ns, `clk_scan` 0.894 ns, `clk_bx` 0.874 ns (slow); pins within 0.039 ns for `clk_scan` and 0.031 ns for `clk_bx`, 0.051 ns for `clk_core` (miss) | `top_final_24` | b1d41c6 |
+| `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.121 ns; top 0.257 ns, flat 0.260 ns (slow) | `pair_final_15`, `top_final_24` | b1d41c6 |
+| hold buffers | under 8% partition, 10% top and flat | partition 5,581 um2 (1.45%); top 12,180 um2 (2.17%); flat 34,504 um2 (1.64%) | `pair_final_15`, `top_final_24` | b1d41c6 |
+| setup and hold in every mode and corner | no negative slack | partition setup +0.148 ns, hold +0.054 ns | `pair_final_15` | b1d41c6 |
+| | | top setup +0.349 ns, hold +0.014 ns | `top_final_24` | b1d41c6 |
+| | | flat setup +0.148 ns (func slow), hold +0.014 ns (func fast), one corner a session | `make measure` on `pair_final_15` and `top_final_24` | b1d41c6 |
+| static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_15`, `top_final_24` | b1d41c6 |
+| DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_15`, `top_final_24` | b1d41c6 |
+| electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; the clock script finds 5 of the top's clock-tree pins over 0.22 ns, worst 0.270 ns (miss; 11 and 0.613 ns at release 1.1) | `pair_final_15`, `top_final_24` | b1d41c6 |
 | scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists, and each bad case fails | `make checks` on `pair_final_13` and `top_final_21` | 867cf3e, bc3af65 |
 | antennas | the kit's rule, ratio 200 | OpenROAD's and sign-off's checks clean at both levels, sign-off reading the partition's LEF areas; the kit's deck with diodes on each step's layers finds no net into a partition over the ratio and seven other nets at 200.3 to 235 (miss); every partition input that reaches a gate has a diode within 14.1 um of its pin (`make measure-pin-antenna`) | `top_final_21`, `make measure-antenna`; `pair_final_13` | bc3af65, 867cf3e |
-| mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss, `tool:`) and 19 of 20 | `pair_final_13`, `top_final_21` | 867cf3e, bc3af65 |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss, `tool:`) and 19 of 20 | release 1.1, `top_final_24` | ce1b205, b1d41c6 |
 
 ## RTL freeze
 
