@@ -3,7 +3,7 @@ Integration of cse_top and cse_pair
 
 ``cse_top`` is the cluster-and-stub engine of the concentrator as one hard block. It contains four ``cse_pair`` partitions in a column along its west edge and, in a strip along its east edge, the merge, the frame buffers, the formatter and the ring controller. Front-end words enter on the west edge, stub frames leave on the east edge, and the register ring and the scan ports are on the north edge. The partition is itself a hard block, built once and placed four times in R0. The chip team places ``cse_top``, the top's own flow places ``cse_pair``, and flat timing reads the views of both, so both blocks are described here.
 
-The partition is signed off and the top is not. The partition's sign-off of ``pair_final_13`` passes every check (SIGNOFF PASS), with setup slack of 0.159 ns and hold slack of 0.049 ns. The top's sign-off of ``top_final_21``, built on the partition's views of ``pair_final_13``, passes 29 checks. It meets setup by 0.278 ns and hold by 0.022 ns in both modes at every corner, and passes the kit's DRC deck and LVS (with the partition's cell taken from the partition's own passing run), levels, routing, antenna, grid, IR-drop, clock, electrical, crossing, equivalence and gate-level checks. Its mutants stay open, caught 24 of 30 (80%) against a bar of 85%, with six survivors that the sign-off command leaves undecided and the project's proofs find unobservable. The release's layouts, ``pair_final_12`` and ``top_final_18``, are described below where a figure names them. Each figure names the run that made it.
+Release 1.1 (commit ce1b205, ``runs/release_1_1.rst``) hands off ``pair_final_13`` and ``top_final_21``, rebuilt file for file from a clean checkout. The partition is signed off and the top is not. The partition's sign-off of ``pair_final_13`` passes every check (SIGNOFF PASS), with setup slack of 0.159 ns and hold slack of 0.049 ns. The top's sign-off of ``top_final_21``, built on the partition's views of ``pair_final_13``, passes 29 checks. It meets setup by 0.278 ns and hold by 0.022 ns in both modes at every corner, and passes the kit's DRC deck and LVS (with the partition's cell taken from the partition's own passing run), levels, routing, antenna, grid, IR-drop, clock, electrical, crossing, equivalence and gate-level checks. Its mutants stay open, caught 24 of 30 (80%) against a bar of 85%, with six survivors that the sign-off command leaves undecided and the project's proofs find unobservable. The release's layouts, ``pair_final_12`` and ``top_final_18``, are described below where a figure names them. Each figure names the run that made it.
 
 Release 1.0 (commit 046ef9f) hands off ``pair_final_12`` and ``top_final_18``, rebuilt byte for byte from a clean checkout. Its top has six nets into ``u_pair3`` over the kit's antenna ratio of 200, at ratios of 210 to 670, which the sign-off command did not check because the partition's abstract had no gate area. From ``pair_final_13`` on, every partition input that reaches a gate has its own diode beside its pin and the partition's LEF carries every pin's gate and diffusion area, and in ``top_final_21`` the kit's deck finds no net into a partition over the ratio. It still finds seven other nets at 200.3 to 235 (``signoff/pending``), so the chip's own antenna check of the assembled layout must include the partitions' gates.
 
@@ -236,7 +236,7 @@ fast         0.661 to 0.892           0.753 to 0.787           0.762 to 0.993
 
 The ``clk_core`` range includes the SRAM clock pins, which are tapped ahead of the registers. The pin capacitance, from the fast view to the slow one, is 0.073 to 0.091 pF for ``clk_core``, 0.078 to 0.098 pF for ``clk_bx`` and 0.095 to 0.114 pF for ``clk_scan``. With the sign-off extraction, the sign-off of ``pair_final_12`` gives a clock latency of 2.154 ns and a skew of 0.280 ns, and its port registers' mean arrival, from which the partition's budgets count, is 1.914, 1.215 and 0.820 ns for ``clk_core`` and 1.898, 1.189 and 0.800 ns for ``clk_bx`` at the slow, typical and fast corners.
 
-The top's own measurement of ``top_final_21`` (``make measure``, with the sign-off extraction) gives the slow-corner figures below, all within their limits of 3.0 ns and 0.6 ns per level. Insertion delay is the latest late arrival, and skew is taken between arrivals midway between early and late, so the derates cancel. The trunk reaches the partitions' ``clk_core`` pins at 0.804 to 0.846 ns (0.888 ns late), ``clk_scan`` within 0.05 ns likewise, and ``clk_bx`` at 0.749 to 0.819 ns. The top's hand-off views of this layout have not been written yet (``make views``).
+The top's own measurement of ``top_final_21`` (``make measure``, with the sign-off extraction) gives the slow-corner figures below, all within their limits of 3.0 ns and 0.6 ns per level. Insertion delay is the latest late arrival, and skew is taken between arrivals midway between early and late, so the derates cancel. The trunk reaches the partitions' ``clk_core`` pins at 0.804 to 0.846 ns (0.888 ns late), ``clk_scan`` within 0.05 ns likewise, and ``clk_bx`` at 0.749 to 0.819 ns. The release clone of ce1b205 wrote the hand-off views of this layout (``make views``).
 
 ============  =========  =====================  ==========
 clock         mode       insertion delay (ns)   skew (ns)
@@ -247,7 +247,7 @@ clock         mode       insertion delay (ns)   skew (ns)
 ``clk_scan``  ``shift``  2.928                  0.491
 ============  =========  =====================  ==========
 
-Flat timing of ``pair_final_13`` and ``top_final_21`` with both levels' sign-off parasitics gives a ``clk_core`` skew of 0.570 ns and insertion delay of 3.025 ns at the slow corner. Flat ``clk_scan`` skew in ``shift`` is 0.802 ns, over the flat limit of 0.8 ns, between the top's SRAM clock pins and the partitions' ``clk_scan`` sinks, which come about 0.3 ns after their ``clk_core`` sinks.
+Flat timing of ``pair_final_13`` and ``top_final_21`` with both levels' sign-off parasitics gives a ``clk_core`` skew of 0.570 ns and insertion delay of 3.025 ns at the slow corner. Flat ``clk_scan`` skew in ``shift`` is 0.802 ns, over the flat limit of 0.8 ns, between the top's SRAM clock pins and the partitions' ``clk_scan`` sinks, which come about 0.3 ns after their ``clk_core`` sinks. After the release, ``pair_final_15`` and ``top_final_24`` (b1d41c6, a working checkout) give flat ``clk_scan`` skew of 0.631 ns and flat ``clk_core`` skew of 0.572 ns: the partition's ``clk_scan`` port keeps only the first of its three tree buffers, and the partition's ``clk_scan`` sinks now come about 0.14 ns after its ``clk_core`` sinks (insertion 2.358 against 2.220 ns). Those two layouts are not yet a release, and their hand-off views have not been written.
 
 Port budgets
 ------------

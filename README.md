@@ -34,7 +34,7 @@ Open, each with its figure and cause in `signoff/pending`:
 | top mutants | 24 of 30 caught, with six survivors that the command leaves undecided and the project's proofs find unobservable (a `tool:` row) | 26 of 30 |
 | clock transition | 5 of the top's clock-tree pins over the limit, worst 0.270 ns at a leaf buffer's input (11 and 0.613 ns at release 1.1) | 0.22 ns |
 | `clk_core` trunk pins | 0.051 ns apart at the slow corner (`clk_bx` 0.031, `clk_scan` 0.039 ns) | 0.05 ns (plan) |
-| kit's antenna deck | seven nets at 200.3 to 235 at release 1.1 (`top_final_21`), the worst a frame buffer's SRAM clock net; the deck's run on `top_final_24` had not ended when this was written | 200 |
+| kit's antenna deck | markers up to a ratio of 206.8 (`top_final_24`), against seven nets at 200.3 to 235 at release 1.1, whose worst, a frame buffer's SRAM clock net, now has a diode | 200 |
 
 The partition (`pair_final_15`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 30 checks, setup +0.148 ns and hold +0.054 ns. Its cells fill 53.17% of the core less the macros and their halos (53.25% at `pair_final_13`), with the core held at the outline of the RTL freeze.
 
@@ -51,7 +51,7 @@ The top (`top_final_24`, built on `pair_final_15`'s views) passes 29 of the sign
 
 Each task ran alone with yices or ABC's PDR on this machine, on the files of the commit that adds this table. The planted mutants that must fail do so: `split_inverted` (7.1 s) and `merge_ungated` (1.9 s) for `frame_select.sby`, whose cover `split_reached` reaches the mutated split (2.4 s), and `segment_unread` (2.5 s), `last_opened_broken` (34 s) and `last_opened_invalid_box` (833 s, at step 16) for `row_merge.sby`. The correlator, stub-strobe and builder proofs have no planted mutant. Crossings are at least three core cycles apart while `clk_bx` runs at a third of `clk_core`, as it does outside scan, and the row merge's output select gives `cluster_valid` only with `cluster_strobe`.
 
-The project's own scripts (`make measure` on `pair_final_15` and `top_final_24`) find flat setup and hold met in both modes at every corner (setup +0.148 ns, hold +0.014 ns), and hold buffers at 1.45% of the partition's cell area, 2.17% of the top's and 1.64% flat. The scan shift, capture and four-state simulations (`make checks`) passed on the release's final netlists (`pair_final_13`, `top_final_21`), and each of their bad cases failed; they were not run on `pair_final_15` and `top_final_24`.
+The project's own scripts (`make measure` on `pair_final_15` and `top_final_24`) find flat setup and hold met in both modes at every corner (setup +0.148 ns, hold +0.014 ns), and hold buffers at 1.45% of the partition's cell area, 2.17% of the top's and 1.64% flat. The scan shift, capture and four-state simulations (`make checks`) passed on the release's final netlists (`pair_final_13`, `top_final_21`), and each of their bad cases failed; on b1d41c6 they ran on the placed netlists only, where they pass and each bad case fails, and not on the final netlists of `pair_final_15` and `top_final_24`.
 
 The partition's Liberty views now carry the SDC's derates in their setup and hold arcs and start from the SDC driver's transition at every input, and `make measure-views` finds them within 0.018 ns of the partition's own timing at every corner (doc/integration.rst). These figures are of `pair_final_13`'s views, on which release 1.1's top was built. On `pair_final_15`'s views, which `top_final_24` is built on, `make measure-views` passes at every corner with the views at most 0.021 ns optimistic (hold, slow corner).
 
@@ -86,7 +86,7 @@ Figures of the final layouts come from the sign-off command's runs or from the p
 | DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_15`, `top_final_24` | b1d41c6 |
 | electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; the clock script finds 5 of the top's clock-tree pins over 0.22 ns, worst 0.270 ns (miss; 11 and 0.613 ns at release 1.1) | `pair_final_15`, `top_final_24` | b1d41c6 |
 | scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists, and each bad case fails | `make checks` on `pair_final_13` and `top_final_21` | 867cf3e, bc3af65 |
-| antennas | the kit's rule, ratio 200 | OpenROAD's and sign-off's checks clean at both levels, sign-off reading the partition's LEF areas; the kit's deck with diodes on each step's layers finds no net into a partition over the ratio and seven other nets at 200.3 to 235 (miss); every partition input that reaches a gate has a diode within 14.1 um of its pin (`make measure-pin-antenna`) | `top_final_21`, `make measure-antenna`; `pair_final_13` | bc3af65, 867cf3e |
+| antennas | the kit's rule, ratio 200 | OpenROAD's and sign-off's checks clean at both levels, sign-off reading the partition's LEF areas; the kit's deck with diodes on each step's layers finds markers up to a ratio of 206.8 (miss; seven nets at 200.3 to 235 at release 1.1, none of them into a partition; the nets behind `top_final_24`'s markers were not listed one by one); every partition input that reaches a gate has a diode within 14.1 um of its pin (`make measure-pin-antenna`) | `top_final_24`, `make measure-antenna`; `pair_final_15` | b1d41c6 |
 | mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss, `tool:`) and 19 of 20 | release 1.1, `top_final_24` | ce1b205, b1d41c6 |
 
 ## RTL freeze
