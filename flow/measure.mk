@@ -57,13 +57,13 @@ endef
 
 .PHONY: measure measure-bad measure-floorplan measure-clocks measure-clocks-level measure-clocks-flat
 .PHONY: measure-hold measure-flat measure-flat-runs measure-flat-preview
-.PHONY: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad measure-flat-corners-bad
+.PHONY: measure-floorplan-bad measure-clocks-bad measure-trunk-bad measure-hold-bad measure-flat-bad measure-flat-corners-bad
 .PHONY: measure-offgrid measure-offgrid-bad measure-antenna measure-antenna-bad
 
 measure: measure-floorplan measure-clocks measure-hold measure-flat measure-offgrid measure-antenna measure-area \
   measure-pin-antenna
 
-measure-bad: measure-floorplan-bad measure-clocks-bad measure-hold-bad measure-flat-bad measure-flat-corners-bad \
+measure-bad: measure-floorplan-bad measure-clocks-bad measure-trunk-bad measure-hold-bad measure-flat-bad measure-flat-corners-bad \
   measure-offgrid-bad measure-antenna-bad measure-pin-antenna-bad
 
 # utilization, outline aspect and channels
@@ -149,6 +149,17 @@ measure-clocks-bad:
 	  env $(MEASURE_PAIR_ENV) MEASURE_MODE=func MEASURE_DAMAGE=tests/cases/measure_clocks_bad.tcl MEASURE_OUT=$(MEASURE_BAD)/clocks.txt \
 	    $(MEASURE_OPENROAD) scripts/measure/clocks.tcl && \
 	  $(MEASURE_PYTHON) scripts/measure/clocks.py $(MEASURE_BAD)/clocks.rpt $(MEASURE_BAD)/clocks.txt)
+
+# one partition's clock pin behind the other three; other top lines may fail as well, so the bad
+# case passes only on the trunk's line
+measure-trunk-bad:
+	@mkdir -p $(MEASURE_BAD)
+	$(call measure_must_fail,$(MEASURE_BAD)/trunk.log, \
+	  env $(MEASURE_TOP_ENV) MEASURE_MODE=func MEASURE_DAMAGE=tests/cases/measure_trunk_bad.tcl MEASURE_OUT=$(MEASURE_BAD)/trunk.txt \
+	    $(MEASURE_OPENROAD) scripts/measure/clocks.tcl && \
+	  $(MEASURE_PYTHON) scripts/measure/clocks.py $(MEASURE_BAD)/trunk.rpt $(MEASURE_BAD)/trunk.txt)
+	@grep -q "^FAIL func/trunk/clk_core" $(MEASURE_BAD)/trunk.log || \
+	  { echo "FAIL trunk: the bad input failed on another line, see $(MEASURE_BAD)/trunk.log"; exit 1; }
 
 # the partition's own slack may fail as well, so the bad case passes only on the area line
 measure-hold-bad:

@@ -151,6 +151,17 @@ def main():
                 latest = max(late for middle, late, pin in pins)
                 report.note(f"trunk {clock} {corner}: latest arrival at a partition pin {latest:.3f} ns, "
                             f"budget {targets['budget']['trunk_ns']} ns")
+                # the four partitions' pins of one clock, on nominal arrivals as skew is
+                name = f"{mode}/trunk/{clock}/{corner}"
+                if len(pins) != targets["partitions"]:
+                    report.fail(name, f"{len(pins)} partition pins have an arrival, {targets['partitions']} expected")
+                    continue
+                earliest = min(pins)
+                last = max(pins)
+                spread = last[0] - earliest[0]
+                report.judge(name, spread <= targets["trunk_spread_ns"],
+                             f"partition pins within {spread:.3f} ns ({earliest[2]} {earliest[0]:.3f}, "
+                             f"{last[2]} {last[0]:.3f}), at most {targets['trunk_spread_ns']}")
             report.table(["clock", "corner", "partition pin", "arrival", "late"], rows)
 
         # clk_bx against clk_core at the crossing flops
