@@ -370,17 +370,17 @@ Two flow changes after release 1.3 were reviewed by a reviewer who had no part i
    * - C27
      - serious
      - The trunk is kept only where no later stage routes in a session of its own. The eco routes when routed setup or hold is negative, and the antenna stage in its rounds and its port-buffer resize. Such a route rewrites 25 of the 27 trunk nets, and in ``top_grt_29`` the pins spread to 0.205 ns. No stage stops on it.
-     - Remove the cause (C33). Not done. The pin spread in ``make measure`` shows it, and the ``clock_budget`` row stays open.
-     - The eco and the antenna stage on ``top_final_27``'s route with a change that makes them route.
+     - Remove the cause (C33). Not done. ``make measure`` now judges the four partition pins of each clock within 0.05 ns at every corner and mode, so a build whose trunk was taken up fails there (``measure-trunk-bad`` puts three delay cells ahead of one pin and is caught).
+     - The eco and the antenna stage on ``top_final_27``'s route with a change that makes them route. In release 1.4 neither routed.
    * - C28
      - serious
      - ``top_final_27`` had not been signed off or measured, and was built by hand.
-     - Sign-off, the kit's antenna deck and ``make measure`` were run on it (README). It was built by hand at four threads, not by make.
-     - A clean build of the change with make.
+     - Sign-off, the kit's antenna deck and ``make measure`` were run on it (README). Release 1.4, a clean clone's ``make signoff`` at six threads, rebuilt it file for file.
+     - ``runs/release_1_4.rst``.
    * - C29
      - medium
      - ``clk_bx``'s pins are 0.048 ns apart at the slow corner on the flow's extraction, with no margin to the 0.05 ns. The north half is 0.03 to 0.05 ns later than the south, unexplained.
-     - Trace and balance the two halves. Not done.
+     - Traced: where two trunk nets share rows in one column, the router swaps their tracks at its workers' edges, and each swap adds two vias of 20 ohm a cut (``runs/top_grt_31_trunk_columns.rst``). Columns of their own for the shared segments and the branches of each clock brought ``clk_bx`` to 0.033 ns but ``clk_scan`` to 0.038 ns and cost 0.087 ns of setup (``top_grt_31``), so the flow keeps one column. Not balanced.
      - ``make measure`` per clock, corner and mode.
    * - C30
      - medium

@@ -440,7 +440,7 @@ sheet resistance          0.103 ohm/sq      0.103 ohm/sq       ``RESISTANCE RPER
 resistance                0.515 ohm/um      0.258 ohm/um       sheet resistance over width
 ========================  ================  =================  ==================================================
 
-Doubling the width halves the resistance, and doubling the spacing keeps the coupling of the wider wire below that of a default one. The router keeps every clock net that drives no register on Metal4 and Metal5 (``set_routing_layers -clock``), the trunk's and the top's inner tree nets alike, because its clock layer range can't be given to single nets. The leaves take the signal layers. A partition's clock pin counts as a sink, so each branch from its split to the pin is a leaf net, and left to the router the branches ran about 660 um on Metal2 at the default width with jogs of their own. In ``top_final_26`` the branch to ``u_pair2``'s ``clk_bx`` pin jogged some thirty times, at 640 ohm against 340 to 403 ohm for the other three, and ``clk_bx``'s pins came 0.059 ns apart at the slow corner. The branches' guides are therefore drawn after global routing: up from the split buffer to Metal5, east to one gcell column, along it on Metal4 to the pin's row and back on Metal5 and Metal3 to the pin. Half of that column's Metal4 is held back from the global route. The column lies four gcells east of the easternmost split buffer, which in this floorplan falls between the columns whose tracks the grid's vias take; in such a column the router left the guides for Metal2 (``top_grt_28``), and the script does not check for one (review finding C30). With this the branches run 652 to 675 um on Metal4 and the pins came 0.038, 0.048 and 0.022 ns apart for ``clk_core``, ``clk_bx`` and ``clk_scan`` at the slow corner (``top_final_27``, ``runs/top_grt_28_branches.rst``). The north half still arrives 0.03 to 0.05 ns after the south for ``clk_core`` and ``clk_bx``. A buffer beside each pin also took the branches to Metal4 and Metal5, but as a fifth ``sg13g2_buf_16`` it put the pins about 0.165 ns later (``top_grt_26``).
+Doubling the width halves the resistance, and doubling the spacing keeps the coupling of the wider wire below that of a default one. The router keeps every clock net that drives no register on Metal4 and Metal5 (``set_routing_layers -clock``), the trunk's and the top's inner tree nets alike, because its clock layer range can't be given to single nets. The leaves take the signal layers. A partition's clock pin counts as a sink, so each branch from its split to the pin is a leaf net, and left to the router the branches ran about 660 um on Metal2 at the default width with jogs of their own. In ``top_final_26`` the branch to ``u_pair2``'s ``clk_bx`` pin jogged some thirty times, at 640 ohm against 340 to 403 ohm for the other three, and ``clk_bx``'s pins came 0.059 ns apart at the slow corner. The branches' guides are therefore drawn after global routing: up from the split buffer to Metal5, east to one gcell column, along it on Metal4 to the pin's row and back on Metal5 and Metal3 to the pin. Half of that column's Metal4 is held back from the global route. The column lies four gcells east of the easternmost split buffer, which in this floorplan falls between the columns whose tracks the grid's vias take; in such a column the router left the guides for Metal2 (``top_grt_28``), and the script does not check for one (review finding C30). With this the branches run 652 to 675 um on Metal4 and the pins came 0.038, 0.048 and 0.022 ns apart for ``clk_core``, ``clk_bx`` and ``clk_scan`` at the slow corner (``top_final_27``, ``runs/top_grt_28_branches.rst``). The north half still arrives 0.03 to 0.05 ns after the south for ``clk_core`` and ``clk_bx``. Where two trunk nets share rows in one column, the detailed router swaps their tracks at its workers' edges, about every 50 um, and each swap adds two vias of 20 ohm a cut. Columns of their own for each clock's shared segments and branches took those swaps out of the branches but moved the spread to the splits and cost setup (``top_grt_31``, ``runs/top_grt_31_trunk_columns.rst``), so the flow keeps the one column. The clock script judges the four pins of each clock within 0.05 ns at every corner and mode. A buffer beside each pin also took the branches to Metal4 and Metal5, but as a fifth ``sg13g2_buf_16`` it put the pins about 0.165 ns later (``top_grt_26``).
 
 A detailed route in a session of its own, on the routed top, finds 18 places where the first route's session left neighbours nearer to the trunk than its rule allows, and routes the trunk nets again to clear them. After the antenna stage's rounds did so in ``top_grt_29``, the pins spread to 0.205 ns (``runs/top_antenna_27.rst``). The stages after the route stage therefore keep the router out where they can, and the pin spread in ``make measure`` shows whether one did not.
 
@@ -470,6 +470,8 @@ Insertion-delay budget
 The trunk and the partition's own tree add up at the partition's registers, while the top's own registers must stay within the 3.0 ns limit per level. All ``clk_core`` sinks of the hierarchy must then fall within one 0.8 ns window. With 1.3 ns of trunk and 2.5 ns inside the partition, the partition's sinks reach 3.8 ns while the top's stop at 3.0 ns, so the difference alone takes the whole 0.8 ns, and with 0.6 ns of skew per level (partition 3.2 to 3.8 ns, top 2.4 to 3.0 ns) the flat skew is 1.4 ns. The budget is therefore set so that trunk plus partition latency is at most 3.2 ns.
 
 The first budget gave the trunk 1.2 ns and the partition 1.4 to 2.0 ns. The balanced trunk reaches the partitions' pins at 0.80 to 0.89 ns (late arrivals, ``top_final_21``), so the split is re-derived from what is built: the trunk keeps 0.9 ns, and the partition's share becomes 1.5 to 2.3 ns, which its tree meets at 1.75 to 2.21 ns (``pair_final_13``). The flat window is unchanged.
+
+In release 1.4 the trunk's latest pin comes at 0.912 ns (``clk_core``, late arrival) and the partition's ``clk_scan`` tree reaches 2.359 ns, over their shares by 0.012 and 0.059 ns. The flat sinks, which the split is there to hold, stop at 3.047 ns for ``clk_core`` and 3.140 ns for ``clk_scan`` (``make measure``, slow), inside the 3.2 ns window. The shares are reported beside the measured figures and are not judged.
 
 =====================================  ============  ======================================  ==========================================
 item                                   budget (ns)   arithmetic                              built, slow corner (ns)

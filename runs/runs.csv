@@ -130,3 +130,7 @@ top_grt_29,cse_top,final,clk_core,0.185,0.0,0.015,0,0,,,"the branches in gcell c
 top_final_27,cse_top,final (sign-off),clk_core,0.334,0.0,0.015,0,0,563110,,"top_grt_29's global route with the diodes near the ratio put in at the route stage in the first route's session (179 diodes on 164 nets), stages run by hand at four threads: no antenna round in the antenna stage; pins 0.038 / 0.048 / 0.022 ns apart (slow, flow's extraction); SIGNOFF FAIL on the record of figures alone (2,522 excepted endpoints against 2,530), mutants open, 29 checks pass (routing, DRC, LVS, antenna among them); record renewed with --only exceptions,record --record; make measure passes every figure: the kit's antenna deck finds no marker, partition pins within 0.047 ns (clk_bx), 0.039 ns (clk_core) and 0.024 ns (clk_scan) at every corner, latest pin 0.912 ns (clk_core, slow), top clk_core 0.402 / 2.869 ns, clk_scan 0.402 / 2.895 ns, flat clk_core 0.571 ns, clk_scan 0.635 ns, flat setup +0.162 / hold +0.015 ns, hold buffers 2.21% top and 1.65% flat, no clock-tree pin over 0.22 ns (worst 0.211 ns)"
 release_1_3_pair,cse_pair,final (sign-off and release),clk_core,0.162,0.0,0.054,n/a,0,384477,53.21,"make signoff from a fresh clone of 9a80fbb, the release commit: final database and GDS identical to pair_final_16; SIGNOFF PASS with 30 checks and the record of figures; signoff run --release SIGNOFF PASS"
 release_1_3_top,cse_top,final (sign-off and release),clk_core,0.452,0.0,0.011,0,0,563266,,"the same clone: final database and GDS identical to top_final_26; SIGNOFF OPEN, 30 checks pass with the record, mutants 24 of 30 open with the same six survivors, which the command again leaves undecided; signoff run --release SIGNOFF FAIL on the mutants; make signoff: the measurements fail on the kit's antenna deck at two top nets (200.27, 200.32) and pass every other figure (no clock-tree pin over 0.22 ns, worst 0.194 ns; trunk pins up to 0.059 ns apart, printed and not judged); make views built the hand-off folders"
+top_grt_30,cse_top,detailed route,clk_core,0.338,0.0,0.009,0,0,,,"top_final_27's balance database with every north-south trunk net drawn on Metal4, one gcell column for each clock (121 to 123), half of each column's Metal4 held back, by hand at four threads (runs/top_grt_31_trunk_columns.rst): clk_core's north_2 and its branch to u_pair2 shared column 121 and north_2 swapped tracks about every 50 um (63 vias); pins 0.143 / 0.029 / 0.025 ns apart (slow, flow's extraction); not in the flow"
+top_grt_31,cse_top,detailed route,clk_core,0.247,0.0,0.013,0,0,,,"the same with two columns for each clock, shared segments and branches apart (121 to 127, 124 passed for the grid's vias), runs/top_grt_31_trunk_columns.patch: every clk_bx and clk_scan branch with 8 vias and no Metal2; pins 0.042 / 0.033 / 0.038 ns apart (slow), latest pin 0.852 ns; setup 0.087 ns below top_final_27, not traced; not in the flow"
+release_1_4_pair,cse_pair,final (sign-off and release),clk_core,0.162,0.0,0.054,n/a,0,384477,53.21,"make signoff from a fresh clone of abb5eed, the release commit: final database and GDS identical to pair_final_16; SIGNOFF PASS with 30 checks and the record of figures; signoff run --release SIGNOFF PASS"
+release_1_4_top,cse_top,final (sign-off and release),clk_core,0.334,0.0,0.015,0,0,563108,,"the same clone, at the flow's six threads: final database, GDS and netlist identical to top_final_27 (built by hand at four); SIGNOFF OPEN, 30 checks pass with the record, mutants 24 of 30 open with the same six survivors, undecided; signoff run --release SIGNOFF FAIL on the mutants; make signoff 4 passed, 1 failed (the top's sign-off step); make measure passes every figure: the kit's antenna deck finds no marker on the top, no clock-tree pin over 0.22 ns (worst 0.211 ns), flat setup +0.162 / hold +0.015 ns, hold buffers 2.21% top and 1.65% flat; trunk pins within 0.048 ns (clk_bx, slow) under the judgment of 8b7a2ed run on the release's figures; make views built the hand-off folders"
