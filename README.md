@@ -4,38 +4,51 @@ Vaal-CSE is the cluster-and-stub engine of the pixel-strip module concentrator, 
 
 <img src="runs/cse_top_final.png" alt="cse_top routed" height="480">
 
-The routed top of release 1.3 (`top_final_26`, supply straps hidden): the four partitions stand in a column on the west with 20 um channels between them, the two frame-buffer SRAMs at the north-east, and the top's own logic in the strip east of the column. The routed partition is in `runs/cse_pair_final.png` (`pair_final_16`).
+The routed top of release 1.4 (`top_final_27`, supply straps hidden): the four partitions stand in a column on the west with 20 um channels between them, the two frame-buffer SRAMs at the north-east, and the top's own logic in the strip east of the column. The routed partition is in `runs/cse_pair_final.png` (`pair_final_16`).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 9a80fbb, and the block is not signed off (`runs/release_1_3.rst`). From a fresh clone of that commit, `make signoff` ran once end to end and rebuilt both levels as `pair_final_16` and `top_final_26`, file for file, GDS included. The partition gives SIGNOFF PASS with 30 checks, and SIGNOFF PASS again under `signoff run --release`. The top gives SIGNOFF OPEN: 30 checks pass, its record of figures among them, and its mutant check (24 of 30 caught against 26, the same six survivors, which the command still leaves undecided) is its only open item, so `--release` gives SIGNOFF FAIL. `make signoff` ran from 00:37 to 05:27 and ended with 3 steps passed and 2 failed: the top's sign-off step fails on that open item, and the project's measurements fail on the kit's antenna deck at two top nets (200.27 and 200.32). The scan and four-state simulations passed on the final netlists of both levels. No clock-tree pin is over 0.22 ns. The trunk's four partition pins arrive up to 0.059 ns apart (`clk_bx`, slow) against the plan's 0.05 ns, which the clock script prints and does not judge. The hand-off views of the release were built by `make views` in the same clone.
+Release 1.4 is commit abb5eed (`runs/release_1_4.rst`). The block is not signed off, because the top's mutant check is open. That row is a `tool:` row: the command decides none of the six survivors, and the project's proofs find each of them unobservable. Everything else passes.
 
-Releases 1.2 (082db8d), 1.1 (ce1b205) and 1.0 (046ef9f) are recorded in `runs/release_1_2.rst`, `runs/release_1_1.rst` and `runs/release_1_0.rst`.
+From a fresh clone of that commit, `make signoff` ran once end to end, from 06:09 to 10:57 on 2026-12-27, and rebuilt both levels as `pair_final_16` and `top_final_27`, file for file. It ended with 4 steps passed and 1 failed, the top's sign-off step on that open row.
 
-Since the release, the top has been built again as `top_final_27`, with its stages from global route to GDS run by hand at four threads in a copy of the release's working build, on `pair_final_16`'s views:
+- The partition gives SIGNOFF PASS with 30 checks, and SIGNOFF PASS again under `signoff run --release`.
+- The top gives SIGNOFF OPEN. 30 checks pass, its record of figures among them, and the mutant check (24 of 30 caught against 26) is its only open item, so `--release` gives SIGNOFF FAIL.
+- Every figure of the project's measurements passes, the kit's antenna deck on the whole top included, and every bad input is caught. The trunk's four partition pins arrive within 0.048 ns of each other (`clk_bx`, slow) against 0.05 ns.
+- The scan and four-state simulations passed on the final netlists of both levels.
+- `make views` built the hand-off views of the release in the same clone.
 
-- After global routing, each of the trunk's twelve branches (split buffer to partition clock pin) gets route guides up to Metal5, along one gcell column on Metal4 and back to its pin, and half of that column's Metal4 is held back from the global route. Left to the router, the branches ran about 660 um on Metal2 at the default width, since a partition's clock pin makes them leaf nets, and one of them jogged some thirty times at 640 ohm against about 340 ohm for the others (`runs/top_grt_28_branches.rst`). In `top_final_27` the branches run 652 to 675 um on Metal4, and `make measure` finds the four pins within 0.047 ns (`clk_bx`), 0.039 ns (`clk_core`) and 0.024 ns (`clk_scan`) at every corner. The latest pin comes at 0.912 ns (`clk_core`, slow) against the trunk's 0.9 ns in the plan's insertion split. Every figure of `make measure` passes on this build (flat setup +0.162 ns, hold +0.015 ns, the worst clock-tree pin at 0.211 ns).
-- The top's diodes beside gate pins near the antenna ratio (3% on standard cells, 15% on SRAM pins) go in at the route stage, in the first route's session: 179 diodes on 164 nets. The kit's deck then passes the whole top. A route in a session of its own takes the trunk up again for spacings of its rule that the first route left, and in `top_grt_29` the antenna stage's rounds spread the pins to 0.205 ns that way (`runs/top_antenna_27.rst`). The partition's antenna stage, with the same procedures, gives `pair_final_16`'s database file again.
-- Sign-off of `top_final_27`: SIGNOFF FAIL on the record of figures alone (2,522 excepted endpoints against 2,530), with the mutants open and the other 29 checks passing, routing, DRC, LVS and antenna among them; setup +0.334 ns, hold +0.015 ns. The record was renewed with `--only exceptions,record --record`.
-- A reviewer who had no part in the change reviewed it (findings C27 to C39 in `doc/design_review.rst`). Two findings are serious: the trunk stays as routed only while no later stage routes in a session of its own, and nothing stops a build that does (C27); and `top_final_27` was built by hand, not by `make` (C28).
+Two flow changes since release 1.3 are in this release, both first built by hand as `top_final_27`:
+
+- After global routing, each of the trunk's twelve branches (split buffer to partition clock pin) gets route guides up to Metal5, along one gcell column on Metal4 and back to its pin. Half of that column's Metal4 is held back from the global route. Left to the router, the branches ran about 660 um on Metal2 at the default width, because a partition's clock pin makes them leaf nets. One of them jogged some thirty times, at 640 ohm against about 340 ohm for the others (`runs/top_grt_28_branches.rst`). The branches now run 652 to 675 um on Metal4.
+- The top's diodes beside gate pins near the antenna ratio (3% on standard cells, 15% on SRAM pins) go in at the route stage, in the first route's session (179 diodes on 164 nets). A route in a session of its own takes the trunk up again, because of spacings of its rule that the first route left. In `top_grt_29` the antenna stage's rounds spread the pins to 0.205 ns that way (`runs/top_antenna_27.rst`). The partition's antenna stage, with the same procedures, gives `pair_final_16`'s database file again.
+
+Both changes were reviewed by a reviewer who had no part in them (findings C27 to C39 in `doc/design_review.rst`). The serious finding C27 stands: the trunk stays as routed only while no later stage routes in a session of its own. In this release neither the eco nor the antenna stage routed.
+
+Releases 1.3 (9a80fbb), 1.2 (082db8d), 1.1 (ce1b205) and 1.0 (046ef9f) are recorded in `runs/release_1_3.rst` to `runs/release_1_0.rst`.
+
+Since the release:
+
+- `make measure` judges the four partition pins of each clock within 0.05 ns at every corner and mode. Before, the clock script printed them and judged nothing. On release 1.4's layout every clock passes, the closest being `clk_bx` at 0.048 ns (slow). On release 1.3's figures `clk_bx` would fail at 0.057 ns (slow) and 0.051 ns (typical). Its bad case, three delay cells ahead of `u_pair0`'s `clk_core` pin, is caught.
+- Two route trials drew every north-south trunk net in a column of its clock (`top_grt_30`, `top_grt_31`, `runs/top_grt_31_trunk_columns.rst`). They show why the north half of `clk_core` and `clk_bx` comes 0.03 to 0.05 ns late. Where two trunk nets share rows in one column, the router swaps their tracks about every 50 um, and each swap adds two vias of 20 ohm a cut. With two columns for each clock, the worst spread fell to 0.042 ns, but `clk_scan` spread to 0.038 ns and setup fell by 0.087 ns, so the flow was not changed.
 
 ## Status
 
-The figures here are of release 1.3 (`pair_final_16` and `top_final_26`) unless a row names another run.
+The figures here are of release 1.4 (`pair_final_16` and `top_final_27`) unless a row names another run.
 
-Closed: the partition's sign-off; every sign-off check of the top but its mutants; the top's clock skew, insertion delay and clock transition in every clock, mode and corner (no clock-tree pin over 0.22 ns, the worst 0.194 ns); flat skew in every domain, mode and corner (`clk_core` 0.554 ns, `clk_scan` 0.651 ns, slow); flat setup and hold in both modes at every corner (setup +0.162 ns, hold +0.011 ns); the hold-buffer budget at each level and flat; `clk_bx` against `clk_core` at the crossing flops (top 0.185 ns, flat 0.188 ns, slow); partition utilization; the partition's insertion delay within the plan's re-derived share; the partition's views against its own timing; scan shift, capture and four-state; the kit's antenna deck inside the partition.
+Closed: the partition's sign-off; every sign-off check of the top but its mutants; the top's clock skew, insertion delay and clock transition in every clock, mode and corner (no clock-tree pin over 0.22 ns, the worst 0.211 ns); the trunk's four partition pins within 0.05 ns for every clock at every corner; flat skew in every domain, mode and corner (`clk_core` 0.571 ns, `clk_scan` 0.635 ns, slow); flat setup and hold in both modes at every corner (setup +0.162 ns, hold +0.015 ns); the hold-buffer budget at each level and flat; `clk_bx` against `clk_core` at the crossing flops (top 0.122 ns, flat 0.135 ns, slow); partition utilization; the partition's views against its own timing; scan shift, capture and four-state; the kit's antenna deck on both levels.
 
-Open, each with its figure and cause in `signoff/pending`:
+Open, with its figure and cause in `signoff/pending`:
 
 | item | figure | limit |
 | --- | --- | --- |
 | top mutants | 24 of 30 caught, with six survivors that the command leaves undecided and the project's proofs find unobservable (a `tool:` row) | 26 of 30 |
-| trunk pins | `clk_bx` 0.059 ns apart at the slow corner and 0.052 ns at the typical one; within 0.047 ns at every corner in `top_final_27`, built by hand | 0.05 ns (plan) |
-| kit's antenna deck | two top nets at 200.27 and 200.32, none inside the partition; none in `top_final_27` | 200 |
+
+Weaknesses that meet their limits: `clk_bx`'s trunk pins have 0.002 ns to spare at the slow corner (review finding C29). The trunk's latest pin (0.912 ns, `clk_core`) and the partition's `clk_scan` tree (2.359 ns) are over their shares of the plan's insertion split (0.9 ns and 2.3 ns), while the flat sinks that the split protects stop at 3.047 ns and 3.140 ns, inside the 3.2 ns window (doc/plan.rst). Top hold at the fast corner is +0.015 ns. A later route of the top in a session of its own would take the trunk up again (C27), which `make measure` would now show.
 
 The partition (`pair_final_16`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 30 checks, setup +0.162 ns and hold +0.054 ns. Its cells fill 53.20% of the core less the macros and their halos (53.17% at `pair_final_15`), with the core held at the outline of the RTL freeze.
 
-The top (`top_final_26`, built on `pair_final_16`'s views) passes 30 of the sign-off's checks in the release run: setup +0.452 ns and hold +0.011 ns in both modes at every corner, the electrical limits with the clock transition held to 0.22 ns at every clock pin, the kit's DRC deck and LVS with the partition's cell taken from the partition's own passing run, levels and antennas as the sign-off reads them through the partition's LEF, and the record of figures, which had been renewed on this build. Its mutant check is open at 24 of 30 against 26; the command decides none of the six survivors, and each has a passing project proof:
+The top (`top_final_27`, built on `pair_final_16`'s views) passes 30 of the sign-off's checks in the release run: setup +0.334 ns and hold +0.015 ns in both modes at every corner, the electrical limits with the clock transition held to 0.22 ns at every clock pin, the kit's DRC deck and LVS with the partition's cell taken from the partition's own passing run, levels and antennas as the sign-off reads them through the partition's LEF, and the record of figures, which had been renewed on this build. Its mutant check is open at 24 of 30 against 26. The command decides none of the six survivors, and each has a passing project proof:
 
 | survivor | mutant | proof tasks | assumed | result |
 | --- | --- | --- | --- | --- |
@@ -48,7 +61,7 @@ The top (`top_final_26`, built on `pair_final_16`'s views) passes 30 of the sign
 
 Each task ran alone with yices or ABC's PDR on this machine, on the files of the commit that adds this table. The planted mutants that must fail do so: `split_inverted` (7.1 s) and `merge_ungated` (1.9 s) for `frame_select.sby`, whose cover `split_reached` reaches the mutated split (2.4 s), and `segment_unread` (2.5 s), `last_opened_broken` (34 s) and `last_opened_invalid_box` (833 s, at step 16) for `row_merge.sby`. The correlator, stub-strobe and builder proofs have no planted mutant. Crossings are at least three core cycles apart while `clk_bx` runs at a third of `clk_core`, as it does outside scan, and the row merge's output select gives `cluster_valid` only with `cluster_strobe`.
 
-The project's own scripts (`make measure` in the release clone, on `pair_final_16` and `top_final_26`) find flat setup and hold met in both modes at every corner (setup +0.162 ns, hold +0.011 ns), and hold buffers at 1.45% of the partition's cell area, 2.23% of the top's and 1.66% flat. The scan shift, capture and four-state simulations (`make checks`) passed on the release's final netlists, and each of their bad cases failed.
+The project's own scripts (`make measure` in the release clone, on `pair_final_16` and `top_final_27`) find flat setup and hold met in both modes at every corner (setup +0.162 ns, hold +0.015 ns), and hold buffers at 1.45% of the partition's cell area, 2.21% of the top's and 1.65% flat. The scan shift, capture and four-state simulations (`make checks`) passed on the release's final netlists, and each of their bad cases failed.
 
 The partition's Liberty views now carry the SDC's derates in their setup and hold arcs and start from the SDC driver's transition at every input, and `make measure-views` finds them within 0.018 ns of the partition's own timing at every corner (doc/integration.rst). These figures are of `pair_final_13`'s views, on which release 1.1's top was built. On `pair_final_15`'s views, which `top_final_24` is built on, `make measure-views` passes at every corner with the views at most 0.021 ns optimistic (hold, slow corner).
 
@@ -56,7 +69,7 @@ The partition's Liberty views now carry the SDC's derates in their setup and hol
 
 ## Targets and results
 
-Figures of the final layouts come from the sign-off command's runs or from the project's own scripts (`make measure`) on the final databases with the sign-off extraction. The commit is the one whose files made the run. `pair_final_12` and `top_final_18` were built by `make` with the files of 37bcc2b, the top on the views of `pair_final_12`, and the release clone of 046ef9f rebuilt both byte for byte (`release_1_0`). `top_final_19` is `top_final_18` with the antenna stage of 16301e2, which gives diodes to 438 nets into the partitions. `pair_final_13` was built by `make` with the files of 867cf3e, and `top_final_21` with those of bc3af65 on `pair_final_13`'s views. The release clone of ce1b205 rebuilt both file for file (`release_1_1`). `pair_final_15` and `top_final_24` were built by `make` in a working checkout with the files of b1d41c6, the top on `pair_final_15`'s views, and the release clone of 082db8d rebuilt both file for file (`release_1_2`). `pair_final_16` and `top_final_26` were built in a fresh clone of af76725 with the top's antenna stage of 553cceb, and the release clone of 9a80fbb rebuilt both file for file (`release_1_3`). Rows that name release 1.3's runs give its figures, and the others those of the run that they name.
+Figures of the final layouts come from the sign-off command's runs or from the project's own scripts (`make measure`) on the final databases with the sign-off extraction. The commit is the one whose files made the run. `pair_final_12` and `top_final_18` were built by `make` with the files of 37bcc2b, the top on the views of `pair_final_12`, and the release clone of 046ef9f rebuilt both byte for byte (`release_1_0`). `top_final_19` is `top_final_18` with the antenna stage of 16301e2, which gives diodes to 438 nets into the partitions. `pair_final_13` was built by `make` with the files of 867cf3e, and `top_final_21` with those of bc3af65 on `pair_final_13`'s views. The release clone of ce1b205 rebuilt both file for file (`release_1_1`). `pair_final_15` and `top_final_24` were built by `make` in a working checkout with the files of b1d41c6, the top on `pair_final_15`'s views, and the release clone of 082db8d rebuilt both file for file (`release_1_2`). `pair_final_16` and `top_final_26` were built in a fresh clone of af76725 with the top's antenna stage of 553cceb, and the release clone of 9a80fbb rebuilt both file for file (`release_1_3`). `top_final_27` was built by hand at four threads on `pair_final_16`'s views, from `top_grt_29`'s global route with the scripts of 40bcfed, and the release clone of abb5eed rebuilt both levels as `pair_final_16` and `top_final_27` file for file at the flow's six threads (`release_1_4`). Rows that name release 1.4's runs give its figures, and the others those of the run that they name.
 
 | target | requirement | measured | run | commit |
 | --- | --- | --- | --- | --- |
@@ -70,21 +83,21 @@ Figures of the final layouts come from the sign-off command's runs or from the p
 | partition aspect | about 1.6:1, long side north-south | 1.59, core 802.56 x 1285.20 um | `pair_final_13` | 867cf3e |
 | top channels | at most 25 um, plain | 20.16 um, no cells or rows | `top_final_19` | 16301e2 |
 | skew within a domain | 0.6 ns per level, 0.8 ns flat | partition `clk_core` 0.493 ns with SRAM clock pins (slow) | `pair_final_15` | b1d41c6 |
-| | | top `clk_core` 0.423 ns, `clk_scan` 0.423 ns (slow); flat `clk_core` 0.554 ns, `clk_scan` 0.651 ns (slow; 0.802 ns at release 1.1) | `top_final_26` (`release_1_3`) | 9a80fbb |
+| | | top `clk_core` 0.402 ns, `clk_scan` 0.402 ns (slow); flat `clk_core` 0.571 ns, `clk_scan` 0.635 ns (slow; 0.802 ns at release 1.1) | `top_final_27` (`release_1_4`) | abb5eed |
 | insertion delay | 3.0 ns per level, 5.1 ns flat | partition `clk_core` 2.220 ns, `clk_scan` 2.358 ns (slow; plan's share 2.3 ns, re-derived) | `pair_final_15` | b1d41c6 |
-| | | top `clk_core` 2.877 ns, `clk_bx` 2.727 ns, `clk_scan` 2.903 ns, `clk_ring` 2.720 ns; flat `clk_core` 3.008 ns, `clk_scan` 3.143 ns (slow) | `top_final_26` (`release_1_3`) | 9a80fbb |
-| trunk to the partitions' clock pins | 0.9 ns (plan, re-derived), the four pins within 0.05 ns (plan) | latest `clk_core` 0.869 ns, `clk_bx` 0.890 ns, `clk_scan` 0.902 ns (slow); pins within 0.035 ns for `clk_core`, 0.041 ns for `clk_scan` and 0.059 ns for `clk_bx` (miss) | `top_final_26` (`release_1_3`) | 9a80fbb |
-| `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.121 ns (`pair_final_15`); top 0.185 ns, flat 0.188 ns (slow) | `top_final_26` (`release_1_3`) | 9a80fbb |
-| hold buffers | under 8% partition, 10% top and flat | partition 5,581 um2 (1.45%); top 2.23%; flat 1.66% | `pair_final_16`, `top_final_26` (`release_1_3`) | 9a80fbb |
+| | | top `clk_core` 2.869 ns, `clk_bx` 2.729 ns, `clk_scan` 2.895 ns, `clk_ring` 2.712 ns; flat `clk_core` 3.047 ns, `clk_scan` 3.140 ns (slow) | `top_final_27` (`release_1_4`) | abb5eed |
+| trunk to the partitions' clock pins | 0.9 ns (plan, re-derived), the four pins within 0.05 ns | latest `clk_core` 0.912 ns, `clk_bx` 0.901 ns, `clk_scan` 0.891 ns (slow, late arrivals, over the plan's share); pins within 0.039 ns for `clk_core`, 0.048 ns for `clk_bx` and 0.022 ns for `clk_scan` (slow), the widest at each corner 0.048, 0.042 and 0.035 ns | `top_final_27` (`release_1_4`) | abb5eed |
+| `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.120 ns; top 0.122 ns, flat 0.135 ns (slow) | `pair_final_16`, `top_final_27` (`release_1_4`) | abb5eed |
+| hold buffers | under 8% partition, 10% top and flat | partition 5,581 um2 (1.45%); top 12,431 um2 (2.21%); flat 1.65% | `pair_final_16`, `top_final_27` (`release_1_4`) | abb5eed |
 | setup and hold in every mode and corner | no negative slack | partition setup +0.148 ns, hold +0.054 ns | `pair_final_15` | b1d41c6 |
-| | | top setup +0.452 ns, hold +0.011 ns | `top_final_26` (`release_1_3`) | 9a80fbb |
-| | | flat setup +0.162 ns (func slow), hold +0.011 ns (func fast), one corner a session | `make measure` on `pair_final_16` and `top_final_26` (`release_1_3`) | 9a80fbb |
+| | | top setup +0.334 ns, hold +0.015 ns | `top_final_27` (`release_1_4`) | abb5eed |
+| | | flat setup +0.162 ns (func slow), hold +0.015 ns (func fast), one corner a session | `make measure` on `pair_final_16` and `top_final_27` (`release_1_4`) | abb5eed |
 | static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_15`, `top_final_24` | b1d41c6 |
 | DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_15`, `top_final_24` | b1d41c6 |
-| electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; no clock-tree pin of the top over 0.22 ns, the worst 0.194 ns (5 pins, worst 0.270 ns, at release 1.2) | `pair_final_16`, `top_final_26` (`release_1_3`) | 9a80fbb |
+| electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; no clock-tree pin of the top over 0.22 ns, the worst 0.211 ns at `u_pair0/clk_scan` (5 pins, worst 0.270 ns, at release 1.2) | `pair_final_16`, `top_final_27` (`release_1_4`) | abb5eed |
 | scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists, and each bad case fails | `make checks` in `release_1_2` | 082db8d |
 | antennas | the kit's rule, ratio 200 | OpenROAD's and sign-off's checks clean at both levels, sign-off reading the partition's LEF areas; the kit's deck with diodes on each step's layers finds two top nets over the ratio, 200.27 and 200.32 (miss), and none inside the partition (six nets at 200.1 to 206.8 at release 1.2); every partition input that reaches a gate has a diode within 14.1 um of its pin (`make measure-pin-antenna`) | `top_final_26` (`release_1_3`), `make measure-antenna`; `pair_final_16` | 9a80fbb |
-| mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss, `tool:`) and 19 of 20 | release 1.3 | 9a80fbb |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss, `tool:`) and 19 of 20 | release 1.4 | abb5eed |
 
 ## RTL freeze
 
@@ -115,9 +128,9 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's flow through placement with its floorplan and constraint checks (and the same check on a damaged placement, which must fail), and `signoff run --early` on the placed partition and the synthesized top.
 
-`make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run` on each level, the project's measurements and their bad cases, and the scan and four-state simulations on the final netlists, and fails unless everything passes with SIGNOFF PASS at both levels. It ran end to end once, from a fresh clone of the release commit 046ef9f, in 2 h 32 min on this machine (`runs/release_1_0.rst`). It failed on the top's mutant check and on the listed misses of the measurements, as `signoff/pending` expects. The flow repeats exactly at the pinned thread counts, so that run rebuilt the recorded layouts byte for byte. Since then `make measure` also runs the kit's antenna deck on the top's GDS (about 15 minutes), and its bad case runs it once more with every diode drawn empty.
+`make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run` on each level, the project's measurements and their bad cases, and the scan and four-state simulations on the final netlists, and fails unless everything passes with SIGNOFF PASS at both levels. For release 1.4 it ran end to end from a fresh clone of abb5eed in 4 h 48 min on this machine, with a route trial sharing the cores (`runs/release_1_4.rst`), and failed only on the top's mutant check, as `signoff/pending` expects. The flow repeats exactly at the pinned thread counts, so that run rebuilt the recorded layouts byte for byte. `make measure` runs the kit's antenna deck on the top's GDS (about 15 minutes), and its bad case runs it once more with every diode drawn empty.
 
-Other targets: `make pair-place` and `make top-place` (through detailed placement), `make pair-probe` (a short global route of the placed partition), `make pair-final-views` and `make top-final` (to GDS), `make pair-final-picture`, `make top-final-picture`, `make checks` (scan shift, scan capture and four-state simulations), `make measure` (utilization, skew, insertion delay, hold-buffer area by class, flat timing, the off-grid pin shapes of the top's GDS and its antenna ratios on the final layouts, the partition's cell area by class and its LEF's antenna areas), `make measure-pair` (the partition's own part of these), `make measure-views` (the partition's Liberty views against its own timing), and `make views` (`handoff-pair` and `handoff-top`: GDS, LEF, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF per corner and SDC per mode, in build/handoff/ per level; see doc/integration.rst).
+Other targets: `make pair-place` and `make top-place` (through detailed placement), `make pair-probe` (a short global route of the placed partition), `make pair-final-views` and `make top-final` (to GDS), `make pair-final-picture`, `make top-final-picture`, `make checks` (scan shift, scan capture and four-state simulations), `make measure` (utilization, skew, insertion delay, the trunk's partition pins, hold-buffer area by class, flat timing, the off-grid pin shapes of the top's GDS and its antenna ratios on the final layouts, the partition's cell area by class and its LEF's antenna areas), `make measure-pair` (the partition's own part of these), `make measure-views` (the partition's Liberty views against its own timing), and `make views` (`handoff-pair` and `handoff-top`: GDS, LEF, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF per corner and SDC per mode, in build/handoff/ per level; see doc/integration.rst).
 
 Tools: `signoff`, Yosys 0.69 with its built-in `read_slang`, OpenROAD and OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator 5, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit at `$PDK_ROOT`.
 
