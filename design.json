@@ -1,6 +1,6 @@
 {
   "top": "cse_top",
-  "files": ["rtl/cse_sync.sv", "rtl/cse_reset_sync.sv", "rtl/cse_clock_gate.sv", "rtl/cse_clock_mux.sv", "rtl/cse_sram_256x64.sv", "rtl/cse_sram_256x48.sv", "rtl/pair_capture.sv", "rtl/row_merge.sv", "rtl/strip_store.sv", "rtl/window_table.sv", "rtl/bend_correlator.sv", "rtl/stub_builder.sv", "rtl/cse_pair.sv", "rtl/cse_sram_512x64.sv", "rtl/fcmd_decode.sv", "rtl/stub_merge.sv", "rtl/frame_select.sv", "rtl/frame_buffer.sv", "rtl/output_formatter.sv", "rtl/ring_controller.sv", "rtl/cse_top.sv"],
+  "files": ["rtl/cse_sync.sv", "rtl/cse_check_enable.sv", "rtl/cse_reset_sync.sv", "rtl/cse_clock_gate.sv", "rtl/cse_clock_mux.sv", "rtl/cse_sram_256x64.sv", "rtl/cse_sram_256x48.sv", "rtl/pair_capture.sv", "rtl/row_merge.sv", "rtl/strip_store.sv", "rtl/window_table.sv", "rtl/bend_correlator.sv", "rtl/stub_builder.sv", "rtl/cse_pair.sv", "rtl/cse_sram_512x64.sv", "rtl/fcmd_decode.sv", "rtl/stub_merge.sv", "rtl/frame_select.sv", "rtl/frame_buffer.sv", "rtl/output_formatter.sv", "rtl/ring_controller.sv", "rtl/cse_top.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk_core", "period_ns": 8.316, "target_ns": 8.316},

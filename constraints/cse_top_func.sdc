@@ -71,6 +71,14 @@ set_false_path -hold -from $ring_request -to [get_clocks clk_core]
 set_max_delay 100.0 -ignore_clock_latency -from $core_answer -to [get_clocks clk_ring]
 # no hold check on the acknowledge and the held answer
 set_false_path -hold -from $core_answer -to [get_clocks clk_ring]
+# ring_req also clears at once while the core domain is in reset with the ring domain. The core reset's release
+# reaches it either while the ring reset holds ring_req at 0, when releasing the clear changes nothing, or while
+# the ring domain runs, when the ring reset already holds the clear off. So this path is bounded like the
+# handshake, to one ring period, without a hold check.
+set core_reset_flops [get_cells u_core_reset_sync.stage2*]
+set_max_delay 100.0 -ignore_clock_latency -from $core_reset_flops -to [get_cells u_ring.ring_req*]
+# no hold check on the release of the clear
+set_false_path -hold -from $core_reset_flops -to [get_cells u_ring.ring_req*]
 
 # configuration bus to the partitions
 # the ring controller loads cfg_write, cfg_addr and cfg_wdata of a partition a cycle before it raises that

@@ -1,6 +1,6 @@
 {
   "top": "cse_pair",
-  "files": ["rtl/cse_sync.sv", "rtl/cse_reset_sync.sv", "rtl/cse_clock_gate.sv", "rtl/cse_clock_mux.sv", "rtl/cse_sram_256x64.sv", "rtl/cse_sram_256x48.sv", "rtl/pair_capture.sv", "rtl/row_merge.sv", "rtl/strip_store.sv", "rtl/window_table.sv", "rtl/bend_correlator.sv", "rtl/stub_builder.sv", "rtl/cse_pair.sv"],
+  "files": ["rtl/cse_sync.sv", "rtl/cse_check_enable.sv", "rtl/cse_reset_sync.sv", "rtl/cse_clock_gate.sv", "rtl/cse_clock_mux.sv", "rtl/cse_sram_256x64.sv", "rtl/cse_sram_256x48.sv", "rtl/pair_capture.sv", "rtl/row_merge.sv", "rtl/strip_store.sv", "rtl/window_table.sv", "rtl/bend_correlator.sv", "rtl/stub_builder.sv", "rtl/cse_pair.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk_core", "period_ns": 8.316, "target_ns": 8.316},

@@ -32,6 +32,7 @@ module bend_correlator (
   logic [3:0]  width [4];
   logic [3:0]  width_entry [4];
   logic [6:0]  group_shift [16];
+  logic [3:0]  group_width [16];
   logic [6:0]  shift_entry [4];
   logic [9:0]  bend [16];
   logic [9:0]  magnitude [16];
@@ -58,15 +59,18 @@ module bend_correlator (
   end
 
   // offset and module position added ahead, so that the projection after
-  // the group lookup is a two-input sum
+  // the group lookup is a two-input sum; the width is registered beside them,
+  // so that a crossing takes its whole window from one cycle's registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int g = 0; g < 16; g++) begin
         group_shift[g] <= 7'd0;
+        group_width[g] <= 4'd0;
       end
     end else begin
       for (int g = 0; g < 16; g++) begin
         group_shift[g] <= {window[10*g+9], window[10*g+4 +: 6]} + {modpos[5], modpos};
+        group_width[g] <= window[10*g +: 4];
       end
     end
   end
@@ -74,7 +78,7 @@ module bend_correlator (
   // window lookup and projection
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      width_entry[i] = window[10*sum_column[i][7:4] +: 4];
+      width_entry[i] = group_width[sum_column[i][7:4]];
       shift_entry[i] = group_shift[sum_column[i][7:4]];
     end
   end

@@ -120,6 +120,7 @@ module cse_pair #(
   strip_store u_strip_store (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_mode      (scan_mode),
     .crossing_valid (crossing_valid),
     .crossing_strips(crossing_strips),
     .strip_word     (strip_word)

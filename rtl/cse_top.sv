@@ -255,6 +255,7 @@ module cse_top (
   stub_merge u_merge (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
     .scan_en    (scan_en),
     .in_stage   (stub_stage),
     .in_valid   (stub_valid),
@@ -275,6 +276,7 @@ module cse_top (
   frame_select u_select (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .in_stage    (merge_stage),
     .in_valid    (merge_valid),
@@ -293,6 +295,7 @@ module cse_top (
   frame_buffer u_buffer (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .kept        (kept),
     .close       (close),
@@ -308,6 +311,7 @@ module cse_top (
   output_formatter u_formatter (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
     .slot_strobe (slot_strobe),
     .slot_start  (slot_start),
     .close       (close),
@@ -331,6 +335,7 @@ module cse_top (
     .ring_rst_n  (ring_rst_n),
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
+    .scan_mode   (scan_mode),
     .ring_in     (ring_in),
     .ring_out    (ring_out),
     .cfg_valid   (cfg_valid),

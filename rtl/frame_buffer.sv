@@ -1,6 +1,7 @@
 module frame_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        scan_en,
   input  logic [14:0][24:0] kept,
   input  logic        close,
@@ -199,23 +200,33 @@ module frame_buffer (
     assign read_data[q] = data_word;
 
     // schedule checks
-    assert property (@(posedge clk) disable iff (!rst_n) !(read_enable[q] && write[q]))
+`ifndef SYNTHESIS
+    logic checks_on;
+
+    cse_check_enable u_check_enable (
+      .scan_mode(scan_mode),
+      .rst_n    (rst_n),
+      .checks_on(checks_on)
+    );
+
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(read_enable[q] && write[q]))
       else $error("frame buffer %0d read and written in one cycle", q);
 
-    assert property (@(posedge clk) disable iff (!rst_n) !read_enable[q] || read_slot)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !read_enable[q] || read_slot)
       else $error("frame buffer %0d read outside a read slot", q);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(pack_load[q] && busy[q] && frame[q] != held_frame) || finishing[q])
       else $error("frame buffer %0d packing register reloaded before its frame was written", q);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(read_enable[q] && active[q] && read_address[q][8:3] == writer_frame[q][6:1] && read_address[q][2:0] >= active_word[q]))
       else $error("frame buffer %0d word read before it was written", q);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(read_enable[q] && queued[q] && read_address[q][8:3] == (pending[q] ? pending_frame[q][6:1] : close_frame[6:1])))
       else $error("frame buffer %0d waiting frame read before it was written", q);
+`endif
 
   end
 

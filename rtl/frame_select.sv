@@ -1,6 +1,7 @@
 module frame_select (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        in_stage,
   input  logic        in_valid,
@@ -230,16 +231,21 @@ module frame_select (
     kept <= merged;
   end
 
-  // The kept list is checked in the stub order after each write. The check
-  // waits for a reset, since the start state is random before one has acted.
+  // The kept list is checked in the stub order after each write.
 `ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
   logic kept_written;
   logic kept_sorted;
 
+  logic checks_on;
+
+  cse_check_enable u_check_enable (
+    .scan_mode(scan_mode),
+    .rst_n    (rst_n),
+    .checks_on(checks_on)
+  );
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reset_seen   <= 1'b1;
       kept_written <= 1'b0;
     end else begin
       kept_written <= second_take;
@@ -253,7 +259,7 @@ module frame_select (
     end
   end
 
-  a_kept_sorted: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_kept_sorted: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !kept_written || kept_sorted);
 `endif
 

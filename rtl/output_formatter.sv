@@ -1,6 +1,7 @@
 module output_formatter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        slot_strobe,
   input  logic        slot_start,
   input  logic        close,
@@ -173,13 +174,23 @@ module output_formatter (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  logic checks_on;
+
+  cse_check_enable u_check_enable (
+    .scan_mode(scan_mode),
+    .rst_n    (rst_n),
+    .checks_on(checks_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(read_current && read_second && current[0] == send_frame[0]))
     else $error("two reads of one frame buffer in one slot");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(read_current && (read_first || read_following)
       && current[0] == (read_first ? send_frame[0] : next_frame[0])))
     else $error("two reads of one frame buffer in one slot");
+`endif
 
 endmodule

@@ -89,27 +89,75 @@ module pair_capture (
   assign crossing_tag    = capture_tag;
 
   // crossing checks
-  // the data bits carry a 3:1 multicycle hold, which is safe only while the
-  // source changes on clk_bx edges and each toggle change is loaded once
+  // the data bits carry a 3:1 multicycle hold, which is safe only while the source changes on
+  // clk_bx edges and each crossing is loaded once, at the clk_core edge after the clk_bx edge
+  // that launched it and never at the coincident edge
 `ifndef SYNTHESIS
-  // the checks look three core cycles back, so they start three core cycles after the first
-  // core reset, once that history holds no start state
-  logic       core_reset_seen = 1'b0;
+  // the checks of each domain look three core cycles back, so they start three core cycles
+  // after they are enabled
+  logic       core_checks_on;
+  logic       bx_checks_on;
   logic [1:0] core_history = 2'd0;
   logic       checks_off;
 
-  always @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      core_reset_seen <= 1'b1;
-    end else if (core_reset_seen && core_history != 2'd3) begin
+  cse_check_enable u_core_check_enable (
+    .scan_mode(scan_mode),
+    .rst_n    (rst_core_n),
+    .checks_on(core_checks_on)
+  );
+
+  cse_check_enable u_bx_check_enable (
+    .scan_mode(scan_mode),
+    .rst_n    (rst_bx_n),
+    .checks_on(bx_checks_on)
+  );
+
+  always @(posedge clk_core or negedge core_checks_on or negedge bx_checks_on) begin
+    if (!core_checks_on || !bx_checks_on) begin
+      core_history <= 2'd0;
+    end else if (core_history != 2'd3) begin
       core_history <= core_history + 2'd1;
     end
   end
 
-  assign checks_off = scan_mode || core_history != 2'd3;
+  assign checks_off = !core_checks_on || !bx_checks_on || core_history != 2'd3;
 
-  a_load_once: assert property (@(posedge clk_core) disable iff (checks_off)
-    load === (source_toggle ^ $past(source_toggle)));
+  // each clk_bx edge closes the window of the crossing launched at the clk_bx edge before it,
+  // from the core edge that coincides with that launch to the one before this edge, which must
+  // load it once, at its second core edge, or load nothing when the toggle did not change
+  int   core_edges = 0;
+  int   loads = 0;
+  int   last_load_edge = -1;
+  int   launch_edge = 0;
+  int   launch_loads = 0;
+  logic launch_toggle = 1'b0;
+  bit   window_on = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_edges <= core_edges + 1;
+    if (load === 1'b1) begin
+      loads          <= loads + 1;
+      last_load_edge <= core_edges;
+    end
+  end
+
+  always @(posedge clk_bx) begin
+    if (window_on && !checks_off) begin
+      if (source_toggle !== launch_toggle) begin
+        a_load_once: assert (loads - launch_loads == 1 && last_load_edge == launch_edge + 1)
+          else $error("crossing launched at clk_bx edge (core edge %0d) loaded %0d times, last at core edge %0d",
+                      launch_edge, loads - launch_loads, last_load_edge);
+      end else begin
+        a_load_none: assert (loads == launch_loads)
+          else $error("no crossing launched at clk_bx edge (core edge %0d), but %0d loads",
+                      launch_edge, loads - launch_loads);
+      end
+    end
+    launch_edge   <= core_edges;
+    launch_loads  <= loads;
+    launch_toggle <= source_toggle;
+    window_on     <= !checks_off;
+  end
 
   a_source_on_bx_edge: assert property (@(posedge clk_core) disable iff (checks_off)
     ($past(source_word, 2) === $past(source_word, 3)) || ($past(source_word) === $past(source_word, 2) && source_word === $past(source_word)));

@@ -3,6 +3,7 @@ module ring_controller (
   input  logic        ring_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_mode,
   input  logic [8:0]  ring_in,
   output logic [8:0]  ring_out,
   output logic [3:0]  cfg_valid,
@@ -45,12 +46,14 @@ module ring_controller (
   logic [15:0] tx_data;
 
   logic        ring_req;
+  logic        req_clear_n;
   logic        req_write;
   logic [2:0]  req_target;
   logic [7:0]  req_address;
   logic [15:0] req_wdata;
   logic        ack_seen;
 
+  logic        core_live;
   core_state_t core_state;
   logic        req_seen;
   logic        core_ack;
@@ -127,10 +130,17 @@ module ring_controller (
     end
   end
 
-  // the request clears at once on a ring reset, so that a core that leaves a
-  // shorter reset first never sees a request that no frame has made
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  // a ring reset clears the request at the next ring edge, so that a request
+  // already passed stays high for the core to see until then; it clears at once
+  // only while the core domain is in reset too, as at power-up, so that a core
+  // that leaves a shorter reset before the first ring edge never sees the ring
+  // side's power-up state
+  assign req_clear_n = ring_rst_n | core_rst_n;
+
+  always_ff @(posedge ring_clk or negedge req_clear_n) begin
+    if (!req_clear_n) begin
+      ring_req <= 1'b0;
+    end else if (!ring_rst_n) begin
       ring_req <= 1'b0;
     end else if (ring_state == RING_IDLE && rx_complete && !rx_ignore && rx_target <= 3'd4 && !ack_seen) begin
       ring_req <= 1'b1;
@@ -195,6 +205,16 @@ module ring_controller (
   // core side of the handshake
   // the request synchronizer, the answer and its answered flag are not reset,
   // so a core reset never repeats an access nor refuses one already made
+  // the other core-side registers reset synchronously on core_live, a copy of the
+  // core reset taken at clk_core edges, so that the answer and its flag load only
+  // from values that change at clk_core edges
+  cse_sync u_live_sync (
+    .clk  (core_clk),
+    .rst_n(1'b1),
+    .d    (core_rst_n),
+    .q    (core_live)
+  );
+
   cse_sync u_req_sync (
     .clk  (core_clk),
     .rst_n(1'b1),
@@ -242,8 +262,8 @@ module ring_controller (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_live) begin
       core_state     <= CORE_START;
       core_ack       <= 1'b0;
       wait_count     <= 3'd0;
@@ -305,8 +325,8 @@ module ring_controller (
   end
 
   // answers registered beside each partition, a cycle inside the timeout
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_live) begin
       ack_held <= 4'd0;
       for (int p = 0; p < 4; p++) begin
         rdata_held[p] <= 16'd0;
@@ -338,8 +358,8 @@ module ring_controller (
   end
 
   // a clear and an increment in the same cycle leave 0
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_live) begin
       frame_count  <= 16'd0;
       l1_count     <= 16'd0;
       resync_count <= 16'd0;
@@ -386,12 +406,36 @@ module ring_controller (
     end
   end
 
-  // the field paths to the partitions are timed over two cycles
 `ifndef SYNTHESIS
+  logic checks_on;
+
+  cse_check_enable u_check_enable (
+    .scan_mode(scan_mode),
+    .rst_n    (core_rst_n),
+    .checks_on(checks_on)
+  );
+
+  // the field paths to the partitions are timed over two cycles
   for (genvar p = 0; p < 4; p++) begin : g_field_check
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
       cfg_valid[p] |-> $stable(cfg_write[p]) && $stable(cfg_addr[p]) && $stable(cfg_wdata[p]))
       else $error("configuration fields of partition %0d changed with cfg_valid", p);
+  end
+
+  // the answer and its flag have no reset, so an input that changes between clk_core edges
+  // would race the next edge
+  realtime core_edge_time = 0.0;
+  logic [19:0] answer_inputs;
+
+  assign answer_inputs = {req_seen, answer_now, answer_next_status, answer_next_data};
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(answer_inputs) begin
+    a_answer_at_edges: assert (!checks_on || $realtime == core_edge_time)
+      else $error("inputs of the answer registers changed at %0.3f ns, between clk_core edges", $realtime);
   end
 `endif
 

@@ -18,7 +18,6 @@ module row_merge #(
   localparam int LANE_LABELS = NUM_LABELS / 2;
 
   logic       parity;
-  logic [5:0] usable_labels;
   logic [1:0] lane_split;
   logic [1:0] lane_done;
   logic [3:0] lane_tag [2];
@@ -34,8 +33,6 @@ module row_merge #(
     end
   end
 
-  assign usable_labels = (label_limit > 6'(LANE_LABELS)) ? 6'(LANE_LABELS) : label_limit;
-
   for (genvar l = 0; l < 2; l++) begin : lane
 
     logic [7:1]  stage;
@@ -44,6 +41,7 @@ module row_merge #(
     logic [63:0] sram_rdata;
     logic [63:0] segment_word;
     logic [3:0]  tag;
+    logic [5:0]  usable_labels;
     logic [3:0]  taken;
     logic [LANE_LABELS-1:0] label [4];
     logic [LANE_LABELS-1:0] label_valid;
@@ -111,13 +109,16 @@ module row_merge #(
       end
     end
 
+    // the label limit is taken once for each crossing, so all four merge steps use one value
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pointer <= 8'd0;
-        tag     <= 4'd0;
+        pointer       <= 8'd0;
+        tag           <= 4'd0;
+        usable_labels <= 6'd0;
       end else if (stage[1]) begin
-        pointer <= pointer + 8'd1;
-        tag     <= crossing_tag;
+        pointer       <= pointer + 8'd1;
+        tag           <= crossing_tag;
+        usable_labels <= (label_limit > 6'(LANE_LABELS)) ? 6'(LANE_LABELS) : label_limit;
       end
     end
 

@@ -1,6 +1,7 @@
 module strip_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        crossing_valid,
   input  logic [47:0] crossing_strips,
   output logic [47:0] strip_word
@@ -53,18 +54,17 @@ module strip_store (
     end
   end
 
-  // crossings arrive three cycles apart, so a write never meets a read. The check waits for a
-  // reset, since the start state is random before one has acted.
+  // crossings arrive three cycles apart, so a write never meets a read
 `ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
+  logic checks_on;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  cse_check_enable u_check_enable (
+    .scan_mode(scan_mode),
+    .rst_n    (rst_n),
+    .checks_on(checks_on)
+  );
 
-  a_one_access: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_one_access: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(write_valid && read_valid));
 `endif
 

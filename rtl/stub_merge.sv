@@ -1,6 +1,7 @@
 module stub_merge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        in_stage,
   input  logic        in_valid,
@@ -317,17 +318,17 @@ module stub_merge (
     end
   end
 
-  // The merged crossing is checked in the stub order once a crossing. The
-  // check waits for a reset, since the start state is random before one has acted.
+  // The merged crossing is checked in the stub order once a crossing.
 `ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
   logic out_sorted;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  logic checks_on;
+
+  cse_check_enable u_check_enable (
+    .scan_mode(scan_mode),
+    .rst_n    (rst_n),
+    .checks_on(checks_on)
+  );
 
   always_comb begin
     out_sorted = 1'b1;
@@ -336,7 +337,7 @@ module stub_merge (
     end
   end
 
-  a_merge_sorted: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_merge_sorted: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !out_stage || out_sorted);
 `endif
 
