@@ -16,7 +16,7 @@
     "inc": [],
     "data": ["tests/cases/top_*"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=resync", "+test=resync_close", "+test=ring", "+test=ring_core", "+test=ring_ring", "+test=resets", "+test=scan_hold"]
+    "plusargs": ["+test=workload", "+test=resync", "+test=resync_close", "+test=ring", "+test=ring_core", "+test=ring_ring", "+test=resets", "+test=scan_hold", "+test=ring_reset_pass", "+test=core_reset_answer", "+test=scan_session"]
   },
   "spec": "doc/interface.rst",
   "model": "model/top_model.py",

@@ -15,7 +15,7 @@
     "inc": [],
     "data": ["tests/cases/pair_*"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=order", "+test=label_limit", "+test=config", "+test=reset_core", "+test=reset_bx", "+test=reset_random"]
+    "plusargs": ["+test=workload", "+test=order", "+test=label_limit", "+test=config", "+test=reset_core", "+test=reset_bx", "+test=reset_random", "+test=label_limit_race", "+test=window_race", "+test=scan_session"]
   },
   "spec": "doc/interface.rst",
   "model": "model/pair_model.py",
