@@ -5,7 +5,7 @@
   "clocks": [
     {"port": "clk_core", "period_ns": 8.316, "target_ns": 8.316},
     {"port": "clk_bx", "period_ns": 24.948, "target_ns": 24.948},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 40.0}
+    {"port": "clk_scan", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_bx_n", "active": "low"}],
