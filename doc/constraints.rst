@@ -177,6 +177,12 @@ Transfers between clocks
    * - ``set_false_path -hold``, the same paths
      - ``cse_top_func``, ``cse_top_flow``
      - The answer is held from before the acknowledge rises until the next access.
+   * - ``set_max_delay 100.0 -ignore_clock_latency`` from the core reset synchronizer (``u_core_reset_sync.stage2*``) to ``u_ring.ring_req*``
+     - ``cse_top_func``, ``cse_top_flow``
+     - ``ring_req`` also clears at once while the core and the ring domains are both in reset. The core reset releases that clear either while the ring reset holds ``ring_req`` and its input at 0, when the release changes nothing, or while the ring domain runs, when the ring reset has already released it. The path is bounded like the handshake, to one ring period. Without a bound it would be timed at the two clocks' closest edges.
+   * - ``set_false_path -hold``, the same path
+     - ``cse_top_func``, ``cse_top_flow``
+     - The release of the clear meets ``ring_req`` only at 0, so a removal check has no meaning.
    * - ``set_max_delay 8.316 -ignore_clock_latency`` from the lockup latches of ``clk_ring`` (``all_registers -level_sensitive -clock clk_ring``) to ``clk_core`` and ``clk_bx``, and from the lockup latches of ``clk_core`` and ``clk_bx`` to ``clk_ring``
      - ``cse_top_func``
      - Where a chain passes between a ``clk_ring`` register and a core register, the lockup latch at the end of the first domain drives the next register's scan data pin. With ``scan_en`` at 0 these links are idle, and they are bounded like the ring's other crossings, to one core period. Without a bound they were timed at the two clocks' closest edges, 0.21 ns apart, and missed by 5.867 ns (``top_final_10``). The top's only latches are the lockup latches, and paths from them to a clock other than their own are these links alone. The flow file leaves them out with its other scan data pins. The bound applies only where scan insertion has made the latches. A first form, ``-through`` the latches' ``Q`` pins, timed the same paths, but the sign-off command's exception check found no path under it.
@@ -184,7 +190,7 @@ Transfers between clocks
      - ``cse_top_func``
      - The two clocks are unrelated, and the links are idle in this mode.
 
-The ``clk_bx`` multicycle lies between two clocks, but they are synchronous, so it is backed like an exception within one clock. The assertions ``a_load_once``, ``a_source_on_bx_edge`` and ``a_valid_toggles`` in ``rtl/pair_capture.sv`` check in every bench run that each toggle change is loaded exactly once, that the source word changes only on ``clk_bx`` edges, and that the toggle changes with every valid crossing. They start three core cycles after the first core reset and are off while ``scan_mode`` is 1. The reset runs (``cse_pair_tb +test=reset_core`` and ``+test=reset_bx``) place resets at each core phase in mid-traffic, so the assertions also cover the cycles after every reset.
+The ``clk_bx`` multicycle lies between two clocks, but they are synchronous, so it is backed like an exception within one clock. The hold check of ``capture_word`` may move back to the previous load because the capture register never loads at the ``clk_core`` edge that coincides with the ``clk_bx`` edge launching a new source word. It loads once for each source word, at the next ``clk_core`` edge, and the source word changes only at ``clk_bx`` edges, so at every load the source word has been stable for a whole core cycle. The assertions in ``rtl/pair_capture.sv`` check exactly that in every bench run. ``a_load_once`` counts the loads between two ``clk_bx`` edges and fails when a crossing is loaded twice, not at all, or at the coincident edge, and ``a_load_none`` fails on a load with no new crossing. ``a_source_on_bx_edge`` checks that the source word changes only on ``clk_bx`` edges, and ``a_valid_toggles`` that the toggle changes with every valid crossing. The checks of each domain run from its reset outside scan until ``scan_mode`` rises, and start three core cycles after they are enabled. The reset runs (``cse_pair_tb +test=reset_core`` and ``+test=reset_bx``) place resets at each core phase in mid-traffic, so the assertions also cover the cycles after every reset. ``make capture-bad`` shifts ``clk_bx`` against ``clk_core`` in the partition bench and passes only when ``a_load_once`` fails.
 
 Exceptions within one clock
 ---------------------------

@@ -130,8 +130,8 @@ The architecture of Vaal-CSE was reviewed before design work by working concrete
    * - R24
      - serious
      - The four-state simulation found that a core reset of minimum length (66.5 ns) can end before the first ``clk_ring`` edge, so the core saw the ring side's power-up request and could have made an access that no frame asked for.
-     - The ring-side request clears asynchronously on the ring reset. The fields it qualifies still reset at ``clk_ring`` edges, so they stay valid for a ring cycle after any request the core can see.
-     - ``make fourstate-top-rtl`` (``ring_late``, the ring's first edge after the core's release).
+     - The ring-side request clears at once only while the core domain is in reset as well, as at power-up. On a ring reset alone it clears at the next ``clk_ring`` edge, with the fields it qualifies, so a request already passed still reaches the core and the fields stay valid until then.
+     - ``make fourstate-top-rtl`` (``ring_late``, the ring's first edge after the core's release), and ``cse_top_tb +test=ring_reset_pass`` for a ring reset just after a request is passed.
    * - R25
      - minor
      - The partitions see a resync one crossing late, so the resync crossing's stubs carry the previous tag plus one, and ``ALIGN_ERR`` counted every resync that was not on a multiple of 16.

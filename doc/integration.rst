@@ -301,7 +301,7 @@ The chip's SDC must set the same case analysis on ``scan_mode`` and ``scan_en`` 
 Reset
 -----
 
-The three resets are asynchronous and active low, and each level synchronizes each of them in its own domain, so the assertion acts at once and the release two edges of the domain's clock later.
+The three resets are asynchronous and active low, and each level synchronizes each of them in its own domain, so the assertion acts at once and the release two edges of the domain's clock later. The domain's registers first act out of reset at the third edge of its clock after the reset port rises: the first crossing after ``rst_bx_n`` is sampled there, and a ``cfg_*`` request of ``cse_pair`` or a ring symbol is first taken there.
 
 At power-up all three resets are held low while every clock runs, for at least the minimum lengths given in *Interface of cse_pair and cse_top*, section Resets. They can then be released in any order. The first crossing sampled after the release of ``rst_bx_n`` is crossing 0. If the release reaches the partitions' synchronizers in different ``clk_bx`` cycles, their tags differ from the top's copy and ``ALIGN_ERR`` counts, and a resync fast command sets every tag counter to the same crossing again. Each reset may also be pulsed alone in operation, with the results at the ports given in the same section. The reset ports are held high for the whole of a scan test.
 

@@ -6,7 +6,7 @@ Vaal-CSE has two levels. The partition ``cse_pair`` turns one front-end pair's c
 Clocks and crossings
 --------------------
 
-``clk_bx`` is ``clk_core`` divided by 3 with coincident rising edges. A crossing is one ``clk_bx`` cycle, so crossings arrive every three core cycles without a pause. Every ``clk_bx`` rising edge samples one crossing at every front-end port, and no crossing is ever refused while its domain is out of reset.
+``clk_bx`` is ``clk_core`` divided by 3 with coincident rising edges. Only its rising edges are used, so its duty cycle is free. A crossing is one ``clk_bx`` cycle, so crossings arrive every three core cycles without a pause. Every ``clk_bx`` rising edge samples one crossing at every front-end port, and no crossing is ever refused while its domain is out of reset.
 
 Crossing number
    The crossing sampled at the same ``clk_bx`` edge as a resync command on ``fe_fcmd`` is crossing 0. Each later crossing is numbered one more. The first crossing sampled after the release of the ``clk_bx`` reset is also crossing 0.
@@ -188,7 +188,7 @@ Partition timing
 
 The stubs of a crossing are on ``stub_word`` with ``stub_strobe`` high in the cycle after the 14th ``clk_core`` edge that follows the ``clk_bx`` edge that sampled its ``fe_word``, so the top registers them at edge 15. ``stub_strobe`` is high once for every crossing that the partition processes, whether or not it has stubs, and low otherwise. ``stub_word`` is all zeros whenever ``stub_strobe`` is low.
 
-The tag counter gives the crossing sampled at an edge at which ``bx_resync`` is high the tag 1, since the top registers the command once and the resync crossing itself, one ``clk_bx`` cycle earlier, had tag 0. Every other crossing takes the previous tag plus one, modulo 16, and the first crossing after the release of ``rst_bx_n`` takes tag 0.
+The tag counter gives the crossing sampled at an edge at which ``bx_resync`` is high the tag 1, since the top registers the command once and the resync crossing itself, one ``clk_bx`` cycle earlier, had tag 0. Every other crossing takes the previous tag plus one, modulo 16, and the first crossing after the release of ``rst_bx_n`` takes tag 0, or tag 1 when ``bx_resync`` is high with it.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
@@ -209,7 +209,7 @@ address       name             access  reset      bits
 0x14          ``LABELS``       ro      labels     ``NUM_LABELS``
 ============  ===============  ======  =========  ==========================================
 
-Unused bits read 0. ``LABEL_LIMIT`` resets to ``NUM_LABELS`` / 2, the labels of one lane, and reads back as written; a value above ``NUM_LABELS`` / 2 acts as ``NUM_LABELS`` / 2, and 0 takes no run. A crossing opens at most four clusters, so only values from 0 to 3 change the result. The counters (rc) saturate at 0xFFFF, and any write clears them; a clear and an increment in the same cycle leave 0.
+Unused bits read 0. ``LABEL_LIMIT`` resets to ``NUM_LABELS`` / 2, the labels of one lane, and reads back as written; a value above ``NUM_LABELS`` / 2 acts as ``NUM_LABELS`` / 2, and 0 takes no run. A crossing opens at most four clusters, so only values from 0 to 3 change the result. The counters (rc) saturate at 0xFFFF, and any write clears them; a clear and an increment in the same cycle leave 0. A crossing's increments reach ``SPLIT_COUNT`` and ``DROP_COUNT`` by the 14th ``clk_core`` edge after the ``clk_bx`` edge that sampled it.
 
 Ports of cse_top
 ----------------
@@ -255,20 +255,20 @@ symbol   content
 
 Target 0 to 3 is the configuration bus of ``u_pair0`` to ``u_pair3``, and target 4 the top's registers. A symbol with bit 8 set always starts a new frame and discards a frame not yet complete.
 
-Each complete request is answered by one response frame on ``ring_out``, which begins at most 16 ``clk_ring`` cycles after the request's last symbol:
+Each complete request is answered by one response frame on ``ring_out``, which begins at most 16 ``clk_ring`` cycles after the later of the request's last symbol and the release of ``rst_core_n``:
 
 =======  =======================================================================
 symbol   content
 =======  =======================================================================
 0        bit 8 = 1, bit 7 write, bits 6:5 status, bits 4:3 zero, bits 2:0 target
 1        address
-2        read data [15:8] (0 for a write)
-3        read data [7:0] (0 for a write)
+2        read data [15:8] (0 for a write or a status other than 0)
+3        read data [7:0] (0 for a write or a status other than 0)
 =======  =======================================================================
 
 Status 0 is done, 1 is no answer (the partition gave no acknowledge within 8 cycles), 2 is refused (the core was reset while the request was pending, and the access was not made), 3 is a bad target (5 to 7). Status 0 means that the access was made exactly once, and every other status that it was not made. No access is ever made twice.
 
-The ring side passes a request to the core at the ``clk_ring`` edge that samples its last symbol. A request passed while the core domain is in reset, or passed before ``rst_core_n`` falls and not yet done when it falls, is refused. A request passed from the 8th ``clk_core`` edge after ``rst_core_n`` rises is served. A request passed in between may be served or refused, and its status says which. If the access was done before the core reset, the response is status 0 with the data read before the reset, and the reset then returns the registers to their reset values as usual. Status 1 can't occur while the top and the partitions share ``rst_core_n``; it covers a partition that gives no acknowledge. The ring master sends a request only after the response to the previous one has ended; a request that begins earlier is ignored and gets no response. ``ring_out`` is idle (0) outside response frames.
+The ring side passes a request to the core at the ``clk_ring`` edge that samples its last symbol. A request passed while the core domain is in reset, or passed before ``rst_core_n`` falls and not yet done when it falls, is refused. A request to a bad target gets status 3 in every case. A request passed from the 8th ``clk_core`` edge after ``rst_core_n`` rises is served. A request passed in between may be served or refused, and its status says which. If the access was done before the core reset, the response is status 0 with the data read before the reset, and the reset then returns the registers to their reset values as usual. Status 1 can't occur while the top and the partitions share ``rst_core_n``; it covers a partition that gives no acknowledge. The ring master may begin a request in the ring cycle of the previous response's last symbol or later; a request that begins earlier is ignored and gets no response. ``ring_out`` is idle (0) outside response frames.
 
 Top registers (target 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,12 +286,12 @@ address   name              access  reset    content
 0x07      ``CUT_COUNT``     rc      0        frames sent with fewer than 24 words, saturating
 ========  ================  ======  =======  ================================================
 
-Other addresses read 0 and ignore writes. Any write to an rc register clears it, and a clear and an increment in the same cycle leave 0. All top registers are in the core domain: the fast-command counters count commands whose crossing is sampled from the 8th ``clk_core`` edge after ``rst_core_n`` rises, and are cleared by ``rst_core_n`` alone.
+Other addresses read 0 and ignore writes. Any write to an rc register clears it, and a clear and an increment in the same cycle leave 0. All top registers are in the core domain: the fast-command counters count commands whose crossing is sampled from the 8th ``clk_core`` edge after ``rst_core_n`` rises, and are cleared by ``rst_core_n`` alone. A fast command is counted by the third ``clk_core`` edge after the ``clk_bx`` edge that samples it, a stub in ``ALIGN_ERR`` by the 20th after its crossing's, and a frame in ``FRAME_COUNT``, ``CUT_COUNT`` and ``TRUNC_COUNT`` by the edge after its header.
 
 Resets
 ------
 
-``rst_core_n``, ``rst_bx_n`` and ``rst_ring_n`` are asynchronous and active low. Each level synchronizes each reset in its own domain, so the assertion acts at once and the release two edges of the domain's clock later. A reset of one domain leaves the other domains running.
+``rst_core_n``, ``rst_bx_n`` and ``rst_ring_n`` are asynchronous and active low. Each level synchronizes each reset in its own domain, so the assertion acts at once and the release two edges of the domain's clock later. The domain's registers first act out of reset at the third edge of its clock after the reset port rises: the first crossing after ``rst_bx_n`` is sampled there, and a ``cfg_*`` request of ``cse_pair`` or a ring symbol is first taken there. A reset of one domain leaves the other domains running.
 
 ==============  ==========================================  =============================================================
 reset           minimum low time                            clears
@@ -301,7 +301,7 @@ reset           minimum low time                            clears
 ``rst_ring_n``  4 ``clk_ring`` cycles                       the ring side of the ring controller
 ==============  ==========================================  =============================================================
 
-Some core-domain registers are not cleared by ``rst_core_n``, on purpose. The phase trackers' sample registers keep following ``clk_bx``, so that the first crossing after the release is loaded once. The ring controller's request synchronizer and its held answer keep the handshake's state, so that a request pending across a core reset is never served twice. The crossing capture registers on both sides of the ``clk_bx`` boundary take their reset synchronously.
+Some core-domain registers are not cleared by ``rst_core_n``, on purpose. The phase trackers' sample registers keep following ``clk_bx``, so that the first crossing after the release is loaded once. The ring controller's request synchronizer and its held answer keep the handshake's state, so that a request pending across a core reset is never served twice. The rest of the ring controller's core side resets synchronously from a copy of ``rst_core_n`` taken by a two-flop synchronizer. It enters reset at the third ``clk_core`` edge after the assertion and leaves it two edges after the other core-domain registers, so the held answer loads only at clock edges. The crossing capture registers on both sides of the ``clk_bx`` boundary take their reset synchronously.
 
 What is seen at the ports:
 

@@ -64,16 +64,16 @@ Levels and names
      - ``cse_pair``
      - ``u_pair0`` (south) to ``u_pair3`` (north), all R0
      - 17,000 at ``NUM_LABELS`` = 32
-     - not yet measured
+     - 19,766 logic cells, buffers apart (``pair_final_13``)
      - 2 x RM_IHPSG13_1P_256x64_c2_bm_bist, 1 x RM_IHPSG13_1P_256x48_c2_bm_bist
    * - top
      - ``cse_top``
      - one
      - 12,000 of its own
-     - not yet measured
+     - 20,295 logic cells, buffers apart (``top_final_19``)
      - 2 x RM_IHPSG13_1P_512x64_c2_bm_bist
 
-``NUM_LABELS`` is a parameter of ``cse_pair`` with a default of 32, and the instances never override it. After the first synthesis it is set, within 24 to 48, to the value whose cell count comes nearest 17,000. Each level has its own sign-off configuration (``signoff/cse_pair.toml`` and ``signoff/cse_top.toml``), and flat timing of the whole hierarchy is a script of the project. The modes are ``func`` and ``shift``. The corners are the kit's slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the SRAMs' fast view is characterized at -55 C.
+``NUM_LABELS`` is a parameter of ``cse_pair`` with a default of 24, the value from 24 to 48 whose first synthesis came nearest 17,000 cells, and the instances never override it. Each level has its own sign-off configuration (``signoff/cse_pair.toml`` and ``signoff/cse_top.toml``), and flat timing of the whole hierarchy is a script of the project. The modes are ``func`` and ``shift``. The corners are the kit's slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the SRAMs' fast view is characterized at -55 C.
 
 Partition pipeline
 ------------------
@@ -261,7 +261,7 @@ Transfers between clocks
      - Fast-command results and crossing alignment only, timed at 3:1 as synchronous paths, with the same synchronous-reset rule.
    * - ``clk_ring``
      - ``clk_core``
-     - Four-phase request and acknowledge through two-flop synchronizers (``cse_sync``). Address and data are held stable while the request is high and are captured by the synchronized request. The ring side resets its request, address and data synchronously to ``clk_ring``. The core-side request synchronizer and the read data register are not reset. An answered flag, also not reset, records that an answer is stored. After a core reset, a request that is already high is answered with the stored answer when the flag is set, and otherwise with status 2 (refused) without the access. A new request is accepted only after the request has fallen. A reset of one side alone can therefore delay or drop an access but never repeats or invents one.
+     - Four-phase request and acknowledge through two-flop synchronizers (``cse_sync``). Address and data are held stable while the request is high and are captured by the synchronized request. The ring side resets its request, address and data synchronously to ``clk_ring``, and the request also at once while the core domain is in reset with it, so a request already passed stays high until the next ring edge. The core-side request synchronizer and the read data register are not reset, and the other core-side registers of the handshake reset synchronously from a two-flop copy of the core reset, so the answer loads only at clock edges. An answered flag, also not reset, records that an answer is stored. After a core reset, a request that is already high is answered with the stored answer when the flag is set, and otherwise with status 2 (refused) without the access. A new request is accepted only after the request has fallen. A reset of one side alone can therefore delay or drop an access but never repeats or invents one.
    * - both handshake directions
      -
      - Bounded by ``set_max_delay -ignore_clock_latency`` of one period of the capturing clock, with ``set_false_path -hold``.
