@@ -54,7 +54,7 @@ A merge step takes one run and does, in one cycle, the overlap compare against t
 
 Which earlier runs of the word the step's run touches depends on ``segment_word`` alone, which holds from edge 4 to edge 9, so these hits (``pair_hit``) are computed from ``segment_word`` in the cycle before the step and registered. Run 0 has no earlier run, so its step needs no hits, and the register for runs 1 to 3 is loaded at edges 5 to 7. The step itself then masks the hits with the runs that were taken and with its own run's valid bit, which is the part of the compare that depends on earlier steps. This keeps the row and column comparators off the one-cycle path (``pair_final_10`` missed setup by 0.371 ns with them on it).
 
-Each taken run holds its cluster's label as a one-hot vector. The step forms the set of labels of the touched runs, keeps the lowest of them, writes the merged bounding box into that entry, frees the others and relabels the runs that held them. A run that touches nothing takes the lowest free label, unless the crossing already has ``LABEL_LIMIT`` open clusters (``NUM_LABELS`` / 2 when the register holds more), in which case the run is not taken and ``SPLIT_COUNT`` counts it. Entries, labels and valid bits are flip-flops written at the end of the step, so the next step reads the written values directly, and this register path is the table bypass. The entries' clock gates open on every merge step, and the entry to write is chosen on the data side, because the write choice is known only at the end of the step.
+Each taken run holds its cluster's label as a one-hot vector. The step forms the set of labels of the touched runs, keeps the lowest of them, writes the merged bounding box into that entry, frees the others and relabels the runs that held them. A run that touches nothing takes the lowest free label, unless the crossing already has ``LABEL_LIMIT`` open clusters (``NUM_LABELS`` / 2 when the register holds more), as the lane took the register at edge 3 for the whole crossing, in which case the run is not taken and ``SPLIT_COUNT`` counts it. Entries, labels and valid bits are flip-flops written at the end of the step, so the next step reads the written values directly, and this register path is the table bypass. The entries' clock gates open on every merge step, and the entry to write is chosen on the data side, because the write choice is known only at the end of the step.
 
 Live labels
 ~~~~~~~~~~~
@@ -85,14 +85,14 @@ Correlator and stub builder
 stage             edge   work
 ================  =====  ===============================================================
 sums              9      boxes of the lane that finished, ``cs`` and ``rs`` of four clusters
-window            10     ``WINDOW[cs[7:4]]`` and ``MODPOS``, projected strip ``p``
+window            10     ``WINDOW[cs[7:4]]`` and ``MODPOS`` as registered at edge 9, projected strip ``p``
 candidates        11     ``d = c - p`` and the window compare for 16 pairs
 pairwise order    12     order of each pair of candidates, ``DROP_COUNT`` increment
 rank              13     number of candidates ahead of each one, slot of the first four
 output            14     ``stub_word`` slots 0 to 3, ``stub_strobe``
 ================  =====  ===============================================================
 
-The order key of a candidate is its magnitude, column, row and sign, with invalid candidates last. Candidates with equal keys are ordered by their index, which makes the ranks a permutation, and such candidates are identical stubs. A write to a window, ``MODPOS`` or ``LABEL_LIMIT`` takes effect at edge *t* + 1 for a request sampled at edge *t*, and the last use of these registers by a crossing is in cycle 9, so every crossing sampled after the acknowledge sees the new value.
+The order key of a candidate is its magnitude, column, row and sign, with invalid candidates last. Candidates with equal keys are ordered by their index, which makes the ranks a permutation, and such candidates are identical stubs. A write to a window, ``MODPOS`` or ``LABEL_LIMIT`` takes effect at edge *t* + 1 for a request sampled at edge *t*. A crossing takes ``LABEL_LIMIT`` once, at edge 3, and every window with ``MODPOS`` once, at edge 9, so it sees either the old or the new value of each register, and every crossing sampled after the acknowledge sees the new value.
 
 Registers named by the constraints
 ----------------------------------

@@ -44,9 +44,9 @@ endef
 
 .PHONY: checks fourstate fourstate-pair-rtl fourstate-pair-place fourstate-top-rtl fourstate-bad
 .PHONY: scan scan-pair-trace scan-pair-shift scan-pair-capture scan-bad
-.PHONY: fourstate-top-place scan-top scan-top-trace scan-top-shift scan-top-capture
+.PHONY: fourstate-top-place scan-top scan-top-trace scan-top-shift scan-top-capture capture-bad
 
-checks: fourstate fourstate-bad scan scan-bad
+checks: fourstate fourstate-bad scan scan-bad capture-bad
 
 fourstate: fourstate-pair-rtl fourstate-pair-place fourstate-top-rtl fourstate-top-place
 
@@ -66,6 +66,22 @@ fourstate-pair-rtl: $(CHECK_DIR)/fourstate_pair_rtl.vvp
 # the bench must fail when the resets are skipped
 fourstate-bad: $(CHECK_DIR)/fourstate_pair_rtl.vvp tests/cases/fourstate_no_reset.args
 	$(call check_must_fail,$(CHECK_DIR)/fourstate_bad.log,vvp -n $< $$(cat tests/cases/fourstate_no_reset.args))
+
+# partition bench under verilator, on the kit's cell and sram models
+$(CHECK_DIR)/capture_bad/obj/bench: tb/cse_pair_tb.sv $(CHECK_PAIR_RTL)
+	@mkdir -p $(CHECK_DIR)/capture_bad
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 --Mdir $(CHECK_DIR)/capture_bad/obj \
+	  --top-module cse_pair_tb -o bench $(CHECK_PAIR_SRAMS) $(CHECK_CELL_MODELS) $(CHECK_PAIR_RTL) tb/cse_pair_tb.sv \
+	  > $(CHECK_DIR)/capture_bad/build.log 2>&1 || { tail -n 20 $(CHECK_DIR)/capture_bad/build.log; exit 1; }
+
+# clk_bx 1 ns behind clk_core makes the capture load each crossing at its first core edge,
+# which a_load_once must report
+capture-bad: $(CHECK_DIR)/capture_bad/obj/bench tests/cases/pair_workload.hex
+	@$< +test=workload +bx_shift_ps=1000 > $(CHECK_DIR)/capture_bad/run.log 2>&1; \
+	verdict=$$(grep -m 1 "Assertion failed in .*\.a_load_once" $(CHECK_DIR)/capture_bad/run.log) || \
+	  { echo "FAIL capture_bad.log: a_load_once did not fail, see $(CHECK_DIR)/capture_bad/run.log"; exit 1; }; \
+	printf 'capture_bad:\n%s\nPASS capture_bad.log: the broken case was caught\n' "$$verdict"
 
 # four-state, top rtl through a yosys elaboration, which icarus can read
 $(CHECK_DIR)/cse_top_elaborated.v: scripts/fourstate/elaborate_top.tcl $(CHECK_TOP_RTL)

@@ -14,6 +14,7 @@ BX_RESET_MIN = 12
 FIRST_PROCESSED = 8
 CFG_APPLY = 21
 COUNT_QUIET = 24
+RACE_SLOTS = 13
 VARIANT_LIMIT = 256
 DEPTH = 16384
 MAGIC = 0x5CE0CA5E
@@ -21,10 +22,15 @@ MAGIC = 0x5CE0CA5E
 MUST_NOT = 0
 MUST = 1
 MAY = 2
+EITHER = 3
 
 EVENT_CORE_RESET = 1
 EVENT_BX_RESET = 2
 EVENT_CFG = 3
+EVENT_SCAN = 4
+
+SCAN_MIN = 50
+SCAN_MAX = 400
 
 COUNTER_ADDRESSES = (pm.ADDR_SPLIT_COUNT, pm.ADDR_DROP_COUNT)
 CONFIG_FIELDS = list(range(pm.GROUPS)) + [pm.ADDR_MODPOS, pm.ADDR_LABEL_LIMIT]
@@ -198,18 +204,21 @@ class Case:
         self.slots = 0
         self.traffic = []
         self.need_stub = []
+        self.race = []
         self.resync = set()
         self.core_changes = {}
         self.bx_changes = {}
         self.requests = {}
+        self.scans = {}
         self.notes = []
 
     # schedule
 
-    def add_traffic(self, count, function, need_stub=False):
+    def add_traffic(self, count, function, need_stub=False, race=False):
         first = self.slots
         self.traffic.extend([function] * count)
         self.need_stub.extend([need_stub] * count)
+        self.race.extend([race] * count)
         self.slots += count
         return first
 
@@ -229,6 +238,17 @@ class Case:
     def request(self, edge, write, address, wdata=0):
         self.requests.setdefault(edge, []).append((int(write), address & 0xFF, wdata & 0xFFFF))
 
+    # The bench runs the session after it has checked the cycle before this edge, with both
+    # clocks stopped, and both resets then fall for their minimum lengths. The edge is 2 modulo 3,
+    # so that clk_bx is low by then and no crossing's stubs are due in that cycle.
+    def scan_session(self, edge, first_shift, capture_bx, second_shift):
+        assert edge % 3 == 2, "scan session at edge %d of %s" % (edge, self.name)
+        for shift in (first_shift, second_shift):
+            assert SCAN_MIN <= shift <= SCAN_MAX, "shift of %d cycles in %s" % (shift, self.name)
+        self.scans[edge] = (int(capture_bx), first_shift, second_shift)
+        self.reset_bx(edge)
+        return self.reset_core(edge)
+
     def burst(self, edge, accesses, spacing=1):
         for write, address, wdata in accesses:
             self.request(edge, write, address, wdata)
@@ -245,6 +265,9 @@ class Case:
             assert edge <= self.last_edge - 3, "event after the end of %s" % self.name
         for edge, accesses in self.requests.items():
             assert len(accesses) == 1, "two requests at edge %d of %s" % (edge, self.name)
+        for edge in self.scans:
+            assert not any(edge - 3 <= t <= edge for t in self.requests), \
+                "request next to the scan session at edge %d of %s" % (edge, self.name)
 
         core_level = []
         bx_level = []
@@ -301,22 +324,37 @@ class Case:
         tags = pm.TagCounter()
         self.records = []
         self.events = []
+        self.races = 0
         counts = 0
+        unsettled = {}
         for edge in range(edges):
             accesses = self.requests.get(edge, [])
             if in_reset[edge]:
                 registers.reset()
+                unsettled.clear()
+            if edge in self.scans:
+                capture_bx, first_shift, second_shift = self.scans[edge]
+                self.events.append((edge, EVENT_SCAN, capture_bx, 0, first_shift, 0, second_shift, 0))
             if edge in self.core_changes:
-                self.events.append((edge, EVENT_CORE_RESET, self.core_changes[edge], 0, 0, 0, 0))
+                self.events.append((edge, EVENT_CORE_RESET, self.core_changes[edge], 0, 0, 0, 0, 0))
             if edge in self.bx_changes:
-                self.events.append((edge, EVENT_BX_RESET, self.bx_changes[edge], 0, 0, 0, 0))
+                self.events.append((edge, EVENT_BX_RESET, self.bx_changes[edge], 0, 0, 0, 0, 0))
             for write, address, wdata in accesses:
                 acknowledged = not in_reset[edge] and not in_reset[edge + 1] and core_level[edge + 2]
                 rdata = 0
                 if not in_reset[edge]:
                     rdata = registers.access(write, address, wdata)
+
+                # a counter that crossings of either result have counted can only be cleared,
+                # and the value that the clear reads back is not judged
+                free = address in unsettled
+                if free:
+                    assert write and edge > unsettled[address] + COUNT_QUIET, \
+                        "counter 0x%02x read at edge %d of %s after a crossing of either result" % (
+                            address, edge, self.name)
+                    del unsettled[address]
                 self.events.append((edge, EVENT_CFG, write, address, wdata, int(acknowledged),
-                                    rdata if acknowledged else 0))
+                                    rdata if acknowledged and not free else 0, int(free)))
             if edge % 3 or edge // 3 >= slots:
                 continue
 
@@ -327,7 +365,7 @@ class Case:
                 tags.reset()
                 resync_bit = int(resync or self.rng.random() < 0.1)
                 fe_word = mix(self.rng, registers.config())
-                self.records.append((fe_word, resync_bit, flag, 0, 0))
+                self.records.append((fe_word, resync_bit, flag, 0, 0, 0))
                 continue
             if bx_count[slot] == 3:
                 resync = False
@@ -344,13 +382,41 @@ class Case:
                 field_sets[field] = sorted({config_field(config_at[m], field) for m in range(low, high + 1)})
             no_count = flag == MAY or any(edge <= t <= edge + COUNT_QUIET for t in counter_edges)
             config = registers.config()
-            fe_word = self.choose(slot, config, field_sets, no_count)
-            result = pm.process(fe_word, config, tag)
+            if self.race[slot]:
+                flag, fe_word, result, alternate = self.race_crossing(slot, config, config_at[low:high + 1], tag)
+                for address, before, after in ((pm.ADDR_SPLIT_COUNT, result.splits, alternate.splits),
+                                               (pm.ADDR_DROP_COUNT, result.drops, alternate.drops)):
+                    if before != after:
+                        unsettled[address] = edge
+            else:
+                fe_word = self.choose(slot, config, field_sets, no_count)
+                result = pm.process(fe_word, config, tag)
+                alternate = result
             if flag != MAY:
                 registers.count(result.splits, result.drops)
             counts += result.splits + result.drops
-            self.records.append((fe_word, int(resync), flag, result.stub_word, tag))
+            self.records.append((fe_word, int(resync), flag, result.stub_word, tag, alternate.stub_word))
         self.counts = counts
+
+    # A crossing whose window holds one write must give the result of the value before it or of
+    # the value after it, and the two results must differ, or the slot would test nothing.
+    def race_crossing(self, slot, config, window_configs, tag):
+        assert self.flags[slot] == MUST, "race slot %d of %s is not checked" % (slot, self.name)
+        fe_word = self.traffic[slot](self.rng, config)
+        values = []
+        for value in window_configs:
+            if value not in values:
+                values.append(value)
+        assert len(values) <= 2, "race slot %d of %s sees %d values" % (slot, self.name, len(values))
+        if len(values) == 1:
+            result = pm.process(fe_word, config, tag)
+            return MUST, fe_word, result, result
+        before = pm.process(fe_word, values[0], tag)
+        after = pm.process(fe_word, values[1], tag)
+        assert before.stub_word != after.stub_word, \
+            "race slot %d of %s gives one result for both values" % (slot, self.name)
+        self.races += 1
+        return EITHER, fe_word, before, after
 
     def variants(self, fe_word, field_sets):
         runs, strips = pm.unpack_fe_word(fe_word)
@@ -399,7 +465,7 @@ class Case:
 
     def compress(self):
         packed = []
-        for fe_word, resync, flag, word, tag in self.records:
+        for fe_word, resync, flag, word, tag, alternate in self.records:
             if packed:
                 last = packed[-1]
                 repeat = last[5] + 1
@@ -408,28 +474,33 @@ class Case:
                         and (tag - last[4]) % 16 == repeat % 16 and repeat < 0xFFFF):
                     last[5] = repeat
                     continue
-            packed.append([fe_word, resync, flag, word, tag, 0])
+            packed.append([fe_word, resync, flag, word, tag, 0, alternate])
         return packed
 
     def write(self, folder):
         packed = self.compress()
         lines = ["// generated by model/make_pair_cases.py, do not edit"]
-        header = (MAGIC << 224 | pm.NUM_LABELS << 128 | self.last_edge << 96 | self.slots << 64
-                  | len(self.events) << 32 | len(packed))
+        record_lines = len(packed) + sum(1 for entry in packed if entry[2] == EITHER)
+        scan_cycles = sum(first_shift + second_shift for _, first_shift, second_shift in self.scans.values())
+        header = (MAGIC << 224 | scan_cycles << 144 | pm.NUM_LABELS << 128 | self.last_edge << 96
+                  | self.slots << 64 | len(self.events) << 32 | record_lines)
         lines.append("%064x" % header)
-        for fe_word, resync, flag, word, tag, repeat in packed:
+        for fe_word, resync, flag, word, tag, repeat, alternate in packed:
             record = fe_word | resync << 112 | flag << 113 | word << 115 | repeat << 211 | tag << 227
             lines.append("%064x" % record)
-        for edge, kind, bit, address, wdata, acknowledged, rdata in self.events:
+            if flag == EITHER:
+                lines.append("%064x" % (alternate << 115))
+        for edge, kind, bit, address, wdata, acknowledged, rdata, free in self.events:
             record = (edge | kind << 24 | bit << 28 | address << 29 | wdata << 37
-                      | acknowledged << 53 | rdata << 54)
+                      | acknowledged << 53 | rdata << 54 | free << 70)
             lines.append("%064x" % record)
         assert len(lines) - 1 <= DEPTH, "%s needs %d words" % (self.name, len(lines) - 1)
         with open(os.path.join(folder, "pair_%s.hex" % self.name), "w") as handle:
             handle.write("\n".join(lines) + "\n")
         must = sum(1 for flag in self.flags if flag == MUST)
-        return "pair_%s.hex: %d slots (%d checked), %d records, %d events%s" % (
-            self.name, self.slots, must, len(packed), len(self.events),
+        races = "; %d of them with either of two results" % self.races if self.races else ""
+        return "pair_%s.hex: %d slots (%d checked%s), %d records, %d events%s" % (
+            self.name, self.slots, must, races, len(packed), len(self.events),
             "".join("; " + note for note in self.notes))
 
 
@@ -756,6 +827,88 @@ def make_reset_random(seed):
     return case
 
 
+def label_limit_runs(rng, config):
+    runs = [pm.encode_run(row, 40, 0) for row in (0, 4, 8, 12)]
+    return pm.pack_fe_word(runs, [pm.encode_strip(80, rng.randrange(8))])
+
+
+def window_runs(rng, config):
+    runs = [pm.encode_run(6, 24, 3)]
+    return pm.pack_fe_word(runs, [pm.encode_strip(centre, rng.randrange(8)) for centre in (51, 53, 57, 63)])
+
+
+# A crossing can see a write from 21 edges before its own edge to 14 after, so the crossings
+# around one write take it at every third offset and the three phases cover every offset.
+# Writes are at least 37 edges apart, so no crossing sees two of them.
+def race_sweep(case, address, values, function):
+    for phase in range(3):
+        for value in values[1:] + values[:1]:
+            edge = case.edge_of(case.slots) + phase
+            case.request(edge, 1, address, value)
+            case.request(edge + 1, 0, address)
+            case.add_traffic(RACE_SLOTS, function, race=True)
+
+
+def make_label_limit_race(seed):
+    case = Case("label_limit_race", seed)
+    edge = start(case)
+    edge = setup_windows(case, edge, [window(0, 15)] * pm.GROUPS, 0x00)
+    case.request(edge, 1, pm.ADDR_LABEL_LIMIT, 1)
+    pad_to(case, slot_after(edge + CFG_APPLY + 3))
+    case.add_traffic(4, label_limit_runs, race=True)
+    race_sweep(case, pm.ADDR_LABEL_LIMIT, [1, 4], label_limit_runs)
+    race_sweep(case, pm.ADDR_LABEL_LIMIT, [1, 0, 2], label_limit_runs)
+    race_sweep(case, pm.ADDR_LABEL_LIMIT, [1, 3, 40], label_limit_runs)
+
+    # counters cleared once no crossing of either result is left, then counted at one limit
+    pad_to(case, case.slots + 10, chain)
+    edge = case.edge_of(case.slots) - 3
+    case.burst(edge, [(1, pm.ADDR_SPLIT_COUNT, 0), (1, pm.ADDR_DROP_COUNT, 0)])
+    case.add_traffic(20, label_limit_runs, race=True)
+    pad_to(case, case.slots + 10, chain)
+    finish(case, case.edge_of(case.slots) - 3)
+    case.add_traffic(3, blank)
+    return case
+
+
+def make_window_race(seed):
+    case = Case("window_race", seed)
+    edge = start(case)
+    edge = case.burst(edge, [(1, 3, window(0, 2)), (1, pm.ADDR_MODPOS, 0x00)])
+    pad_to(case, slot_after(edge + CFG_APPLY + 3))
+    case.add_traffic(4, window_runs, race=True)
+    race_sweep(case, 3, [window(0, 2), window(6, 12)], window_runs)
+    race_sweep(case, 3, [window(0, 2), window(-5, 3), window(2, 9)], window_runs)
+    race_sweep(case, pm.ADDR_MODPOS, [0x00, 0x3D], window_runs)
+    pad_to(case, case.slots + 10, chain)
+    finish(case, case.edge_of(case.slots) - 3)
+    case.add_traffic(3, blank)
+    return case
+
+
+def make_scan_session(seed):
+    case = Case("scan_session", seed)
+    rng = case.rng
+    edge = start(case)
+    edge = setup_windows(case, edge, tilted_windows(rng), 0x04)
+    pad_to(case, slot_after(edge + CFG_APPLY + 3))
+    case.add_traffic(40, mix)
+    for capture_bx, shifts in ((0, (SCAN_MIN, SCAN_MAX)), (1, (rng.randint(SCAN_MIN, SCAN_MAX), SCAN_MIN))):
+        pad_to(case, case.slots + 6, chain)
+        edge = case.edge_of(case.slots) + 2
+        rise = case.scan_session(edge, shifts[0], capture_bx, shifts[1])
+        core_reset_checks(case, rise)
+        case.add_traffic(20, mix)
+        edge = setup_windows(case, case.edge_of(case.slots) + rng.randrange(3), tilted_windows(rng),
+                             rng.getrandbits(6))
+        pad_to(case, slot_after(edge + CFG_APPLY + 3))
+        case.add_traffic(40, mix)
+    pad_to(case, case.slots + 10, chain)
+    finish(case, case.edge_of(case.slots) - 3)
+    case.add_traffic(3, blank)
+    return case
+
+
 RUNS = {
     "workload": (make_workload, 11),
     "order": (make_order, 12),
@@ -764,6 +917,9 @@ RUNS = {
     "reset_core": (make_reset_core, 15),
     "reset_bx": (make_reset_bx, 16),
     "reset_random": (make_reset_random, 17),
+    "label_limit_race": (make_label_limit_race, 18),
+    "window_race": (make_window_race, 19),
+    "scan_session": (make_scan_session, 20),
 }
 
 

@@ -11,10 +11,12 @@ module cse_pair_tb;
 
   localparam logic [1:0] MUST_NOT = 2'd0;
   localparam logic [1:0] MUST = 2'd1;
+  localparam logic [1:0] EITHER = 2'd3;
 
   localparam logic [3:0] EVENT_CORE_RESET = 4'd1;
   localparam logic [3:0] EVENT_BX_RESET = 4'd2;
   localparam logic [3:0] EVENT_CFG = 4'd3;
+  localparam logic [3:0] EVENT_SCAN = 4'd4;
 
   logic         clk_core = 1'b0;
   logic         clk_bx = 1'b0;
@@ -63,11 +65,14 @@ module cse_pair_tb;
   string        test;
   realtime      period_ns;
   realtime      quarter;
+  realtime      scan_period_ns;
+  realtime      bx_shift;
   int           record_count;
   int           event_count;
   int           slot_count;
   int           last_edge = 0;
   int           labels;
+  int           scan_cycles;
 
   // stimulus pointers
   int           record_index;
@@ -78,9 +83,16 @@ module cse_pair_tb;
 
   // expected crossings by slot
   logic [95:0]  expected_word [RING];
+  logic [95:0]  expected_alternate [RING];
   logic [1:0]   expected_flag [RING];
   bit           must [MAX_SLOTS];
   bit           delivered [MAX_SLOTS];
+
+  // scan session due before the next edge
+  bit           scan_due;
+  bit           scan_capture_bx;
+  int           scan_first;
+  int           scan_second;
 
   // reset tracking, as the design sees each edge
   int           core_count;
@@ -91,14 +103,17 @@ module cse_pair_tb;
   bit           drive_valid;
   bit           drive_ack;
   logic [15:0]  drive_rdata;
+  bit           drive_rdata_free;
   bit           request_now;
   bit           request_now_accepted;
   bit           request_now_ack;
   logic [15:0]  request_now_rdata;
+  bit           request_now_rdata_free;
   bit           request_last;
   bit           request_last_accepted;
   bit           request_last_ack;
   logic [15:0]  request_last_rdata;
+  bit           request_last_rdata_free;
 
   // figures
   int           errors;
@@ -109,6 +124,9 @@ module cse_pair_tb;
   int           lost;
   int           crossings_checked;
   int           acks_checked;
+  int           races_before;
+  int           races_after;
+  int           scan_sessions;
 
   function automatic logic [95:0] retag(input logic [95:0] word, input logic [3:0] tag);
     for (int slot = 0; slot < 4; slot++) begin
@@ -117,6 +135,15 @@ module cse_pair_tb;
       end
     end
     return word;
+  endfunction
+
+  function automatic bit checked(input logic [1:0] flag);
+    return flag == MUST || flag == EITHER;
+  endfunction
+
+  function automatic bit expected(input int slot, input logic [95:0] word);
+    return expected_word[slot % RING] == word
+           || (expected_flag[slot % RING] == EITHER && expected_alternate[slot % RING] == word);
   endfunction
 
   task automatic fail(input string message);
@@ -134,6 +161,7 @@ module cse_pair_tb;
   task automatic drive_slot();
     logic [255:0] record;
     logic [95:0]  word;
+    logic [95:0]  alternate;
     logic [3:0]   tag;
     logic [15:0]  repeats;
     int           slot;
@@ -154,13 +182,24 @@ module cse_pair_tb;
     bx_resync = repeat_index == 0 ? record[112] : 1'b0;
     expected_word[slot % RING] = word;
     expected_flag[slot % RING] = record[114:113];
-    must[slot] = record[114:113] == MUST;
+    must[slot] = checked(record[114:113]);
     delivered[slot] = 1'b0;
+
+    // the result of the value after the write is on the next line
+    alternate = word;
+    if (record[114:113] == EITHER) begin
+      alternate = retag(cases[record_index + 1][210:115], tag);
+      if (alternate == word || repeats != 0) begin
+        fail($sformatf("slot %0d: either of two results, but they are equal or repeated", slot));
+      end
+    end
+    expected_alternate[slot % RING] = alternate;
+
     if (repeat_index < int'(repeats)) begin
       repeat_index++;
     end else begin
       repeat_index = 0;
-      record_index++;
+      record_index += record[114:113] == EITHER ? 2 : 1;
     end
   endtask
 
@@ -182,6 +221,15 @@ module cse_pair_tb;
       if (int'(record[23:0]) < edge_number) begin
         fail($sformatf("event %0d of edge %0d is out of order", event_index, record[23:0]));
       end
+      // events after a scan session wait until it has run
+      if (record[27:24] == EVENT_SCAN) begin
+        scan_due = 1'b1;
+        scan_capture_bx = record[28];
+        scan_first = int'(record[52:37]);
+        scan_second = int'(record[69:54]);
+        event_index++;
+        break;
+      end
       case (record[27:24])
         EVENT_CORE_RESET: rst_core_n = record[28];
         EVENT_BX_RESET: rst_bx_n = record[28];
@@ -193,6 +241,7 @@ module cse_pair_tb;
           drive_valid = 1'b1;
           drive_ack = record[53];
           drive_rdata = record[69:54];
+          drive_rdata_free = record[70];
         end
         default: fail($sformatf("unknown event kind %0d", record[27:24]));
       endcase
@@ -209,10 +258,12 @@ module cse_pair_tb;
     request_last_accepted = request_now_accepted;
     request_last_ack = request_now_ack;
     request_last_rdata = request_now_rdata;
+    request_last_rdata_free = request_now_rdata_free;
     request_now = cfg_valid;
     request_now_accepted = cfg_valid && !core_in_reset;
     request_now_ack = drive_valid && drive_ack;
     request_now_rdata = drive_rdata;
+    request_now_rdata_free = drive_rdata_free;
 
     if (edge_number % 3 == 0) begin
       bx_count = rst_bx_n ? bx_count + 1 : 0;
@@ -233,14 +284,14 @@ module cse_pair_tb;
     found = -1;
     if (stub_word != '0) begin
       for (int slot = newest; slot >= 0 && slot > newest - 16; slot--) begin
-        if (must[slot] && !delivered[slot] && expected_word[slot % RING] == stub_word) begin
+        if (must[slot] && !delivered[slot] && expected(slot, stub_word)) begin
           found = slot;
           break;
         end
       end
     end else begin
       for (int slot = newest - 15; slot <= newest; slot++) begin
-        if (slot >= 0 && must[slot] && !delivered[slot] && expected_word[slot % RING] == '0) begin
+        if (slot >= 0 && must[slot] && !delivered[slot] && expected(slot, '0)) begin
           found = slot;
           break;
         end
@@ -285,7 +336,7 @@ module cse_pair_tb;
     slot = (edge_number - LATENCY) / 3;
     flag = slot_due ? expected_flag[slot % RING] : MUST_NOT;
     word = slot_due ? expected_word[slot % RING] : '0;
-    if (slot_due && flag == MUST && in_reset) begin
+    if (slot_due && checked(flag) && in_reset) begin
       fail($sformatf("case file expects slot %0d during core reset", slot));
     end
     if (stub_strobe === 1'b1) begin
@@ -299,6 +350,16 @@ module cse_pair_tb;
       if (stub_strobe !== 1'b0) begin
         fail($sformatf("edge %0d: slot %0d was not processed, but stub_strobe %b with stub_word %h",
                        edge_number, slot, stub_strobe, stub_word));
+      end
+    end else if (flag == EITHER) begin
+      crossings_checked++;
+      if (stub_strobe === 1'b1 && stub_word === word) begin
+        races_before++;
+      end else if (stub_strobe === 1'b1 && stub_word === expected_alternate[slot % RING]) begin
+        races_after++;
+      end else begin
+        fail($sformatf("edge %0d: slot %0d expects stub_strobe 1, stub_word %h or %h; got %b, %h",
+                       edge_number, slot, word, expected_alternate[slot % RING], stub_strobe, stub_word));
       end
     end else if (flag == MUST || stub_strobe !== 1'b0) begin
       crossings_checked++;
@@ -315,7 +376,7 @@ module cse_pair_tb;
     end
     if (ack_due) begin
       acks_checked++;
-      if (cfg_ack !== 1'b1 || cfg_rdata !== request_last_rdata) begin
+      if (cfg_ack !== 1'b1 || (!request_last_rdata_free && cfg_rdata !== request_last_rdata)) begin
         fail($sformatf("edge %0d: cfg request at edge %0d expects cfg_ack 1, cfg_rdata %h; got %b, %h",
                        edge_number, edge_number - 1, request_last_rdata, cfg_ack, cfg_rdata));
       end
@@ -325,10 +386,70 @@ module cse_pair_tb;
     end
   endtask
 
+  // both functional clocks stay low through the session, and scan_mode and scan_en change only
+  // while clk_scan is low; nothing is judged until the resets that follow have acted, because on
+  // a netlist the chains really shift
+  task automatic scan_shift(input int cycles);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      step_noise();
+      scan_in = noise[15:0];
+      #(scan_period_ns / 2.0);
+      clk_scan = 1'b1;
+      #(scan_period_ns / 2.0);
+      clk_scan = 1'b0;
+    end
+  endtask
+
+  task automatic scan_session();
+    scan_mode = 1'b1;
+    #(scan_period_ns / 2.0);
+    scan_en = 1'b1;
+    scan_shift(scan_first);
+    #(scan_period_ns / 2.0);
+    scan_en = 1'b0;
+    #(scan_period_ns / 2.0);
+    scan_mode = 1'b0;
+    #(scan_period_ns / 2.0);
+
+    // capture
+    if (scan_capture_bx) begin
+      clk_bx = 1'b1;
+    end else begin
+      clk_core = 1'b1;
+    end
+    #(period_ns / 2.0);
+    clk_bx = 1'b0;
+    clk_core = 1'b0;
+    #(scan_period_ns / 2.0);
+
+    scan_mode = 1'b1;
+    #(scan_period_ns / 2.0);
+    scan_en = 1'b1;
+    scan_shift(scan_second);
+    #(scan_period_ns / 2.0);
+    scan_en = 1'b0;
+    #(scan_period_ns / 2.0);
+    scan_mode = 1'b0;
+    scan_in = '0;
+    #(scan_period_ns / 2.0);
+    scan_sessions++;
+  endtask
+
+  // clk_bx moved against clk_core, only when asked for
+  task automatic drive_bx(input logic level);
+    if (bx_shift == 0.0) begin
+      clk_bx = level;
+    end else begin
+      fork
+        #(bx_shift) clk_bx = level;
+      join_none
+    end
+  endtask
+
   // generous bound on the run, armed once the case file gives its length
   initial begin : watchdog
     wait (last_edge > 0);
-    #((last_edge + 1000) * period_ns * 2.0);
+    #((last_edge + 1000) * period_ns * 2.0 + scan_cycles * scan_period_ns * 2.0);
     $display("ERROR watchdog expired at %0t", $realtime);
     $display("BENCH FAIL");
     $finish;
@@ -342,6 +463,22 @@ module cse_pair_tb;
       period_ns = 8.316;
     end
     quarter = period_ns / 4.0;
+    if (!$value$plusargs("scan_period_ns=%f", scan_period_ns)) begin
+      scan_period_ns = 40.0;
+    end
+    if ($value$plusargs("bx_shift_ps=%f", bx_shift)) begin
+      bx_shift = bx_shift / 1000.0;
+    end else begin
+      bx_shift = 0.0;
+    end
+
+    // clk_bx delayed by a quarter cycle or more would sample the next crossing, which is driven
+    // a quarter cycle after the edge
+    if (bx_shift < 0.0 || bx_shift >= quarter) begin
+      $display("ERROR bx_shift_ps must be from 0 to below a quarter of the clk_core period");
+      $display("BENCH FAIL");
+      $finish;
+    end
 
     for (int index = 0; index < DEPTH; index++) begin
       cases[index] = '0;
@@ -357,6 +494,7 @@ module cse_pair_tb;
     slot_count = int'(cases[0][95:64]);
     last_edge = int'(cases[0][127:96]);
     labels = int'(cases[0][143:128]);
+    scan_cycles = int'(cases[0][175:144]);
     if (slot_count > MAX_SLOTS || 1 + record_count + event_count > DEPTH) begin
       $display("ERROR case file for test %s exceeds the bench's tables", test);
       $display("BENCH FAIL");
@@ -375,10 +513,12 @@ module cse_pair_tb;
     drive_valid = 1'b0;
     drive_ack = 1'b0;
     drive_rdata = '0;
+    drive_rdata_free = 1'b0;
     request_now = 1'b0;
     request_now_accepted = 1'b0;
     request_now_ack = 1'b0;
     request_now_rdata = '0;
+    request_now_rdata_free = 1'b0;
     errors = 0;
     strobes = 0;
     last_strobe = -1;
@@ -387,9 +527,14 @@ module cse_pair_tb;
     lost = 0;
     crossings_checked = 0;
     acks_checked = 0;
+    races_before = 0;
+    races_after = 0;
+    scan_sessions = 0;
+    scan_due = 1'b0;
     for (int slot = 0; slot < RING; slot++) begin
       expected_flag[slot] = MUST_NOT;
       expected_word[slot] = '0;
+      expected_alternate[slot] = '0;
     end
 
     // both resets fall before the first edge, so they act on any start state
@@ -401,7 +546,7 @@ module cse_pair_tb;
     for (int edge_number = 0; edge_number <= last_edge; edge_number++) begin
       clk_core = 1'b1;
       if (edge_number % 3 == 0) begin
-        clk_bx = 1'b1;
+        drive_bx(1'b1);
       end
       sample_edge(edge_number);
       #(quarter);
@@ -412,11 +557,18 @@ module cse_pair_tb;
       #(quarter);
       clk_core = 1'b0;
       if (edge_number % 3 == 1) begin
-        clk_bx = 1'b0;
+        drive_bx(1'b0);
       end
       #(quarter);
       check_cycle(edge_number);
       #(quarter);
+
+      if (scan_due) begin
+        scan_session();
+        drive_events(edge_number + 1);
+        scan_due = 1'b0;
+        #(quarter);
+      end
     end
 
     for (int slot = 0; slot < slot_count; slot++) begin
@@ -429,6 +581,13 @@ module cse_pair_tb;
     end
     $display("checked %0d crossings and %0d acknowledges, %0d strobes, %0d crossings never delivered",
              crossings_checked, acks_checked, strobes, lost);
+    if (races_before + races_after > 0) begin
+      $display("%0d crossings with either of two results: %0d took the value before the write, %0d the value after",
+               races_before + races_after, races_before, races_after);
+    end
+    if (scan_cycles > 0) begin
+      $display("%0d scan sessions, %0d clk_scan cycles", scan_sessions, scan_cycles);
+    end
     if (test == "workload") begin
       $display("FIGURE core_cycles_per_crossing %0.1f", strobes > 1 ? real'(worst_spacing) : real'(last_edge));
       $display("FIGURE crossings_lost %0d", lost);
