@@ -301,7 +301,7 @@ reset           minimum low time                            clears
 ``rst_ring_n``  4 ``clk_ring`` cycles                       the ring side of the ring controller
 ==============  ==========================================  =============================================================
 
-Some core-domain registers are not cleared by ``rst_core_n``, on purpose. The phase trackers' sample registers keep following ``clk_bx``, so that the first crossing after the release is loaded once. The ring controller's request synchronizer and its held answer keep the handshake's state, so that a request pending across a core reset is never served twice. The rest of the ring controller's core side resets synchronously from a copy of ``rst_core_n`` taken by a two-flop synchronizer. It enters reset at the third ``clk_core`` edge after the assertion and leaves it two edges after the other core-domain registers, so the held answer loads only at clock edges. The crossing capture registers on both sides of the ``clk_bx`` boundary take their reset synchronously.
+Some core-domain registers are not cleared by ``rst_core_n``, on purpose. The phase trackers' sample registers keep following ``clk_bx``, so that the first crossing after the release is loaded once. The ring controller's request synchronizer and its held answer keep the handshake's state, so that a request pending across a core reset is never served twice. The rest of the ring controller's core side resets synchronously from a copy of ``rst_core_n`` taken by a two-flop synchronizer. It enters reset at the third ``clk_core`` edge after the assertion and leaves it two edges after the other core-domain registers, so the held answer loads only at clock edges, and an answer stored in between is replaced by status 2. The crossing capture registers on both sides of the ``clk_bx`` boundary take their reset synchronously.
 
 What is seen at the ports:
 

@@ -261,7 +261,7 @@ Transfers between clocks
      - Fast-command results and crossing alignment only, timed at 3:1 as synchronous paths, with the same synchronous-reset rule.
    * - ``clk_ring``
      - ``clk_core``
-     - Four-phase request and acknowledge through two-flop synchronizers (``cse_sync``). Address and data are held stable while the request is high and are captured by the synchronized request. The ring side resets its request, address and data synchronously to ``clk_ring``, and the request also at once while the core domain is in reset with it, so a request already passed stays high until the next ring edge. The core-side request synchronizer and the read data register are not reset, and the other core-side registers of the handshake reset synchronously from a two-flop copy of the core reset, so the answer loads only at clock edges. An answered flag, also not reset, records that an answer is stored. After a core reset, a request that is already high is answered with the stored answer when the flag is set, and otherwise with status 2 (refused) without the access. A new request is accepted only after the request has fallen. A reset of one side alone can therefore delay or drop an access but never repeats or invents one.
+     - Four-phase request and acknowledge through two-flop synchronizers (``cse_sync``). Address and data are held stable while the request is high and are captured by the synchronized request. The ring side resets its request, address and data synchronously to ``clk_ring``, and the request also at once while the core domain is in reset with it, so a request already passed stays high until the next ring edge. The core-side request synchronizer and the read data register are not reset, and the other core-side registers of the handshake reset synchronously from a two-flop copy of the core reset, so the answer loads only at clock edges. An answer stored in the two edges before that copy shows the reset is replaced by status 2, and the acknowledge rises only when no stored answer is that young. An answered flag, also not reset, records that an answer is stored. After a core reset, a request that is already high is answered with the stored answer when the flag is set, and otherwise with status 2 (refused) without the access. A new request is accepted only after the request has fallen. A reset of one side alone can therefore delay or drop an access but never repeats or invents one.
    * - both handshake directions
      -
      - Bounded by ``set_max_delay -ignore_clock_latency`` of one period of the capturing clock, with ``set_false_path -hold``.

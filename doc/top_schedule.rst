@@ -137,7 +137,7 @@ A is sent from *T* + 48 to *T* + 56 and B begins at *T* + 57, so neither overlap
 Register ring handshake
 -----------------------
 
-The ring side of ``ring_controller`` receives a request frame, raises ``ring_req`` with the write flag, target, address and data held in registers, and waits for the synchronized acknowledge. The core side synchronizes ``ring_req`` (``u_ring.u_req_sync``, not reset), loads the request fields when the synchronized request is seen from idle, makes the access, stores the status and read data (not reset), and raises ``core_ack``. The ring side captures the status and data when its synchronized acknowledge (``u_ring.u_ack_sync``) rises, drops the request, and sends the response while the core drops its acknowledge after seeing the request fall. A new request is raised only when the acknowledge is seen low.
+The ring side of ``ring_controller`` receives a request frame, raises ``ring_req`` with the write flag, target, address and data held in registers, and waits for the synchronized acknowledge. The core side synchronizes ``ring_req`` (``u_ring.u_req_sync``, not reset), loads the request fields when the synchronized request is seen from idle, makes the access, stores the status and read data (not reset), and raises ``core_ack`` three edges later. The core side takes ``rst_core_n`` through a two-flop synchronizer (``u_ring.u_live_sync``), so it sees a core reset two edges late. An answer stored in those two edges is replaced by status 2 at the edge that sees the reset, and the acknowledge waits until no answer is that young, so the ring never takes an answer stored after the reset fell. The ring side captures the status and data when its synchronized acknowledge (``u_ring.u_ack_sync``) rises, drops the request, and sends the response while the core drops its acknowledge after seeing the request fall. A new request is raised only when the acknowledge is seen low.
 
 Each partition has its own configuration bus registers, loaded only for requests to it. The fields are loaded when the access begins and ``cfg_valid`` rises a cycle later, so the fields have two cycles to reach the partition. The partition's ``cfg_ack`` and ``cfg_rdata`` are registered for a cycle before the controller takes them, and the answer still comes well inside the timeout of 8 cycles.
 

@@ -69,6 +69,10 @@ module ring_controller (
   logic        answer_now;
   logic [1:0]  answer_next_status;
   logic [15:0] answer_next_data;
+  logic        answer_load;
+  logic [1:0]  answer_store_status;
+  logic [15:0] answer_store_data;
+  logic [1:0]  answer_age;
   logic        top_access;
   logic [15:0] top_read;
   logic        clear [8];
@@ -250,16 +254,24 @@ module ring_controller (
     endcase
   end
 
+  // core_live shows a core reset only two edges after it falls, so an answer stored at those
+  // edges came after the reset and is replaced by a refusal at the first edge that sees it;
+  // the acknowledge waits until no answer is that young
+  assign answer_load         = answer_now || (!core_live && answer_age != 2'b00);
+  assign answer_store_status = core_live ? answer_next_status : REFUSED;
+  assign answer_store_data   = core_live ? answer_next_data : 16'd0;
+
   always_ff @(posedge core_clk) begin
     if (!req_seen) begin
       answered <= 1'b0;
-    end else if (answer_now) begin
+    end else if (answer_load) begin
       answered <= 1'b1;
     end
-    if (answer_now) begin
-      answer_status <= answer_next_status;
-      answer_data   <= answer_next_data;
+    if (answer_load) begin
+      answer_status <= answer_store_status;
+      answer_data   <= answer_store_data;
     end
+    answer_age <= {answer_age[0], answer_now};
   end
 
   always_ff @(posedge core_clk) begin
@@ -282,7 +294,6 @@ module ring_controller (
         CORE_START: begin
           if (req_seen) begin
             core_state <= CORE_DONE;
-            core_ack   <= 1'b1;
           end else begin
             core_state <= CORE_IDLE;
           end
@@ -311,16 +322,15 @@ module ring_controller (
           end
           if (answer_now) begin
             core_state <= CORE_DONE;
-            core_ack   <= 1'b1;
           end
         end
         default: begin
           if (!req_seen) begin
             core_state <= CORE_IDLE;
-            core_ack   <= 1'b0;
           end
         end
       endcase
+      core_ack <= core_state == CORE_DONE && req_seen && answer_age == 2'b00;
     end
   end
 
@@ -427,7 +437,7 @@ module ring_controller (
   realtime core_edge_time = 0.0;
   logic [19:0] answer_inputs;
 
-  assign answer_inputs = {req_seen, answer_now, answer_next_status, answer_next_data};
+  assign answer_inputs = {req_seen, answer_load, answer_store_status, answer_store_data};
 
   always @(posedge core_clk) begin
     core_edge_time = $realtime;
