@@ -7,6 +7,7 @@ module cse_top_tb;
   localparam int RING_DEPTH = 1024;
   localparam real RING_NS = 100.0;
   localparam real RING_PHASE_NS = 13.7;
+  localparam real SCAN_NS = 40.0;
   localparam int ERROR_PRINTS = 40;
 
   localparam int OP_END = 0;
@@ -19,6 +20,8 @@ module cse_top_tb;
   localparam int OP_RING_RESET = 7;
   localparam int OP_AFTER_RING_RESET = 8;
   localparam int OP_LATE = 9;
+  localparam int OP_RING_PASS = 10;
+  localparam int OP_CORE_BETWEEN = 11;
 
   localparam int CHECK_EXACT = 0;
   localparam int CHECK_COUNTER = 2;
@@ -161,6 +164,8 @@ module cse_top_tb;
 
   int ring_cycle = 0;
   int stop_cycle = NEVER;
+  real core_rise_time = 0.0;
+  real paused_ns = 0.0;
 
   initial begin
     real half;
@@ -170,6 +175,7 @@ module cse_top_tb;
       #(half);
       clk_core = 1'b1;
       cycle++;
+      core_rise_time = $realtime;
       if (cycle % 3 == 0)
         clk_bx = 1'b1;
       #(half);
@@ -186,10 +192,17 @@ module cse_top_tb;
   int ring_last_cycle;
   int ring_last_ring_cycle;
   event ring_last_event;
+  logic ring_hold = 1'b0;
+  logic ring_parked = 1'b0;
 
   initial begin
     #(RING_PHASE_NS);
     forever begin
+      if (ring_hold) begin
+        ring_parked = 1'b1;
+        wait (!ring_hold);
+        ring_parked = 1'b0;
+      end
       clk_ring = 1'b1;
       ring_cycle++;
       if (ring_last_pending) begin
@@ -227,28 +240,34 @@ module cse_top_tb;
   real ring_release_time;
   event ring_release_event;
 
+  task automatic start_core_reset(input int edge_index);
+    rst_core_n = 1'b0;
+    core_assert_edge = edge_index;
+    core_assert_time = $realtime;
+    sent_frames = 0;
+    for (int id = 0; id < COUNTERS; id++)
+      clear_counters(id, edge_index, NEVER);
+  endtask
+
+  task automatic end_core_reset(input int edge_index);
+    rst_core_n = 1'b1;
+    core_epoch = edge_index + 8;
+    core_release_time = $realtime;
+    core_release_ring_cycle = ring_cycle;
+    for (int id = 0; id < COUNTERS; id++)
+      clear_high[id] = core_epoch;
+  endtask
+
   task automatic core_resets(input int edge_index);
     if (core_request > 0) begin
       core_assert_at = edge_index;
       core_release_at = edge_index + core_request;
       core_request = 0;
     end
-    if (edge_index == core_assert_at) begin
-      rst_core_n = 1'b0;
-      core_assert_edge = edge_index;
-      core_assert_time = $realtime;
-      sent_frames = 0;
-      for (int id = 0; id < COUNTERS; id++)
-        clear_counters(id, edge_index, NEVER);
-    end
-    if (edge_index == core_release_at) begin
-      rst_core_n = 1'b1;
-      core_epoch = edge_index + 8;
-      core_release_time = $realtime;
-      core_release_ring_cycle = ring_cycle;
-      for (int id = 0; id < COUNTERS; id++)
-        clear_high[id] = core_epoch;
-    end
+    if (edge_index == core_assert_at)
+      start_core_reset(edge_index);
+    if (edge_index == core_release_at)
+      end_core_reset(edge_index);
     if (edge_index == bx_assert_at)
       rst_bx_n = 1'b0;
     if (edge_index == bx_release_at)
@@ -260,6 +279,76 @@ module cse_top_tb;
       scan_mode = 1'b1;
     if (edge_index == scan_exit_at)
       scan_mode = 1'b0;
+  endtask
+
+  // scan session with the functional clocks stopped
+  int session_at = NEVER;
+  int session_first;
+  int session_second;
+  logic session_bx;
+  logic [15:0] session_pattern;
+
+  task automatic shift_chains(input int count);
+    repeat (count) begin
+      scan_in = session_pattern;
+      session_pattern = {session_pattern[14:0], session_pattern[15] ^ session_pattern[13]
+                         ^ session_pattern[12] ^ session_pattern[10]};
+      #(SCAN_NS / 2.0);
+      clk_scan = 1'b1;
+      #(SCAN_NS / 2.0);
+      clk_scan = 1'b0;
+    end
+  endtask
+
+  task automatic scan_session(input int edge_index);
+    real start;
+    ring_hold = 1'b1;
+    wait (ring_parked);
+    start = $realtime;
+
+    #(SCAN_NS);
+    scan_mode = 1'b1;
+    #(SCAN_NS);
+    scan_en = 1'b1;
+    shift_chains(session_first);
+    scan_en = 1'b0;
+    #(SCAN_NS);
+    scan_mode = 1'b0;
+    #(SCAN_NS);
+
+    // capture
+    if (session_bx) begin
+      clk_bx = 1'b1;
+      #(1.5 * period_ns);
+      clk_bx = 1'b0;
+    end else begin
+      clk_core = 1'b1;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+    #(SCAN_NS);
+
+    scan_mode = 1'b1;
+    #(SCAN_NS);
+    scan_en = 1'b1;
+    shift_chains(session_second);
+    scan_en = 1'b0;
+    #(SCAN_NS);
+    scan_mode = 1'b0;
+    #(SCAN_NS);
+
+    // every reset asserted before the clocks start again
+    start_core_reset(edge_index);
+    core_release_at = edge_index + 8;
+    rst_bx_n = 1'b0;
+    bx_release_at = edge_index + 12;
+    rst_ring_n = 1'b0;
+    ring_reset_left = 4;
+    ring_assert_time = $realtime;
+    #(SCAN_NS);
+
+    paused_ns += $realtime - start;
+    ring_hold = 1'b0;
   endtask
 
   // stimulus, one line for each clk_bx edge, driven two core edges ahead
@@ -296,6 +385,13 @@ module cse_top_tb;
     if (control[72]) begin
       scan_enter_at = base + 1;
       scan_exit_at = base + 3 * int'(control[80:73]) + 1;
+    end
+    if (control[81]) begin
+      session_at = base - 1;
+      session_first = int'(control[90:82]);
+      session_second = int'(control[99:91]);
+      session_bx = control[100];
+      session_pattern = control[116:101];
     end
     if (control[32]) begin
       case (control[34:33])
@@ -441,6 +537,8 @@ module cse_top_tb;
       drive_line((k + 2) / 3);
     if (k == stop_cycle - 1)
       finish_run();
+    if (k == session_at)
+      scan_session(k);
   endtask
 
   // register ring
@@ -851,6 +949,160 @@ module cse_top_tb;
     quiet_ring(4);
   endtask
 
+  // rst_ring_n asserted just after the clk_ring edge that passes a write to the core
+  task automatic ring_reset_pass(input logic [127:0] op);
+    logic [3:0][8:0] symbol;
+    logic after_edge = op[23];
+    real place = real'($signed(op[119:96])) / 1000.0;
+    real pass_time;
+    real gap;
+    real first_edge;
+    real fall;
+
+    // a window of at least 0.4 ns before the first core edge after the pass
+    do begin
+      @(posedge clk_ring);
+      pass_time = $realtime + 4.0 * RING_NS;
+      gap = core_rise_time + period_ns * $ceil((pass_time - core_rise_time) / period_ns)
+            - pass_time;
+    end while (!after_edge && gap < 0.9);
+
+    request_symbols(op, symbol);
+    send_request(symbol);
+    pass_time = ring_last_time;
+    first_edge = core_rise_time + period_ns;
+    if (after_edge)
+      fall = first_edge + place;
+    else
+      fall = pass_time + 0.1 + place * (first_edge - pass_time - 0.5);
+    #(fall - $realtime);
+    rst_ring_n = 1'b0;
+    ring_reset_left = 5;
+    ring_assert_time = $realtime;
+
+    @(ring_release_event);
+    @(posedge clk_ring);
+    @(posedge clk_ring);
+    if (responses.size() > 0 || receive_position != 0) begin
+      fail($sformatf("response to a write cut by rst_ring_n %0.3f ns after its pass",
+                     fall - pass_time));
+      responses.delete();
+    end
+  endtask
+
+  // rst_core_n asserted between clk_core edges, placed by its edge from the request's pass
+  int phase_items [7] = '{0, 0, 0, 0, 0, 0, 0};
+  int edge_items [2][16] = '{default: '{default: 0}};
+
+  function automatic logic apart(input real first, input real second);
+    return first - second > 0.001 || second - first > 0.001;
+  endfunction
+
+  task automatic core_reset_between(input logic [127:0] op);
+    logic [3:0][8:0] symbol;
+    logic found;
+    response_t response;
+    int edge_index = int'($signed(op[119:96]));
+    real offset = real'(op[22:0]) / 1000.0;
+    int length = int'(op[31:24]);
+    logic write = op[95];
+    int target = int'(op[90:88]);
+    string name = $sformatf("%s target %0d", write ? "write" : "read", target);
+    real pass_time;
+    real planned_edge;
+    real first_edge;
+    real assert_time;
+    real release_time;
+    real request_low;
+    real past_edge;
+    int fall_edge;
+    int store_edge;
+    int status_want;
+    int status;
+    int value;
+    int phase;
+    int limit;
+    logic pulsed = 1'b0;
+
+    @(posedge clk_ring);
+    pass_time = $realtime + 4.0 * RING_NS;
+    planned_edge = core_rise_time + period_ns * $ceil((pass_time - core_rise_time) / period_ns);
+    fork
+      begin
+        #(planned_edge + real'(edge_index - 1) * period_ns + offset - $realtime);
+        assert_time = $realtime;
+        start_core_reset(cycle);
+        #(real'(length) * period_ns);
+        end_core_reset(cycle);
+        release_time = $realtime;
+        pulsed = 1'b1;
+      end
+    join_none
+    request_symbols(op, symbol);
+    send_request(symbol);
+    first_edge = core_rise_time + period_ns;
+    if (apart(ring_last_time, pass_time) || apart(first_edge, planned_edge))
+      fail($sformatf("%s passed at %0.3f ns, planned at %0.3f ns", name, ring_last_time,
+                     pass_time));
+    wait (pulsed);
+    limit = 16;
+    if (core_release_ring_cycle > ring_last_ring_cycle)
+      limit += core_release_ring_cycle - ring_last_ring_cycle;
+    wait_response(ring_last_ring_cycle, limit, found, response);
+    if (!found) begin
+      fail($sformatf("%s: no response with rst_core_n at %0.3f ns from the pass", name,
+                     assert_time - pass_time));
+      return;
+    end
+    status = int'(response.symbol[0][6:5]);
+    value = int'({response.symbol[2][7:0], response.symbol[3][7:0]});
+
+    // edge 1 is the first clk_core edge after the pass
+    fall_edge = int'($floor((assert_time - first_edge) / period_ns)) + 1;
+    past_edge = assert_time - first_edge - real'(fall_edge - 1) * period_ns;
+    if (past_edge < 0.2 || past_edge > period_ns - 0.2)
+      fail($sformatf("%s: rst_core_n fell %0.3f ns after edge %0d, too close to an edge", name,
+                     past_edge, fall_edge));
+    if (release_time < pass_time)
+      fail($sformatf("%s: rst_core_n released %0.3f ns before the pass", name,
+                     pass_time - release_time));
+
+    // the core sees the request at edge 2 and stores the answer at edge 4 for a top register,
+    // or at edge 8 for a partition, four registers further on; a reset that falls before that
+    // edge must refuse the request, and one that falls after it must not
+    store_edge = target == 4 ? 4 : 8;
+    status_want = fall_edge < store_edge ? 2 : 0;
+
+    request_low = response.start_time - 1.5 * RING_NS;
+    if (assert_time < pass_time)
+      phase = 1;
+    else if (fall_edge < 2)
+      phase = 2;
+    else if (fall_edge < store_edge + 3)
+      phase = 3;
+    else if (assert_time < request_low)
+      phase = 4;
+    else if (assert_time < request_low + 3.0 * period_ns)
+      phase = 5;
+    else if (assert_time < response.start_time + 3.5 * RING_NS)
+      phase = 6;
+    else
+      phase = 0;
+    phase_items[phase]++;
+    if (fall_edge >= -1 && fall_edge <= 14)
+      edge_items[target == 4][fall_edge + 1]++;
+
+    if (status != status_want)
+      fail($sformatf("%s: status %0d with rst_core_n %0.3f ns after edge %0d, expected %0d",
+                     name, status, past_edge, fall_edge, status_want));
+    check_response(op, response, ring_last_cycle, 0, 1'b0);
+    if (status != 0 && value != 0)
+      fail($sformatf("%s: refused with data %04h", name, value));
+
+    repeat (40) @(posedge clk_core);
+    @(posedge clk_ring);
+  endtask
+
   task automatic after_ring_reset(input logic [127:0] op, input int releases);
     wait (ring_releases > releases);
     @(posedge clk_ring);
@@ -896,6 +1148,10 @@ module cse_top_tb;
           ring_reset_access(op);
         OP_AFTER_RING_RESET:
           after_ring_reset(op, releases);
+        OP_RING_PASS:
+          ring_reset_pass(op);
+        OP_CORE_BETWEEN:
+          core_reset_between(op);
         default:
           fail($sformatf("unknown ring operation %0d", int'(op[127:120])));
       endcase
@@ -927,6 +1183,16 @@ module cse_top_tb;
       $display("FIGURE latency_cycles %0d", latency_worst);
       if (expected_crossings - delivered_crossings != 0)
         fail("crossings lost");
+    end
+    if (test_name == "core_reset_answer") begin
+      for (int phase = 1; phase <= 6; phase++)
+        if (phase_items[phase] == 0)
+          fail($sformatf("no core reset placed in handshake phase %0d", phase));
+      for (int top = 0; top < 2; top++)
+        for (int fall_edge = -1; fall_edge <= (top ? 8 : 12); fall_edge++)
+          if (edge_items[top][fall_edge + 1] < 2)
+            fail($sformatf("fewer than two core resets after edge %0d of a %s access", fall_edge,
+                           top ? "top register" : "partition"));
     end
     if (latency_worst != 48)
       fail($sformatf("worst frame latency %0d cycles, expected 48", latency_worst));
@@ -970,9 +1236,15 @@ module cse_top_tb;
 
   // watchdog
   initial begin
+    real extra;
     #1;
     wait (stim_lines > 0);
     #((real'(stop_cycle) + 200.0) * period_ns + 20.0 * RING_NS);
+    while (paused_ns > 0.0) begin
+      extra = paused_ns;
+      paused_ns = 0.0;
+      #(extra);
+    end
     $display("watchdog: run did not finish");
     $display("BENCH FAIL");
     $finish;
