@@ -43,7 +43,7 @@ segment_unread: read_slang -D FUNCTIONAL RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IH
 last_opened: read_slang clock_gate_model.sv cse_clock_gate.sv segment_sram_free.sv row_merge.sv row_merge_mutant.sv row_merge_miter.sv --top row_merge_miter -G PERMUTED=2 -G INVALID_BOXES=0
 last_opened_broken: read_slang clock_gate_model.sv cse_clock_gate.sv segment_sram_free.sv row_merge.sv row_merge_mutant.sv row_merge_miter.sv --top row_merge_miter -G PERMUTED=2 -G INVALID_BOXES=0
 last_opened_invalid_box: read_slang clock_gate_model.sv cse_clock_gate.sv segment_sram_free.sv row_merge.sv row_merge_mutant.sv row_merge_miter.sv --top row_merge_miter -G PERMUTED=2
-touch_ahead: read_slang -D FUNCTIONAL -D GATE=row_merge_reference RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v clock_gate_model.sv cse_clock_gate.sv cse_sram_256x64.sv row_merge.sv row_merge_reference.sv row_merge_miter.sv --top row_merge_miter
+touch_ahead: read_slang -D FUNCTIONAL -D GATE=row_merge_reference -D GATE_IS_REFERENCE RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v clock_gate_model.sv cse_clock_gate.sv cse_sram_256x64.sv row_merge.sv row_merge_reference.sv row_merge_miter.sv --top row_merge_miter
 hierarchy -top row_merge_miter
 last_opened: setundef -undriven -anyseq
 last_opened_broken: setundef -undriven -anyseq

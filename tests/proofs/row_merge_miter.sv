@@ -143,6 +143,9 @@ module row_merge_miter #(
       a_stage: assert (gold.lane[l].stage == gate.lane[l].stage);
       a_pointer: assert (gold.lane[l].pointer == gate.lane[l].pointer);
       a_tag: assert (gold.lane[l].tag == gate.lane[l].tag);
+`ifndef GATE_IS_REFERENCE
+      a_usable_labels: assert (gold.lane[l].usable_labels == gate.lane[l].usable_labels);
+`endif
       a_taken: assert (gold.lane[l].taken == gate.lane[l].taken);
       a_gold_idle: assert (|gold.lane[l].stage[7:4] || gold.lane[l].label_valid == '0);
       a_gate_idle: assert (|gate.lane[l].stage[7:4] || gate.lane[l].label_valid == '0);
