@@ -134,3 +134,5 @@ top_grt_30,cse_top,detailed route,clk_core,0.338,0.0,0.009,0,0,,,"top_final_27's
 top_grt_31,cse_top,detailed route,clk_core,0.247,0.0,0.013,0,0,,,"the same with two columns for each clock, shared segments and branches apart (121 to 127, 124 passed for the grid's vias), runs/top_grt_31_trunk_columns.patch: every clk_bx and clk_scan branch with 8 vias and no Metal2; pins 0.042 / 0.033 / 0.038 ns apart (slow), latest pin 0.852 ns; setup 0.087 ns below top_final_27, not traced; not in the flow"
 release_1_4_pair,cse_pair,final (sign-off and release),clk_core,0.162,0.0,0.054,n/a,0,384477,53.21,"make signoff from a fresh clone of abb5eed, the release commit: final database and GDS identical to pair_final_16; SIGNOFF PASS with 30 checks and the record of figures; signoff run --release SIGNOFF PASS"
 release_1_4_top,cse_top,final (sign-off and release),clk_core,0.334,0.0,0.015,0,0,563108,,"the same clone, at the flow's six threads: final database, GDS and netlist identical to top_final_27 (built by hand at four); SIGNOFF OPEN, 30 checks pass with the record, mutants 24 of 30 open with the same six survivors, undecided; signoff run --release SIGNOFF FAIL on the mutants; make signoff 4 passed, 1 failed (the top's sign-off step); make measure passes every figure: the kit's antenna deck finds no marker on the top, no clock-tree pin over 0.22 ns (worst 0.211 ns), flat setup +0.162 / hold +0.015 ns, hold buffers 2.21% top and 1.65% flat; trunk pins within 0.048 ns (clk_bx, slow) under the judgment of 8b7a2ed run on the release's figures; make views built the hand-off folders"
+pair_final_17,cse_pair,final (sign-off),clk_core,0.012,0.0,0.015,n/a,0,389592,,"make in a fresh clone on the repaired RTL (layout inputs of ca69ce5): eco found routed +0.020 / +0.006 and kept the routed database, antenna stage one round with no router violation; SIGNOFF PASS, 28 checks and the lock check run again; record renewed; views within 0.029 ns of the partition's own timing"
+top_final_28,cse_top,final (sign-off),clk_core,0.284,0.0,0.001,0,,,,"the same clone on pair_final_17's views: global route -0.014 / +0.032, routed +0.283 / +0.001, eco and antenna stages routed nothing; sign-off OPEN on the tool: mutant row alone (24 of 30, same six survivors); make measure: flat setup -0.028 ns (scan_in[7] into u_pair3, func slow) and hold -0.008 ns (u_pair1 source_tag to crossing_tag, func fast) missed, trunk clk_core pins 0.056 ns (slow) and clk_scan 0.052 ns against 0.05"

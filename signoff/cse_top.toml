@@ -80,6 +80,13 @@ from = ["u_ring.answer_status*", "u_ring.answer_data*"]
 modes = ["func"]
 reason = "held from before the acknowledge rises until the next access, and loaded by the ring side only on the synchronized acknowledge"
 
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_ring.ring_req"]
+modes = ["func"]
+reason = "ring_req also clears at once while the core and the ring domains are both in reset; the core reset releases that clear either while the ring reset holds ring_req and its input at 0, or while the ring domain runs and the ring reset has already released it, so the release never meets a flop that can change"
+
 # scan chains are inserted and stitched by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

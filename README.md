@@ -4,66 +4,56 @@ Vaal-CSE is the cluster-and-stub engine of the pixel-strip module concentrator, 
 
 <img src="runs/cse_top_final.png" alt="cse_top routed" height="480">
 
-The routed top of release 1.4 (`top_final_27`, supply straps hidden): the four partitions stand in a column on the west with 20 um channels between them, the two frame-buffer SRAMs at the north-east, and the top's own logic in the strip east of the column. The routed partition is in `runs/cse_pair_final.png` (`pair_final_16`).
+The routed top (`top_final_28`, supply straps hidden): the four partitions stand in a column on the west with 20 um channels between them, the two frame-buffer SRAMs at the north-east, and the top's own logic in the strip east of the column. The routed partition is in `runs/cse_pair_final.png` (`pair_final_17`).
 
-## Release 1.4
+## Current layout
 
-Release 1.4 is commit abb5eed (`runs/release_1_4.rst`). The block is not signed off, because the top's mutant check is open. That row is a `tool:` row: the command decides none of the six survivors, and the project's proofs find each of them unobservable. Everything else passes.
+The RTL was repaired at five faults and one check that could not fail (7feed7e and ca69ce5, `runs/final_17_28_rtl_repairs.rst`), and both levels were laid out again from it by `make` in a fresh clone: `pair_final_17` and `top_final_28`, on the layout inputs of ca69ce5.
 
-From a fresh clone of that commit, `make signoff` ran once end to end, from 06:09 to 10:57 on 2026-12-27, and rebuilt both levels as `pair_final_16` and `top_final_27`, file for file. It ended with 4 steps passed and 1 failed, the top's sign-off step on that open row.
+- A write to `LABEL_LIMIT` or to a window now reaches a crossing whole or not at all. Each lane of the row merge takes the limit once for its crossing, and the correlator takes each window's offset and width from the same cycle.
+- A ring reset just after a request is passed no longer drops the access. `ring_req` clears at the next ring edge, and at once only while the core domain is in reset too, as at power-up.
+- The answer registers of the ring controller, which have no reset, load only from values that change at `clk_core` edges. The core side resets from a synchronized copy of `rst_core_n`, an answer stored in the two edges before that copy shows the reset becomes status 2, and the acknowledge rises three edges after each answer.
+- Every functional assertion is off from the rise of `scan_mode` until its domain's next reset, and `a_load_once` now fails on a crossing loaded twice, not at all, or at the `clk_core` edge that coincides with its launch.
 
-- The partition gives SIGNOFF PASS with 30 checks, and SIGNOFF PASS again under `signoff run --release`.
-- The top gives SIGNOFF OPEN. 30 checks pass, its record of figures among them, and the mutant check (24 of 30 caught against 26) is its only open item, so `--release` gives SIGNOFF FAIL.
-- Every figure of the project's measurements passes, the kit's antenna deck on the whole top included, and every bad input is caught. The trunk's four partition pins arrive within 0.048 ns of each other (`clk_bx`, slow) against 0.05 ns.
-- The scan and four-state simulations passed on the final netlists of both levels.
-- `make views` built the hand-off views of the release in the same clone.
+Each mend has a bench run that fails without it: `label_limit_race`, `window_race` and `scan_session` at the partition, `ring_reset_pass`, `core_reset_answer` and `scan_session` at the top, and `make capture-bad` for `a_load_once`.
 
-Two flow changes since release 1.3 are in this release, both first built by hand as `top_final_27`:
+The partition gives SIGNOFF PASS. The top's sign-off run gave SIGNOFF FAIL on one check besides its open mutant row: `crossings` found the new clear path from the core reset synchronizer to `ring_req` without a `[[crossing]]` entry. With the entry added to `signoff/cse_top.toml`, that check passes when run alone, and a whole run was not repeated. The mutant check is open as before, on the same `tool:` row with the same six survivors, whose project proofs pass again on the repaired RTL. The project's own measurements do not all pass on this layout: flat setup misses by 0.028 ns (slow) on a `scan_in` path of `u_pair3` in `func`, flat hold by 0.008 ns (fast) on `u_pair1`'s crossing tag, and the trunk's `clk_core` pins spread 0.056 ns (slow) and 0.053 ns (typical) and its `clk_scan` pins 0.052 ns (slow) against 0.05 ns. These are open below. No ECO has been made for them yet.
 
-- After global routing, each of the trunk's twelve branches (split buffer to partition clock pin) gets route guides up to Metal5, along one gcell column on Metal4 and back to its pin. Half of that column's Metal4 is held back from the global route. Left to the router, the branches ran about 660 um on Metal2 at the default width, because a partition's clock pin makes them leaf nets. One of them jogged some thirty times, at 640 ohm against about 340 ohm for the others (`runs/top_grt_28_branches.rst`). The branches now run 652 to 675 um on Metal4.
-- The top's diodes beside gate pins near the antenna ratio (3% on standard cells, 15% on SRAM pins) go in at the route stage, in the first route's session (179 diodes on 164 nets). A route in a session of its own takes the trunk up again, because of spacings of its rule that the first route left. In `top_grt_29` the antenna stage's rounds spread the pins to 0.205 ns that way (`runs/top_antenna_27.rst`). The partition's antenna stage, with the same procedures, gives `pair_final_16`'s database file again.
-
-Both changes were reviewed by a reviewer who had no part in them (findings C27 to C39 in `doc/design_review.rst`). The serious finding C27 stands: the trunk stays as routed only while no later stage routes in a session of its own. In this release neither the eco nor the antenna stage routed.
-
-Releases 1.3 (9a80fbb), 1.2 (082db8d), 1.1 (ce1b205) and 1.0 (046ef9f) are recorded in `runs/release_1_3.rst` to `runs/release_1_0.rst`.
-
-Since the release:
-
-- `make measure` judges the four partition pins of each clock within 0.05 ns at every corner and mode. Before, the clock script printed them and judged nothing. On release 1.4's layout every clock passes, the closest being `clk_bx` at 0.048 ns (slow). On release 1.3's figures `clk_bx` would fail at 0.057 ns (slow) and 0.051 ns (typical). Its bad case, three delay cells ahead of `u_pair0`'s `clk_core` pin, is caught.
-- Two route trials drew every north-south trunk net in a column of its clock (`top_grt_30`, `top_grt_31`, `runs/top_grt_31_trunk_columns.rst`). They show why the north half of `clk_core` and `clk_bx` comes 0.03 to 0.05 ns late. Where two trunk nets share rows in one column, the router swaps their tracks about every 50 um, and each swap adds two vias of 20 ohm a cut. With two columns for each clock, the worst spread fell to 0.042 ns, but `clk_scan` spread to 0.038 ns and setup fell by 0.087 ns, so the flow was not changed.
+Release 1.4 (abb5eed), the layout of the RTL before these repairs, and releases 1.3 (9a80fbb), 1.2 (082db8d), 1.1 (ce1b205) and 1.0 (046ef9f) are recorded in `runs/release_1_4.rst` to `runs/release_1_0.rst`. The trunk trials after release 1.4 (`top_grt_30`, `top_grt_31`) are in `runs/top_grt_31_trunk_columns.rst`; their patch, which is in no build, applies to the flow scripts of abb5eed and of this commit alike.
 
 ## Status
 
-The figures here are of release 1.4 (`pair_final_16` and `top_final_27`) unless a row names another run.
+The figures here are of `pair_final_17` and `top_final_28` unless a row names another run.
 
-Closed: the partition's sign-off; every sign-off check of the top but its mutants; the top's clock skew, insertion delay and clock transition in every clock, mode and corner (no clock-tree pin over 0.22 ns, the worst 0.211 ns); the trunk's four partition pins within 0.05 ns for every clock at every corner; flat skew in every domain, mode and corner (`clk_core` 0.571 ns, `clk_scan` 0.635 ns, slow); flat setup and hold in both modes at every corner (setup +0.162 ns, hold +0.015 ns); the hold-buffer budget at each level and flat; `clk_bx` against `clk_core` at the crossing flops (top 0.122 ns, flat 0.135 ns, slow); partition utilization; the partition's views against its own timing; scan shift, capture and four-state; the kit's antenna deck on both levels.
+Closed: the partition's sign-off; every sign-off check of the top but its mutants, `crossings` by a run of its own; the top's clock skew, insertion delay and clock transition in every clock, mode and corner (no clock-tree pin over 0.22 ns, the worst 0.199 ns); flat skew in every domain, mode and corner (`clk_core` 0.657 ns, `clk_scan` 0.712 ns, slow); `clk_bx` against `clk_core` at the crossing flops (top and flat 0.150 ns, partition 0.118 ns, slow); the hold-buffer budget at each level and flat (1.19%, 3.59% and 1.83%); the partition's views against its own timing; scan shift, capture and four-state on both final netlists; every bad input of the project's checks.
 
-Open, with its figure and cause in `signoff/pending`:
+Open:
 
-| item | figure | limit |
-| --- | --- | --- |
-| top mutants | 24 of 30 caught, with six survivors that the command leaves undecided and the project's proofs find unobservable (a `tool:` row) | 26 of 30 |
+| item | figure | limit | where |
+| --- | --- | --- | --- |
+| top mutants | 24 of 30 caught, with six survivors that the command leaves undecided and the project's proofs find unobservable (a `tool:` row) | 26 of 30 | `signoff/pending` |
+| flat setup | -0.028 ns (func, slow), `scan_in[7]` to `u_pair3/u_bend_correlator.group_shift[60]`, an idle scan path of the first chain element | 0 | `make measure` |
+| flat hold | -0.008 ns (func, fast), `u_pair1/u_pair_capture.source_tag[2]` to `crossing_tag[2]`, and -0.002 ns to `capture_word[9]` | 0 | `make measure` |
+| trunk pins | `clk_core` 0.056 ns (slow) and 0.053 ns (typ), `clk_scan` 0.052 ns (slow); `u_pair0` latest, `u_pair2` earliest | 0.05 ns | `make measure` |
 
-Weaknesses that meet their limits: `clk_bx`'s trunk pins have 0.002 ns to spare at the slow corner (review finding C29). The trunk's latest pin (0.912 ns, `clk_core`) and the partition's `clk_scan` tree (2.359 ns) are over their shares of the plan's insertion split (0.9 ns and 2.3 ns), while the flat sinks that the split protects stop at 3.047 ns and 3.140 ns, inside the 3.2 ns window (doc/plan.rst). Top hold at the fast corner is +0.015 ns. A later route of the top in a session of its own would take the trunk up again (C27), which `make measure` would now show.
+Weaknesses that meet their limits: the partition's setup (+0.012 ns) and hold (+0.015 ns) margins at sign-off are thin, against +0.162 ns and +0.054 ns for `pair_final_16`, and nothing in the flow was tuned for the repaired netlist. The top's insertion delay is 2.944 ns for `clk_core` and 2.975 ns for `clk_scan` (slow) against 3.0 ns, and its hold at the fast corner +0.001 ns. The flat `clk_scan` sinks reach 3.240 ns (slow), outside the plan's 3.2 ns window, which is reported and not judged. The partition's `clk_scan` tree and the trunk's latest pin are reported against the plan's insertion split (doc/plan.rst) and not judged. A later route of the top in a session of its own would take the trunk up again (review finding C27), which `make measure` would show. The proof `touch_ahead` in `tests/proofs/row_merge.sby` compares the row merge with that of f2dbc72, which reads `LABEL_LIMIT` live in each step, and its induction does not close on the repaired RTL (a listed miss: it stands for 0486427 only). The assertions stay off after a scan session until a reset outside scan, and nothing reports a bench that leaves scan without one. `doc/pair_schedule.rst` says that a new run takes the lowest free label, while the RTL opens labels in turn after the last one opened.
 
-The partition (`pair_final_16`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 30 checks, setup +0.162 ns and hold +0.054 ns. Its cells fill 53.20% of the core less the macros and their halos (53.17% at `pair_final_15`), with the core held at the outline of the RTL freeze.
+The partition (`pair_final_17`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS, setup +0.012 ns and hold +0.015 ns, with 28 checks and the lock check, which was run again on its own (the record was renewed in that run). Its cells fill 53.91% of the core less the macros and their halos (53.20% at `pair_final_16`), within 52% and its 2 points.
 
-The top (`top_final_27`, built on `pair_final_16`'s views) passes 30 of the sign-off's checks in the release run: setup +0.334 ns and hold +0.015 ns in both modes at every corner, the electrical limits with the clock transition held to 0.22 ns at every clock pin, the kit's DRC deck and LVS with the partition's cell taken from the partition's own passing run, levels and antennas as the sign-off reads them through the partition's LEF, and the record of figures, which had been renewed on this build. Its mutant check is open at 24 of 30 against 26. The command decides none of the six survivors, and each has a passing project proof:
+The top (`top_final_28`, built on `pair_final_17`'s views) passes every sign-off check but its mutants and `crossings`, which passes on its own with the new entry: setup +0.284 ns and hold +0.001 ns in both modes at every corner, the electrical limits with no clock-tree pin over 0.22 ns, LVS with the partition's cell taken from the partition's own passing run, levels and antennas as the sign-off reads them through the partition's LEF. The kit's DRC deck passes. Its mutant check is open at 24 of 30 against 26 (19 of 20 in control logic), with the same six mutants surviving as at release 1.4, now numbered 4, 16, 18, 24, 26 and 31. The command decides none of them, and each has a passing project proof on the repaired RTL:
 
 | survivor | mutant | proof tasks | assumed | result |
 | --- | --- | --- | --- | --- |
-| 3 | `u_select` `ahead[35]` stuck at 1 in `!at_least[x+1]` | `frame_select.sby` `split_stuck` (k-induction, depth 3) and `merge_hold` for the input timing it assumes | keys in order with empty slots last (checked by the bench, no proof), one `stub_stage` pulse a `clk_bx` crossing, clock gates taken as register enables | pass, 114 s and 1.6 s |
-| 16 | `u_pair0` lane 0 segment SRAM's `A_REN` inverted | `row_merge.sby` `segment_read` (k-induction, depth 4, the kit's SRAM model, lane 0 alone) | crossings at least three core cycles apart | pass, 294 s |
-| 18 | `u_pair2` `capture_word[76]` stuck at 0 at the strip SRAM's `A_DIN` (width bit 0 of strip cluster 1) | `correlator.sby` `strip_width` (k-induction, depth 5, every width bit of the strip word free) | `cluster_tag` at 0 during reset | pass, 0.7 s |
-| 23 | `u_pair1` `window_column` without reset | `correlator.sby` `window_column` (k-induction, depth 5) | `cluster_tag` at 0 during reset | pass, 0.8 s |
-| 25 | `u_pair3` `window_strobe` stuck at 1 | `correlator.sby` `window_strobe` (every output but `candidate_strobe`) and `stub_strobe.sby` (a stub's valid bit only with `stub_strobe`, PDR) | `cluster_tag` at 0 during reset, `cluster_valid` at 0 without `cluster_strobe`, and the strobe read by `stub_builder` only into `stub_strobe` and by `stub_merge` only with a stub's valid bit (from the RTL, not proved) | pass, 0.8 s and 8.1 s |
-| 31 | `u_pair1` lane 1 `last_opened` bit 1 stuck at 1 | `row_merge.sby` `last_opened` (k-induction, depth 1, boxes of valid clusters), then `correlator.sby` `invalid_box` and `builder.sby` (PDR) for the boxes of invalid clusters | crossings at least three core cycles apart, segment SRAM read data free and equal in both copies, `cluster_tag` at 0 during reset | pass, 121 s, 130 s and 135 s |
+| 4 | `u_select` `ahead[35]` stuck at 1 in `!at_least[x+1]` | `frame_select.sby` `split_stuck` (k-induction, depth 3) and `merge_hold` for the input timing it assumes | keys in order with empty slots last (checked by the bench, no proof), one `stub_stage` pulse a `clk_bx` crossing, clock gates taken as register enables | pass, 277 s and 5 s |
+| 16 | `u_pair0` lane 0 segment SRAM's `A_REN` inverted | `row_merge.sby` `segment_read` (k-induction, depth 4, the kit's SRAM model, lane 0 alone) | crossings at least three core cycles apart | pass, 716 s |
+| 18 | `u_pair2` `capture_word[76]` stuck at 0 at the strip SRAM's `A_DIN` (width bit 0 of strip cluster 1) | `correlator.sby` `strip_width` (k-induction, depth 5, every width bit of the strip word free) | `cluster_tag` at 0 during reset | pass, 2 s |
+| 24 | `u_pair1` `window_column` without reset | `correlator.sby` `window_column` (k-induction, depth 5) | `cluster_tag` at 0 during reset | pass, 2 s |
+| 26 | `u_pair3` `window_strobe` stuck at 1 | `correlator.sby` `window_strobe` (every output but `candidate_strobe`) and `stub_strobe.sby` (a stub's valid bit only with `stub_strobe`, PDR) | `cluster_tag` at 0 during reset, `cluster_valid` at 0 without `cluster_strobe`, and the strobe read by `stub_builder` only into `stub_strobe` and by `stub_merge` only with a stub's valid bit (from the RTL, not proved) | pass, 2 s and 19 s |
+| 31 | `u_pair1` lane 1 `last_opened` bit 1 stuck at 1 | `row_merge.sby` `last_opened` (k-induction, depth 1, boxes of valid clusters), then `correlator.sby` `invalid_box` and `builder.sby` (PDR) for the boxes of invalid clusters | crossings at least three core cycles apart, segment SRAM read data free and equal in both copies, `cluster_tag` at 0 during reset | pass, 209 s, 475 s and 213 s |
 
-Each task ran alone with yices or ABC's PDR on this machine, on the files of the commit that adds this table. The planted mutants that must fail do so: `split_inverted` (7.1 s) and `merge_ungated` (1.9 s) for `frame_select.sby`, whose cover `split_reached` reaches the mutated split (2.4 s), and `segment_unread` (2.5 s), `last_opened_broken` (34 s) and `last_opened_invalid_box` (833 s, at step 16) for `row_merge.sby`. The correlator, stub-strobe and builder proofs have no planted mutant. Crossings are at least three core cycles apart while `clk_bx` runs at a third of `clk_core`, as it does outside scan, and the row merge's output select gives `cluster_valid` only with `cluster_strobe`.
+Each task ran again on the repaired RTL with the files of d579eb7, several side by side on this machine, so the times are longer than alone. The row-merge miter holds the two copies' per-crossing `LABEL_LIMIT` equal since that commit. The planted mutants that must fail do so: `split_inverted` (23 s) and `merge_ungated` (6 s) for `frame_select.sby`, whose cover `split_reached` reaches the mutated split (6 s), and `segment_unread` (5 s), `last_opened_broken` (75 s) and `last_opened_invalid_box` (2,139 s, at step 16) for `row_merge.sby`. The correlator, stub-strobe and builder proofs have no planted mutant. Crossings are at least three core cycles apart while `clk_bx` runs at a third of `clk_core`, as it does outside scan, and the row merge's output select gives `cluster_valid` only with `cluster_strobe`.
 
-The project's own scripts (`make measure` in the release clone, on `pair_final_16` and `top_final_27`) find flat setup and hold met in both modes at every corner (setup +0.162 ns, hold +0.015 ns), and hold buffers at 1.45% of the partition's cell area, 2.21% of the top's and 1.65% flat. The scan shift, capture and four-state simulations (`make checks`) passed on the release's final netlists, and each of their bad cases failed.
-
-The partition's Liberty views now carry the SDC's derates in their setup and hold arcs and start from the SDC driver's transition at every input, and `make measure-views` finds them within 0.018 ns of the partition's own timing at every corner (doc/integration.rst). These figures are of `pair_final_13`'s views, on which release 1.1's top was built. On `pair_final_15`'s views, which `top_final_24` is built on, `make measure-views` passes at every corner with the views at most 0.021 ns optimistic (hold, slow corner).
+The partition's Liberty views carry the SDC's derates in their setup and hold arcs and start from the SDC driver's transition at every input (doc/integration.rst). On `pair_final_17`'s views, which `top_final_28` is built on, `make measure-views` passes at every corner, with the views at most 0.029 ns optimistic (hold, slow corner) against the partition's own timing and a limit of 0.05 ns.
 
 `NUM_LABELS` is 24, the value from 24 to 48 whose first synthesis came nearest 17,000 cells (17,213 at 24, 18,746 at 32). A crossing opens at most four clusters, so a lane never holds more than four live labels, and the table's size changes the cell count but not the result (review finding R26). The split path is reached through the `LABEL_LIMIT` register.
 
@@ -77,31 +67,31 @@ Figures of the final layouts come from the sign-off command's runs or from the p
 | crossings lost | 0 | 0 at both levels | `pair_final_13`, `top_final_21` bench | 867cf3e, bc3af65 |
 | partition latency | at most 14 core cycles | 14, fixed | `pair_final_13` bench | 867cf3e |
 | frame latency | at most 48 core cycles | 48, every frame | `top_final_21` bench | bc3af65 |
-| partition size | about 17,000 cells (estimate) | 19,766 logic cells, buffers apart | `pair_final_13` | 867cf3e |
-| top size | about 12,000 cells (estimate) | 20,295 logic cells, buffers apart | `top_final_19` | 16301e2 |
-| partition utilization | 52% | 53.17% routed, within the tolerance of 2 points (54.26% in `pair_final_12`) | `pair_final_15` | b1d41c6 |
+| partition size | about 17,000 cells (estimate) | 19,854 logic cells, buffers apart (19,766 at `pair_final_13`) | `pair_final_17` | ca69ce5 |
+| top size | about 12,000 cells (estimate) | 20,790 logic cells, buffers apart (20,295 at `top_final_19`) | `top_final_28` | ca69ce5 |
+| partition utilization | 52% | 53.91% routed, within the tolerance of 2 points (53.20% in `pair_final_16`) | `pair_final_17` | ca69ce5 |
 | partition aspect | about 1.6:1, long side north-south | 1.59, core 802.56 x 1285.20 um | `pair_final_13` | 867cf3e |
 | top channels | at most 25 um, plain | 20.16 um, no cells or rows | `top_final_19` | 16301e2 |
 | skew within a domain | 0.6 ns per level, 0.8 ns flat | partition `clk_core` 0.493 ns with SRAM clock pins (slow) | `pair_final_15` | b1d41c6 |
-| | | top `clk_core` 0.402 ns, `clk_scan` 0.402 ns (slow); flat `clk_core` 0.571 ns, `clk_scan` 0.635 ns (slow; 0.802 ns at release 1.1) | `top_final_27` (`release_1_4`) | abb5eed |
+| | | partition `clk_core` 0.453 ns, top `clk_core` 0.437 ns, `clk_scan` 0.458 ns (slow); flat `clk_core` 0.657 ns, `clk_scan` 0.712 ns (slow) | `pair_final_17`, `top_final_28` | ca69ce5 |
 | insertion delay | 3.0 ns per level, 5.1 ns flat | partition `clk_core` 2.220 ns, `clk_scan` 2.358 ns (slow; plan's share 2.3 ns, re-derived) | `pair_final_15` | b1d41c6 |
-| | | top `clk_core` 2.869 ns, `clk_bx` 2.729 ns, `clk_scan` 2.895 ns, `clk_ring` 2.712 ns; flat `clk_core` 3.047 ns, `clk_scan` 3.140 ns (slow) | `top_final_27` (`release_1_4`) | abb5eed |
-| trunk to the partitions' clock pins | 0.9 ns (plan, re-derived), the four pins within 0.05 ns | latest `clk_core` 0.912 ns, `clk_bx` 0.901 ns, `clk_scan` 0.891 ns (slow, late arrivals, over the plan's share); pins within 0.039 ns for `clk_core`, 0.048 ns for `clk_bx` and 0.022 ns for `clk_scan` (slow), the widest at each corner 0.048, 0.042 and 0.035 ns | `top_final_27` (`release_1_4`) | abb5eed |
-| `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.120 ns; top 0.122 ns, flat 0.135 ns (slow) | `pair_final_16`, `top_final_27` (`release_1_4`) | abb5eed |
-| hold buffers | under 8% partition, 10% top and flat | partition 5,581 um2 (1.45%); top 12,431 um2 (2.21%); flat 1.65% | `pair_final_16`, `top_final_27` (`release_1_4`) | abb5eed |
-| setup and hold in every mode and corner | no negative slack | partition setup +0.148 ns, hold +0.054 ns | `pair_final_15` | b1d41c6 |
-| | | top setup +0.334 ns, hold +0.015 ns | `top_final_27` (`release_1_4`) | abb5eed |
-| | | flat setup +0.162 ns (func slow), hold +0.015 ns (func fast), one corner a session | `make measure` on `pair_final_16` and `top_final_27` (`release_1_4`) | abb5eed |
+| | | partition `clk_core` 2.363 ns, `clk_scan` 2.426 ns; top `clk_core` 2.944 ns, `clk_bx` 2.726 ns, `clk_scan` 2.975 ns, `clk_ring` 2.774 ns; flat `clk_core` 3.171 ns, `clk_scan` 3.240 ns (slow) | `pair_final_17`, `top_final_28` | ca69ce5 |
+| trunk to the partitions' clock pins | 0.9 ns (plan, re-derived), the four pins within 0.05 ns | latest `clk_core` 0.908 ns, `clk_bx` 0.878 ns (slow); pins within 0.056 ns for `clk_core` (slow, miss; 0.053 ns typical, miss), 0.009 ns for `clk_bx` and 0.052 ns for `clk_scan` (slow, miss) | `top_final_28` | ca69ce5 |
+| `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.118 ns; top 0.150 ns, flat 0.150 ns (slow) | `pair_final_17`, `top_final_28` | ca69ce5 |
+| hold buffers | under 8% partition, 10% top and flat | partition 4,627 um2 (1.19%); top 20,428 um2 (3.59%); flat 1.83% | `pair_final_17`, `top_final_28` | ca69ce5 |
+| setup and hold in every mode and corner | no negative slack | partition setup +0.012 ns, hold +0.015 ns | `pair_final_17` | ca69ce5 |
+| | | top: setup +0.284 ns (func, slow), hold +0.001 ns (func and shift, fast) | `top_final_28` | ca69ce5 |
+| | | flat setup -0.028 ns (func slow, miss), hold -0.008 ns (func fast, miss), one corner a session | `make measure` on `pair_final_17` and `top_final_28` | ca69ce5 |
 | static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_15`, `top_final_24` | b1d41c6 |
 | DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_15`, `top_final_24` | b1d41c6 |
 | electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; no clock-tree pin of the top over 0.22 ns, the worst 0.211 ns at `u_pair0/clk_scan` (5 pins, worst 0.270 ns, at release 1.2) | `pair_final_16`, `top_final_27` (`release_1_4`) | abb5eed |
-| scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists, and each bad case fails | `make checks` in `release_1_2` | 082db8d |
+| scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists, and each bad case fails | `make checks` on `pair_final_17` and `top_final_28` | ca69ce5 |
 | antennas | the kit's rule, ratio 200 | OpenROAD's and sign-off's checks clean at both levels, sign-off reading the partition's LEF areas; the kit's deck with diodes on each step's layers finds two top nets over the ratio, 200.27 and 200.32 (miss), and none inside the partition (six nets at 200.1 to 206.8 at release 1.2); every partition input that reaches a gate has a diode within 14.1 um of its pin (`make measure-pin-antenna`) | `top_final_26` (`release_1_3`), `make measure-antenna`; `pair_final_16` | 9a80fbb |
-| mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss, `tool:`) and 19 of 20 | release 1.4 | abb5eed |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss, `tool:`) and 19 of 20 | `pair_final_17`, `top_final_28` sign-off | 5153f64 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 3db224d. From there an RTL change needs a reason from a report, a review finding or a failing test. Six changes have been made since.
+The RTL is frozen at commit 3db224d. From there an RTL change needs a reason from a report, a review finding or a failing test. Eight changes have been made since.
 
 | commit | change | reason |
 | --- | --- | --- |
@@ -111,8 +101,10 @@ The RTL is frozen at commit 3db224d. From there an RTL change needs a reason fro
 | e343ac5 | the row merge's overlap hits between a step's run and the earlier runs of its word are registered a cycle ahead from `segment_word`, and the step masks them with the taken runs | `pair_final_10`: setup missed by 0.371 ns from `segment_word` through the row and column comparators and the merge to the entry registers |
 | f457b77 | the row merge combines the touched boxes in a tree, with the step's own run at the last level | the clock tree stage of e343ac5: the chain of four box compares after the step select became the worst path |
 | 0486427 | the row merge's label and box selects take the registered hits of taken runs, without the run's valid bit | placement of f457b77: the valid bit reached the box tree at 3.4 ns through the step select's fanout |
+| 7feed7e | each lane of the row merge takes `LABEL_LIMIT` once for its crossing; the correlator registers each group's window width beside its offset; `ring_req` clears at the ring edge after a ring reset, and at once only while the core domain is in reset too; the ring controller's core side resets synchronously from a synchronized copy of `rst_core_n`; every functional assertion is off from the rise of `scan_mode` until its domain's next reset; `a_load_once` counts the loads of each `clk_bx` window | tests at the ports: a `LABEL_LIMIT` or `WINDOW` write within a crossing gave a mix of the old and the new value; a ring reset just after a pass dropped the access; a core reset between edges changed the inputs of the answer registers, which have no reset, between edges; assertions failed in a legal scan session; and the old `a_load_once` restated its own definition and could not fail |
+| ca69ce5 | an answer stored in the two edges before the ring controller's core side sees a core reset is replaced by status 2, and `core_ack` rises three edges after each answer | `cse_top_tb +test=core_reset_answer` on 7feed7e: requests to the top's registers got status 0 after `rst_core_n` fell |
 
-The function, the stub order, the 15-stub truncation and every latency are unchanged, and the benches pass as they were. The proof `touch_ahead` in `tests/proofs/row_merge.sby` shows the row merge of 0486427 equal to that of f2dbc72 at every output in every cycle (k-induction, with crossings at least three core cycles apart). The partition now synthesizes to 19,766 logic cells and the top to 20,295 (buffers apart), against the estimates of 17,000 and 12,000. The top's estimate is corrected to the 20,295 cells of the function as built, of which 3,373 are flops.
+Up to 0486427 the function, the stub order, the 15-stub truncation and every latency are unchanged, and the benches pass as they were. The last two changes mend faults, each with a bench run that fails without it (`runs/final_17_28_rtl_repairs.rst`), and leave the crossing and frame latencies as they were. The proof `touch_ahead` in `tests/proofs/row_merge.sby` shows the row merge of 0486427 equal to that of f2dbc72 at every output in every cycle (k-induction, with crossings at least three core cycles apart). The partition now synthesizes to 19,766 logic cells and the top to 20,295 (buffers apart), against the estimates of 17,000 and 12,000. The top's estimate is corrected to the 20,295 cells of the function as built, of which 3,373 are flops.
 
 The partition's outline is 822.72 x 1307.88 um (1.076 mm2, goal at most 1.08 mm2) and the top's die 1474.08 x 5322.24 um (7.85 mm2, `top_route_10`).
 
@@ -128,9 +120,9 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's flow through placement with its floorplan and constraint checks (and the same check on a damaged placement, which must fail), and `signoff run --early` on the placed partition and the synthesized top.
 
-`make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run` on each level, the project's measurements and their bad cases, and the scan and four-state simulations on the final netlists, and fails unless everything passes with SIGNOFF PASS at both levels. For release 1.4 it ran end to end from a fresh clone of abb5eed in 4 h 48 min on this machine, with a route trial sharing the cores (`runs/release_1_4.rst`), and failed only on the top's mutant check, as `signoff/pending` expects. The flow repeats exactly at the pinned thread counts, so that run rebuilt the recorded layouts byte for byte. `make measure` runs the kit's antenna deck on the top's GDS (about 15 minutes), and its bad case runs it once more with every diode drawn empty.
+`make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run` on each level, the project's measurements and their bad cases, and the scan and four-state simulations on the final netlists, and fails unless everything passes with SIGNOFF PASS at both levels. For release 1.4 it ran end to end from a fresh clone of abb5eed in 4 h 48 min on this machine, with a route trial sharing the cores (`runs/release_1_4.rst`), and failed only on the top's mutant check, as `signoff/pending` expects. On the current layout its measurement step fails on the flat timing and the trunk pins as well (Status). The flow repeats exactly at the pinned thread counts, so that run rebuilt the recorded layouts byte for byte. `make measure` runs the kit's antenna deck on the top's GDS (about 15 minutes), and its bad case runs it once more with every diode drawn empty.
 
-Other targets: `make pair-place` and `make top-place` (through detailed placement), `make pair-probe` (a short global route of the placed partition), `make pair-final-views` and `make top-final` (to GDS), `make pair-final-picture`, `make top-final-picture`, `make checks` (scan shift, scan capture and four-state simulations), `make measure` (utilization, skew, insertion delay, the trunk's partition pins, hold-buffer area by class, flat timing, the off-grid pin shapes of the top's GDS and its antenna ratios on the final layouts, the partition's cell area by class and its LEF's antenna areas), `make measure-pair` (the partition's own part of these), `make measure-views` (the partition's Liberty views against its own timing), and `make views` (`handoff-pair` and `handoff-top`: GDS, LEF, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF per corner and SDC per mode, in build/handoff/ per level; see doc/integration.rst).
+Other targets: `make pair-place` and `make top-place` (through detailed placement), `make pair-probe` (a short global route of the placed partition), `make pair-final-views` and `make top-final` (to GDS), `make pair-final-picture`, `make top-final-picture`, `make checks` (scan shift, scan capture and four-state simulations, and `capture-bad`, the partition bench under Verilator with `clk_bx` 1 ns late, which passes only when `a_load_once` fails), `make measure` (utilization, skew, insertion delay, the trunk's partition pins, hold-buffer area by class, flat timing, the off-grid pin shapes of the top's GDS and its antenna ratios on the final layouts, the partition's cell area by class and its LEF's antenna areas), `make measure-pair` (the partition's own part of these), `make measure-views` (the partition's Liberty views against its own timing), and `make views` (`handoff-pair` and `handoff-top`: GDS, LEF, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF per corner and SDC per mode, in build/handoff/ per level; see doc/integration.rst).
 
 Tools: `signoff`, Yosys 0.69 with its built-in `read_slang`, OpenROAD and OpenSTA, OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator 5, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit at `$PDK_ROOT`.
 
