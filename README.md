@@ -25,7 +25,7 @@ Release 1.4 (abb5eed), the layout of the RTL before these repairs, and releases 
 
 The figures here are of `pair_final_17` and `top_final_28` unless a row names another run.
 
-Closed: the partition's sign-off; every sign-off check of the top but its mutants, `crossings` by a run of its own; the top's clock skew, insertion delay and clock transition in every clock, mode and corner (no clock-tree pin over 0.22 ns, the worst 0.199 ns); flat skew in every domain, mode and corner (`clk_core` 0.657 ns, `clk_scan` 0.712 ns, slow); `clk_bx` against `clk_core` at the crossing flops (top and flat 0.150 ns, partition 0.118 ns, slow); the hold-buffer budget at each level and flat (1.19%, 3.59% and 1.83%); the partition's views against its own timing; scan shift, capture and four-state on both final netlists; every bad input of the project's checks.
+Closed: the partition's sign-off; every sign-off check of the top but its mutants, `crossings` by a run of its own; the top's clock skew, insertion delay and clock transition in every clock, mode and corner (no clock-tree pin over 0.22 ns, the worst 0.199 ns); flat skew in every domain, mode and corner (`clk_core` 0.657 ns, `clk_scan` 0.712 ns, slow); `clk_bx` against `clk_core` at the crossing flops (top and flat 0.150 ns, partition 0.118 ns, slow); the hold-buffer budget at each level and flat (1.19%, 3.59% and 1.83%); the partition's views against its own timing; scan shift, capture and four-state on both final netlists; the kit's antenna deck on the whole top; every bad input of the project's checks.
 
 Open:
 
@@ -59,7 +59,7 @@ The partition's Liberty views carry the SDC's derates in their setup and hold ar
 
 ## Targets and results
 
-Figures of the final layouts come from the sign-off command's runs or from the project's own scripts (`make measure`) on the final databases with the sign-off extraction. The commit is the one whose files made the run. `pair_final_12` and `top_final_18` were built by `make` with the files of 37bcc2b, the top on the views of `pair_final_12`, and the release clone of 046ef9f rebuilt both byte for byte (`release_1_0`). `top_final_19` is `top_final_18` with the antenna stage of 16301e2, which gives diodes to 438 nets into the partitions. `pair_final_13` was built by `make` with the files of 867cf3e, and `top_final_21` with those of bc3af65 on `pair_final_13`'s views. The release clone of ce1b205 rebuilt both file for file (`release_1_1`). `pair_final_15` and `top_final_24` were built by `make` in a working checkout with the files of b1d41c6, the top on `pair_final_15`'s views, and the release clone of 082db8d rebuilt both file for file (`release_1_2`). `pair_final_16` and `top_final_26` were built in a fresh clone of af76725 with the top's antenna stage of 553cceb, and the release clone of 9a80fbb rebuilt both file for file (`release_1_3`). `top_final_27` was built by hand at four threads on `pair_final_16`'s views, from `top_grt_29`'s global route with the scripts of 40bcfed, and the release clone of abb5eed rebuilt both levels as `pair_final_16` and `top_final_27` file for file at the flow's six threads (`release_1_4`). Rows that name release 1.4's runs give its figures, and the others those of the run that they name.
+Figures of the final layouts come from the sign-off command's runs or from the project's own scripts (`make measure`) on the final databases with the sign-off extraction. The commit is the one whose files made the run. `pair_final_12` and `top_final_18` were built by `make` with the files of 37bcc2b, the top on the views of `pair_final_12`, and the release clone of 046ef9f rebuilt both byte for byte (`release_1_0`). `top_final_19` is `top_final_18` with the antenna stage of 16301e2, which gives diodes to 438 nets into the partitions. `pair_final_13` was built by `make` with the files of 867cf3e, and `top_final_21` with those of bc3af65 on `pair_final_13`'s views. The release clone of ce1b205 rebuilt both file for file (`release_1_1`). `pair_final_15` and `top_final_24` were built by `make` in a working checkout with the files of b1d41c6, the top on `pair_final_15`'s views, and the release clone of 082db8d rebuilt both file for file (`release_1_2`). `pair_final_16` and `top_final_26` were built in a fresh clone of af76725 with the top's antenna stage of 553cceb, and the release clone of 9a80fbb rebuilt both file for file (`release_1_3`). `top_final_27` was built by hand at four threads on `pair_final_16`'s views, from `top_grt_29`'s global route with the scripts of 40bcfed, and the release clone of abb5eed rebuilt both levels as `pair_final_16` and `top_final_27` file for file at the flow's six threads (`release_1_4`). `pair_final_17` and `top_final_28` were built by `make` in a fresh clone on the layout inputs of ca69ce5, the repaired RTL, with the top on `pair_final_17`'s views. Rows that name them give their figures, and the others those of the run that they name.
 
 | target | requirement | measured | run | commit |
 | --- | --- | --- | --- | --- |
@@ -82,11 +82,11 @@ Figures of the final layouts come from the sign-off command's runs or from the p
 | setup and hold in every mode and corner | no negative slack | partition setup +0.012 ns, hold +0.015 ns | `pair_final_17` | ca69ce5 |
 | | | top: setup +0.284 ns (func, slow), hold +0.001 ns (func and shift, fast) | `top_final_28` | ca69ce5 |
 | | | flat setup -0.028 ns (func slow, miss), hold -0.008 ns (func fast, miss), one corner a session | `make measure` on `pair_final_17` and `top_final_28` | ca69ce5 |
-| static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_15`, `top_final_24` | b1d41c6 |
-| DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_15`, `top_final_24` | b1d41c6 |
-| electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; no clock-tree pin of the top over 0.22 ns, the worst 0.211 ns at `u_pair0/clk_scan` (5 pins, worst 0.270 ns, at release 1.2) | `pair_final_16`, `top_final_27` (`release_1_4`) | abb5eed |
+| static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_17`, `top_final_28` | ca69ce5 |
+| DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_17`, `top_final_28` | ca69ce5 |
+| electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; no clock-tree pin of the top over 0.22 ns, the worst 0.199 ns at `u_pair0/clk_core` (slow) | `pair_final_17`, `top_final_28` | ca69ce5 |
 | scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists, and each bad case fails | `make checks` on `pair_final_17` and `top_final_28` | ca69ce5 |
-| antennas | the kit's rule, ratio 200 | OpenROAD's and sign-off's checks clean at both levels, sign-off reading the partition's LEF areas; the kit's deck with diodes on each step's layers finds two top nets over the ratio, 200.27 and 200.32 (miss), and none inside the partition (six nets at 200.1 to 206.8 at release 1.2); every partition input that reaches a gate has a diode within 14.1 um of its pin (`make measure-pin-antenna`) | `top_final_26` (`release_1_3`), `make measure-antenna`; `pair_final_16` | 9a80fbb |
+| antennas | the kit's rule, ratio 200 | OpenROAD's and sign-off's checks clean at both levels, sign-off reading the partition's LEF areas; the kit's deck with diodes on each step's layers finds no marker on the whole top (`make measure-antenna`); every partition input that reaches a gate has a diode (`make measure-pin-antenna`) | `top_final_28`, `pair_final_17` | ca69ce5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss, `tool:`) and 19 of 20 | `pair_final_17`, `top_final_28` sign-off | 5153f64 |
 
 ## RTL freeze
