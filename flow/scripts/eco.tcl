@@ -37,7 +37,38 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
   -fields {slew cap fanout} -digits 3 > $reports/eco_setup_before.rpt
 set routed_setup [worst_slack -max]
 set routed_hold [worst_slack -min]
-if {$routed_setup >= 0 && $routed_hold >= 0} {
+
+# A partition's clk_bx to clk_core crossings whose hold is checked at the coincident edge (the capture
+# tag and valid) keep this much hold slack, for the difference between the two clocks' arrivals at
+# the partition's pins, which the top's trunk sets and the partition's own timing does not see.
+# top_final_28's trunk took 0.086 ns from the hold of u_pair1's crossing_tag[2]: +0.078 ns in the
+# partition, -0.008 ns flat. The top's own crossing flops share one tap and keep the sign-off margin.
+set crossing_hold_margin [dict get {cse_pair 0.15 cse_top 0.0} $::env(LEVEL)]
+proc crossing_hold_pins {margin} {
+  set pins {}
+  if {$margin > 0} {
+    foreach path [find_timing_paths -path_delay min -from [get_clocks clk_bx] -to [get_clocks clk_core] \
+                    -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+      lappend pins [get_property $path endpoint]
+    }
+  }
+  return [lsort -unique $pins]
+}
+# the worst hold slack over the pins, in ns; none gives a large figure
+proc worst_hold_of {pins} {
+  set worst 1e3
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set crossing_pins [crossing_hold_pins $crossing_hold_margin]
+set routed_crossing_hold [worst_hold_of $crossing_pins]
+set full_repair [expr {$routed_setup < 0 || $routed_hold < 0}]
+if {!$full_repair && ![llength $crossing_pins]} {
   set channel [open $reports/eco_kept.rpt w]
   puts $channel [format "routed setup %.3f hold %.3f: nothing to repair, routed database kept" \
     $routed_setup $routed_hold]
@@ -78,61 +109,98 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Setup is repaired with a margin, since the nets that the repair changes are timed on estimates
-# until they are routed (0.06 ns optimistic on the worst path of pair_eco_06).
-repair_design
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20
-
-# Hold at an sram input is mended by one delay cell beside the macro pin, the smallest that reaches
-# the macro margin. The shared path upstream keeps its timing, and the data and address pins have
-# over 6 ns of setup slack. With 0.05 ns, a data pin whose flop had its output net split by the
-# repair met hold here and missed by 0.011 ns once routed.
-# A level may keep a smaller margin here than at global route, where the estimate stands in for
-# the route (eco_macro_hold_margin).
-set eco_margin [expr {[info exists eco_macro_hold_margin] ? $eco_macro_hold_margin : $macro_hold_margin}]
+# one delay cell ahead of an input pin, at a place given in um, the smallest of the delay cells that
+# reaches the hold margin while the pin keeps 1 ns of setup slack
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set first_delay [[ord::get_db] findMaster [lindex $delay_cells 0]]
-set macro_delays 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+proc delay_ahead {sta_pin x y name margin} {
+  global delay_cells
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $sta_pin -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  set delay [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $sta_pin] \
+    -filter "direction == output"]]
+  foreach cell [lrange $delay_cells 1 end] {
+    if {[get_property $sta_pin slack_min] >= $margin || [get_property $sta_pin slack_max] < 1.0} {
+      break
+    }
+    replace_cell $delay [lindex [get_lib_cells */$cell] 0]
+  }
+  return [get_property $delay ref_name]
+}
+
+# The full repair runs only where routed setup or hold misses; a database that meets both gets the
+# crossing margin alone.
+if {$full_repair} {
+  # Setup is repaired with a margin, since the nets that the repair changes are timed on estimates
+  # until they are routed (0.06 ns optimistic on the worst path of pair_eco_06).
+  repair_design
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20
+
+  # Hold at an sram input is mended by one delay cell beside the macro pin, the smallest that reaches
+  # the macro margin. The shared path upstream keeps its timing, and the data and address pins have
+  # over 6 ns of setup slack. With 0.05 ns, a data pin whose flop had its output net split by the
+  # repair met hold here and missed by 0.011 ns once routed.
+  # A level may keep a smaller margin here than at global route, where the estimate stands in for
+  # the route (eco_macro_hold_margin).
+  set eco_margin [expr {[info exists eco_macro_hold_margin] ? $eco_macro_hold_margin : $macro_hold_margin}]
+  set macro_delays 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set outline [$inst getBBox]
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set sta_pin [get_pins "[$inst getName]/[[$pin getMTerm] getName]"]
+      set hold [get_property $sta_pin slack_min]
+      if {![string is double -strict $hold] || $hold >= $eco_margin} {
+        continue
+      }
+      set shape [$pin getBBox]
+      set y [expr {([$shape yMin] + [$shape yMax] - [$first_delay getHeight]) / 2}]
+      if {([$shape xMin] + [$shape xMax]) / 2 < ([$outline xMin] + [$outline xMax]) / 2} {
+        set x [expr {[$outline xMin] - round($macro_halo * $dbu) - [$first_delay getWidth]}]
+      } else {
+        set x [expr {[$outline xMax] + round($macro_halo * $dbu)}]
+      }
+      set master [delay_ahead $sta_pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        eco_macro_hold_$macro_delays $eco_margin]
+      puts [format "eco: %s hold %.3f, %s" [get_full_name $sta_pin] $hold $master]
+      incr macro_delays
+    }
+  }
+  puts "eco: $macro_delays delay cells at macro inputs"
+}
+
+# a delay cell west of each crossing flop whose hold is under the margin, the flop's row kept
+# The resizer legalizes each new cell on the detailed placement's grid, which a session that made no
+# repair has not built yet (a crash in pointOffMacro), so a placement with every old cell locked
+# builds it first and moves nothing.
+set crossing_delays 0
+if {[llength $crossing_pins] && !$full_repair} {
+  detailed_placement
+}
+foreach sta_pin $crossing_pins {
+  set hold [get_property $sta_pin slack_min]
+  if {![string is double -strict $hold] || $hold >= $crossing_hold_margin} {
     continue
   }
-  set outline [$inst getBBox]
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set sta_pin [get_pins "[$inst getName]/[[$pin getMTerm] getName]"]
-    set hold [get_property $sta_pin slack_min]
-    if {![string is double -strict $hold] || $hold >= $eco_margin} {
-      continue
-    }
-    set shape [$pin getBBox]
-    set y [expr {([$shape yMin] + [$shape yMax] - [$first_delay getHeight]) / 2}]
-    if {([$shape xMin] + [$shape xMax]) / 2 < ([$outline xMin] + [$outline xMax]) / 2} {
-      set x [expr {[$outline xMin] - round($macro_halo * $dbu) - [$first_delay getWidth]}]
-    } else {
-      set x [expr {[$outline xMax] + round($macro_halo * $dbu)}]
-    }
-    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $sta_pin \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_macro_hold_$macro_delays -net_name eco_macro_hold_${macro_delays}_net
-    set delay [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $sta_pin] \
-      -filter "direction == output"]]
-    foreach cell [lrange $delay_cells 1 end] {
-      if {[get_property $sta_pin slack_min] >= $eco_margin || [get_property $sta_pin slack_max] < 1.0} {
-        break
-      }
-      replace_cell $delay [lindex [get_lib_cells */$cell] 0]
-    }
-    puts [format "eco: %s hold %.3f, %s" [get_full_name $sta_pin] $hold [get_property $delay ref_name]]
-    incr macro_delays
-  }
+  set flop [sta::sta_to_db_inst [get_cells -of_objects $sta_pin]]
+  set location [$flop getLocation]
+  set x [expr {max([lindex $location 0] - [$first_delay getWidth], 0)}]
+  set master [delay_ahead $sta_pin [expr {$x / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}] \
+    eco_crossing_hold_$crossing_delays $crossing_hold_margin]
+  puts [format "eco: %s hold %.3f, %s, now %.3f" [get_full_name $sta_pin] $hold $master [get_property $sta_pin slack_min]]
+  incr crossing_delays
 }
-puts "eco: $macro_delays delay cells at macro inputs"
+puts "eco: $crossing_delays delay cells at crossing flops"
 
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+if {$full_repair} {
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+}
 report_worst_slack -max -digits 3 > $reports/eco_wns_repaired.rpt
 report_worst_slack -min -digits 3 >> $reports/eco_wns_repaired.rpt
 
@@ -204,11 +272,19 @@ write_stage 5_3_eco
 extract_routed $::env(STAGE_DIR)/5_3_eco.spef
 set eco_setup [worst_slack -max]
 set eco_hold [worst_slack -min]
+# a crossing repair is kept where it raises the crossings' hold and loses no setup or hold that was met
+set eco_crossing_hold [worst_hold_of $crossing_pins]
 set gained [expr {$violations == 0 && (min($eco_setup, 0) > min($routed_setup, 0)
-  || ($routed_hold < 0 && $eco_hold > $routed_hold && min($eco_setup, 0) >= min($routed_setup, 0) - 0.02))}]
+  || ($routed_hold < 0 && $eco_hold > $routed_hold && min($eco_setup, 0) >= min($routed_setup, 0) - 0.02)
+  || ([llength $crossing_pins] && $eco_crossing_hold > $routed_crossing_hold
+      && min($eco_setup, 0) >= min($routed_setup, 0) && min($eco_hold, 0) >= min($routed_hold, 0)))}]
 set channel [open $reports/eco_kept.rpt w]
 puts $channel [format "routed setup %.3f hold %.3f, eco setup %.3f hold %.3f, markers %d: %s kept" \
   $routed_setup $routed_hold $eco_setup $eco_hold $violations [expr {$gained ? "eco" : "routed database"}]]
+if {[llength $crossing_pins]} {
+  puts $channel [format "crossing flops under %.2f ns of hold: %d, worst hold routed %.3f, eco %.3f" \
+    $crossing_hold_margin [llength $crossing_pins] $routed_crossing_hold $eco_crossing_hold]
+}
 close $channel
 if {!$gained} {
   file copy -force $::env(ROUTED_DB) $::env(STAGE_DIR)/5_3_eco.odb
