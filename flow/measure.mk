@@ -57,13 +57,14 @@ endef
 
 .PHONY: measure measure-bad measure-floorplan measure-clocks measure-clocks-level measure-clocks-flat
 .PHONY: measure-hold measure-flat measure-flat-runs measure-flat-preview
-.PHONY: measure-floorplan-bad measure-clocks-bad measure-trunk-bad measure-hold-bad measure-flat-bad measure-flat-corners-bad
+.PHONY: measure-floorplan-bad measure-clocks-bad measure-trunk-bad measure-hold-bad measure-flat-bad measure-flat-exception-bad
+.PHONY: measure-flat-corners-bad
 .PHONY: measure-offgrid measure-offgrid-bad measure-antenna measure-antenna-bad
 
 measure: measure-floorplan measure-clocks measure-hold measure-flat measure-offgrid measure-antenna measure-area \
   measure-pin-antenna
 
-measure-bad: measure-floorplan-bad measure-clocks-bad measure-trunk-bad measure-hold-bad measure-flat-bad measure-flat-corners-bad \
+measure-bad: measure-floorplan-bad measure-clocks-bad measure-trunk-bad measure-hold-bad measure-flat-bad measure-flat-exception-bad measure-flat-corners-bad \
   measure-offgrid-bad measure-antenna-bad measure-pin-antenna-bad
 
 # utilization, outline aspect and channels
@@ -177,6 +178,18 @@ measure-flat-bad:
 	  env $(MEASURE_FLAT_ENV) MEASURE_MODE=func MEASURE_DAMAGE=tests/cases/measure_flat_bad.tcl MEASURE_OUT=$(MEASURE_BAD)/flat_func.txt \
 	    $(MEASURE_STA) scripts/measure/flat_timing.tcl && \
 	  $(MEASURE_PYTHON) scripts/measure/flat_timing.py $(MEASURE_BAD)/flat.rpt $(MEASURE_BAD)/flat_func --modes func)
+
+# a partition exception that finds no pin under an instance must stop the flat run
+measure-flat-exception-bad:
+	@mkdir -p $(MEASURE_BAD)
+	@if env $(MEASURE_FLAT_ENV) MEASURE_MODE=func MEASURE_CORNERS=fast MEASURE_PAIR_SDC=tests/cases/measure_flat_exception_bad.sdc \
+	    MEASURE_OUT=$(MEASURE_BAD)/flat_exception.txt $(MEASURE_STA) scripts/measure/flat_timing.tcl \
+	    > $(MEASURE_BAD)/flat_exception.log 2>&1; then \
+	  echo "FAIL measure-flat-exception-bad: the run took an exception that names no pin"; exit 1; \
+	fi
+	@grep -E "^MISSING .*no_such_word" $(MEASURE_BAD)/flat_exception.log || \
+	  { echo "FAIL measure-flat-exception-bad: the run stopped without naming the exception, see $(MEASURE_BAD)/flat_exception.log"; exit 1; }
+	@echo "PASS measure-flat-exception-bad: the bad input was caught"
 
 # a mode with a corner that no run timed must fail
 measure-flat-corners-bad:

@@ -62,6 +62,35 @@ foreach corner $corners {
 set clock_tree_built 1
 read_sdc constraints/cse_top_$::env(MEASURE_MODE).sdc
 set_propagated_clock [all_clocks]
+
+# The partition's multicycle paths hold inside each instance flat as they do in the partition's own
+# sign-off, where they have their written reasons (doc/constraints.rst). Each is read from the
+# partition's sdc of the mode and set on every instance, with its pins and cells under the instance;
+# one that finds no pin there stops the run.
+set flat_exceptions 0
+set pair_sdc constraints/cse_pair_$::env(MEASURE_MODE).sdc
+if {[info exists ::env(MEASURE_PAIR_SDC)]} {
+  set pair_sdc $::env(MEASURE_PAIR_SDC)
+}
+set pair_sdc [open $pair_sdc]
+foreach line [split [read $pair_sdc] "\n"] {
+  if {![string match "set_multicycle_path *" $line]} {
+    continue
+  }
+  foreach partition $partitions {
+    set scoped $line
+    foreach {match kind pattern} [regexp -all -inline {\[get_(pins|cells) ([^\]]+)\]} $line] {
+      if {![llength [get_$kind $partition/$pattern]]} {
+        puts "MISSING $partition/$pattern of the partition's exception: $line"
+        exit 3
+      }
+      set scoped [string map [list $match "\[get_$kind $partition/$pattern\]"] $scoped]
+    }
+    eval $scoped
+    incr flat_exceptions
+  }
+}
+close $pair_sdc
 if {[info exists ::env(MEASURE_DAMAGE)]} {
   source $::env(MEASURE_DAMAGE)
 }

@@ -34,7 +34,7 @@ def main():
                 continue
             if word[0] == "slack":
                 slack[(word[1], word[2])] = float(word[3])
-            elif word[0] in ("level", "mode", "parasitics", "partitions", "instances"):
+            elif word[0] in ("level", "mode", "parasitics", "partitions", "instances", "exceptions"):
                 values[word[0]] = word[1]
             else:
                 report.fail("figures", f"unread line in {figures.name}: {line}")
@@ -42,7 +42,10 @@ def main():
         slack_of.setdefault(mode, {}).update(slack)
         name = Path(stem).name
         report.line(f"{name}: mode {mode}, {values.get('partitions')} partition instances, "
+                    f"{values.get('exceptions')} partition exceptions set on them, "
                     f"parasitics {values.get('parasitics')}")
+        if "exceptions" not in values:
+            report.fail(f"{name}/exceptions", "the run did not say which of the partition's exceptions it set")
         if values.get("parasitics") != "extracted":
             report.fail(f"{name}/parasitics", "flat timing cannot run yet: these are placed netlists with estimated "
                                               "parasitics, and the figures below only show that the hierarchy links")
