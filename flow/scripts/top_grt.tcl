@@ -196,6 +196,51 @@ repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 # so every macro input keeps macro_hold_margin of hold slack here.
 set delay_cells [repair_macro_input_hold $macro_hold_margin $macro_hold_cell macro_hold]
 puts "grt: $delay_cells delay cells at macro inputs"
+
+# A partition's input on its north or south edge has no row beside it (u_pair3's scan_in pins face
+# the die edge), so the cell that drives it sits at a corner of the partition, up to 406 um away.
+# The partition's views are timed from a sharp edge at every input, and in top_final_28 the delay cell
+# at scan_in[7] drove that wire with a 0.70 ns edge, which slowed the partition's first cells by
+# about 0.3 ns more than the view gives: flat setup -0.028 ns where the top saw +0.368 ns. Each such
+# input whose net's driver lies over 50 um away is driven by a strong buffer of its own beside that
+# driver. Inputs on the east and west edges have their drivers beside them.
+set edge_drive_cell sg13g2_buf_8
+set edge_drives 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cse_pair"} {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set shape [$pin getBBox]
+    if {[$shape yMax] < [$outline yMax] && [$shape yMin] > [$outline yMin]} {
+      continue
+    }
+    set driver {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq {}} {
+      continue
+    }
+    set box [$driver getBBox]
+    if {abs([$box xMin] - [$shape xMin]) + abs([$box yMin] - [$shape yMin]) < 50 * $dbu} {
+      continue
+    }
+    insert_buffer -buffer_cell $edge_drive_cell \
+      -load_pins [get_pins "[$inst getName]/[[$pin getMTerm] getName]"] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name macro_edge_drive_$edge_drives -net_name macro_edge_drive_${edge_drives}_net
+    incr edge_drives
+  }
+}
+puts "grt: $edge_drives buffers drive partition inputs on a north or south edge"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt -allow_congestion
