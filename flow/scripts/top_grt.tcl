@@ -203,7 +203,8 @@ puts "grt: $delay_cells delay cells at macro inputs"
 # at scan_in[7] drove that wire with a 0.70 ns edge, which slowed the partition's first cells by
 # about 0.3 ns more than the view gives: flat setup -0.028 ns where the top saw +0.368 ns. Each such
 # input whose net's driver lies over 50 um away is driven by a strong buffer of its own beside that
-# driver. Inputs on the east and west edges have their drivers beside them.
+# driver. Inputs on the east and west edges have their drivers beside them, and a partition's output
+# across a channel drives the next one's scan_in straight.
 set edge_drive_cell sg13g2_buf_8
 set edge_drives 0
 foreach inst [$block getInsts] {
@@ -223,10 +224,10 @@ foreach inst [$block getInsts] {
     set driver {}
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
-        set driver [$term getInst]
+        set driver $term
       }
     }
-    if {$driver eq {}} {
+    if {$driver eq {} || [[[$driver getInst] getMaster] isBlock]} {
       continue
     }
     set box [$driver getBBox]
