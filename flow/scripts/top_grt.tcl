@@ -208,7 +208,7 @@ puts "grt: $delay_cells delay cells at macro inputs"
 set edge_drive_cell sg13g2_buf_8
 set edge_drives 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "cse_pair"} {
+  if {[[$inst getMaster] getName] ne $partition_master} {
     continue
   }
   set outline [$inst getBBox]
