@@ -16,9 +16,11 @@ CLASSES = [
     ("other", "other"),
 ]
 GROUPS = [
-    ("hold", "hold<n>, sram_hold_<n>, macro_hold_<n>, eco_macro_hold_<n>", "hold repair, delay cells at macro inputs"),
+    ("hold", "hold<n>, sram_hold_<n>, macro_hold_<n>, eco_macro_hold_<n>, eco_crossing_hold_<n>",
+     "hold repair, delay cells at macro inputs and crossing flops"),
     ("port", "input<n>, output<n>, <port>_buffer", "buffer_ports, chain stitching"),
-    ("repair", "fanout, rebuffer, wire, split, load_slew, max_cap, max_length<n>", "repair_design, setup repair"),
+    ("repair", "fanout, rebuffer, wire, split, load_slew, max_cap, max_length, macro_edge_drive_<n>",
+     "repair_design, setup repair, drivers of the partitions' north-edge inputs"),
     ("clock", "clkbuf_, clkload, delaybuf_, trunk_, clock_split_, *_root_delay", "clock tree"),
     ("unnamed", "any other name", "buffers and delay cells of synthesis"),
 ]

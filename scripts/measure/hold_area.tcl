@@ -8,14 +8,15 @@ puts $out "parasitics $parasitics [expr {$parasitics eq "extracted" ? $::env(MEA
 
 # Cells by the names that the flow gives them. Hold repair (repair_timing -hold) names its buffers
 # hold<n>, and the delay cells put beside macro inputs at global route and in the eco are
-# sram_hold_<n> (the partition's srams), macro_hold_<n> (the top's partitions and srams) and
-# eco_macro_hold_<n>. buffer_ports names the port buffers input<n> and output<n>,
-# the chain stitching names its own port buffers after the port, and repair_design and setup repair
-# use the other prefixes below.
+# sram_hold_<n> (the partition's srams), macro_hold_<n> (the top's partitions and srams),
+# eco_macro_hold_<n>, and eco_crossing_hold_<n> ahead of the partition's crossing flops.
+# buffer_ports names the port buffers input<n> and output<n>, the chain stitching names its own port
+# buffers after the port, the top's global route names the drivers of the partition's north-edge
+# inputs macro_edge_drive_<n>, and repair_design and setup repair use the other prefixes below.
 set name_groups {
-  hold {^(hold|sram_hold_|macro_hold_|eco_macro_hold_)[0-9]+$}
+  hold {^(hold|sram_hold_|macro_hold_|eco_macro_hold_|eco_crossing_hold_)[0-9]+$}
   port {^(input|output)[0-9]+$|^[a-z_0-9]+_buffer$}
-  repair {^(fanout|rebuffer|wire|split|load_slew|max_cap|max_length|max_fanout)[0-9]+$}
+  repair {^(fanout|rebuffer|wire|split|load_slew|max_cap|max_length|max_fanout|macro_edge_drive_)[0-9]+$}
   clock {^(clkbuf_|clkload[0-9]|delaybuf_|trunk_|clock_split_|bx_root_delay|clk_[a-z]+_root_delay_)}
 }
 
