@@ -68,6 +68,7 @@ set_propagated_clock [all_clocks]
 # partition's sdc of the mode and set on every instance, with its pins and cells under the instance;
 # one that finds no pin there stops the run.
 set flat_exceptions 0
+set exception_lines 0
 set pair_sdc constraints/cse_pair_$::env(MEASURE_MODE).sdc
 if {[info exists ::env(MEASURE_PAIR_SDC)]} {
   set pair_sdc $::env(MEASURE_PAIR_SDC)
@@ -77,6 +78,11 @@ foreach line [split [read $pair_sdc] "\n"] {
   if {![string match "set_multicycle_path *" $line]} {
     continue
   }
+  if {[regexp {get_ports|-hierarchical|\\$|\$|\{} $line]} {
+    puts "MISSING a form of the partition's exception that flat timing cannot place under an instance: $line"
+    exit 3
+  }
+  incr exception_lines
   foreach partition $partitions {
     set scoped $line
     foreach {match kind pattern} [regexp -all -inline {\[get_(pins|cells) ([^\]]+)\]} $line] {

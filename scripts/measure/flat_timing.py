@@ -34,7 +34,8 @@ def main():
                 continue
             if word[0] == "slack":
                 slack[(word[1], word[2])] = float(word[3])
-            elif word[0] in ("level", "mode", "parasitics", "partitions", "instances", "exceptions"):
+            elif word[0] in ("level", "mode", "parasitics", "partitions", "instances", "exceptions",
+                             "exception_lines"):
                 values[word[0]] = word[1]
             else:
                 report.fail("figures", f"unread line in {figures.name}: {line}")
@@ -44,8 +45,13 @@ def main():
         report.line(f"{name}: mode {mode}, {values.get('partitions')} partition instances, "
                     f"{values.get('exceptions')} partition exceptions set on them, "
                     f"parasitics {values.get('parasitics')}")
-        if "exceptions" not in values:
+        if "exceptions" not in values or "exception_lines" not in values:
             report.fail(f"{name}/exceptions", "the run did not say which of the partition's exceptions it set")
+        else:
+            expected = int(values["exception_lines"]) * int(values.get("partitions", "0"))
+            report.judge(f"{name}/exceptions", int(values["exceptions"]) == expected,
+                         f"{values['exceptions']} partition exceptions set, {values['exception_lines']} "
+                         f"in the partition's sdc on each of {values.get('partitions')} instances")
         if values.get("parasitics") != "extracted":
             report.fail(f"{name}/parasitics", "flat timing cannot run yet: these are placed netlists with estimated "
                                               "parasitics, and the figures below only show that the hierarchy links")

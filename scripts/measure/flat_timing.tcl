@@ -5,6 +5,7 @@ puts $out "mode $::env(MEASURE_MODE)"
 puts $out "parasitics $parasitics"
 puts $out "partitions [llength $partitions]"
 puts $out "exceptions $flat_exceptions"
+puts $out "exception_lines $exception_lines"
 
 # annotation of the first corner, so that a partition left without parasitics is seen
 puts $out "instances [llength [get_cells -hierarchical *]]"
