@@ -190,7 +190,10 @@ report_corner_slack $reports/grt_wns_before.rpt
 # electrical and timing repair on global-route parasitics
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+# Hold falls by about 0.03 ns from these estimates to the routed extraction at the frame buffers' data
+# pins, whose setup is too short for a delay cell (+0.031 ns here, -0.0004 ns routed at A_DIN[3] in
+# top_route_29), and the eco cannot repair it without routing again in a session of its own.
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
 # Hold at the partitions' inputs fell by up to 0.46 ns from the tree's estimate to the routed
 # extraction (fe3_word to u_pair3, top_final_10), as the trunks to the partitions' clock pins grew,
 # so every macro input keeps macro_hold_margin of hold slack here.
