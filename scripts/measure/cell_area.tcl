@@ -5,10 +5,10 @@ source flow/$level/settings.tcl
 # matches wins, so a hold cell or a repair buffer is never counted as logic.
 set name_classes {
   sram_output {^macro_output_[0-9]+$}
-  hold {^(hold|sram_hold_|macro_hold_|eco_macro_hold_)[0-9]+$}
+  hold {^(hold|sram_hold_|macro_hold_|eco_macro_hold_|eco_crossing_hold_)[0-9]+$}
   clock_tree {^(clkbuf_|clkload[0-9]|delaybuf_|trunk_|clock_split_|bx_root_delay|clk_[a-z]+_root_delay_)}
   port {^(input|output)[0-9]+$|^[a-z_0-9]+_buffer$}
-  repair {^(fanout|rebuffer|wire|split|load_slew|max_cap|max_length|max_fanout)[0-9]+$}
+  repair {^(fanout|rebuffer|wire|split|load_slew|max_cap|max_length|max_fanout|macro_edge_drive_)[0-9]+$}
 }
 set master_classes {
   fill {_(fill|decap)_}
