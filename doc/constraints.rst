@@ -192,6 +192,10 @@ Transfers between clocks
 
 The ``clk_bx`` multicycle lies between two clocks, but they are synchronous, so it is backed like an exception within one clock. The hold check of ``capture_word`` may move back to the previous load because the capture register never loads at the ``clk_core`` edge that coincides with the ``clk_bx`` edge launching a new source word. It loads once for each source word, at the next ``clk_core`` edge, and the source word changes only at ``clk_bx`` edges, so at every load the source word has been stable for a whole core cycle. The assertions in ``rtl/pair_capture.sv`` check exactly that in every bench run. ``a_load_once`` counts the loads between two ``clk_bx`` edges and fails when a crossing is loaded twice, not at all, or at the coincident edge, and ``a_load_none`` fails on a load with no new crossing. ``a_source_on_bx_edge`` checks that the source word changes only on ``clk_bx`` edges, and ``a_valid_toggles`` that the toggle changes with every valid crossing. The checks of each domain run from its reset outside scan until ``scan_mode`` rises, and start three core cycles after they are enabled. The reset runs (``cse_pair_tb +test=reset_core`` and ``+test=reset_bx``) place resets at each core phase in mid-traffic, so the assertions also cover the cycles after every reset. ``make capture-bad`` shifts ``clk_bx`` against ``clk_core`` in the partition bench and passes only when ``a_load_once`` fails.
 
+Flat timing sets each multicycle path of the partition's file of the mode on every partition instance, with its pins under the instance, so the capture registers are checked flat as the partition's sign-off checks them. A pattern that finds no pin in an instance stops the run (``make measure-flat-exception-bad``).
+
+The tag, valid and toggle paths keep their hold check at the coincident edge, and that check depends on how much later ``clk_core`` reaches the partition's pins than ``clk_bx``. The partition's own timing starts both clocks together at its pins, while the top's trunk delivers them separately, early against late under the derates. In ``top_final_28`` this difference was 0.082 ns at ``u_pair1`` at the fast corner, and flat hold of ``crossing_tag[2]`` fell from +0.078 ns in the partition to -0.008 ns. The partition's eco therefore gives every ``clk_bx`` to ``clk_core`` path with less than 0.15 ns of hold slack a delay cell ahead of its flop, and flat timing checks the result.
+
 Exceptions within one clock
 ---------------------------
 

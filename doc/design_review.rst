@@ -432,3 +432,58 @@ Two flow changes after release 1.3 were reviewed by a reviewer who had no part i
      - The clock-corner record ran the fast corner only with the others.
      - Run alone as well, identical.
      - ``runs/top_final_26_clock_corners.rst``.
+
+Review of the crossing hold margin, the flat exceptions and the north-edge drivers
+----------------------------------------------------------------------------------
+
+Three changes made for the flat misses of ``top_final_28`` were reviewed from the scripts and the diffs, before ``top_final_29`` was routed, by a reviewer who had no part in them: the partition eco's hold margin at the ``clk_bx`` to ``clk_core`` crossing flops, the partition's multicycle paths in flat timing, and the strong drivers of the partition's north-edge inputs at the top's global route. No flow, sign-off or timing run was part of the review. C47 was found afterwards, in the first route of the top on the new views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - C40
+     - serious
+     - The eco names its delay cells ``eco_crossing_hold_<n>``, a name that the hold-area script did not know, so they would count as delay cells under another name and fail its names rule.
+     - The hold-area script counts them as hold cells, and the north-edge drivers as repair buffers (db5c9ba).
+     - ``make measure-hold`` on ``pair_final_18``.
+   * - C41
+     - serious
+     - The 0.15 ns margin covers the trunk's difference between the two clocks at a partition's pins (0.082 ns at ``u_pair1``, fast corner, ``top_final_28``), not the 0.1 ns by which doc/integration.rst lets the chip's ``clk_core`` port follow its ``clk_bx`` port. Neither level's constraints nor flat timing models that allowance, which bears on every hold check at the coincident edge, the top's own crossings as well.
+     - Model the allowance as a hold uncertainty from ``clk_bx`` to ``clk_core`` in both levels' constraints, derive the eco's margin from it and the trunk's share, and judge the two clocks' difference at each partition's pins. Not done.
+     - A flat run of ``top_final_29`` with ``clk_core``'s port 0.1 ns late: -0.0075 ns at ``u_pair2``'s ``crossing_valid`` and +0.0082 ns at the top's worst crossing, fast corner (``runs/final_18_29_flat_closure.rst``).
+   * - C42
+     - medium
+     - Nothing stops a build whose eco leaves a crossing under the margin: the keep rule takes any gain, and router markers discard the eco in silence but for ``eco_kept.rpt``.
+     - Fail the stage, or list the figure, when the kept database is under the margin. Not done. Flat timing judges the result.
+     - A partition eco with a margin it cannot reach.
+   * - C43
+     - medium
+     - The views are timed from the SDC driver's edge and the top allows 1.2 ns edges at the partition's pins. The north-edge drivers mend the one input where this cost setup, by distance rather than by edge, and the configuration bus still sees edges over 1 ns.
+     - Bound each partition input's edge against the view's by a measured error, or give the views tables by input edge. Not done. Flat timing reads the real edges.
+     - The partition inputs' edges at each corner on ``top_final_29``.
+   * - C44
+     - minor
+     - The north-edge drivers go in after the last repair at global route, and nothing times the design again in that session. The 50 um distance is a judgment, not derived.
+     - The route stage's extraction and sign-off time them.
+     - ``top_final_29``'s routed timing and sign-off.
+   * - C45
+     - minor
+     - Flat timing scopes the partition's exceptions by pattern and handles only pins and cells. A port, a hierarchical search, a variable or a continued line would be scoped wrongly, and the count of exceptions set was not checked.
+     - Such a line stops the run, and the report judges the count against the lines read times the instances (5b0b6ce).
+     - ``make measure-flat-exception-bad``, and the flat figures of ``top_final_29``.
+   * - C46
+     - note
+     - The eco change reruns both levels' eco stages, and the partition's new views rerun the top from its clock tree.
+     - Expected: ``top_final_29`` is built from the clock tree on ``pair_final_18``'s views.
+     - The stage logs of the build.
+   * - C47
+     - serious
+     - The top's eco cannot make a full repair. ``top_route_29`` missed hold by 0.0004 ns (fast, a frame buffer's ``A_DIN[3]``), and the eco's ``repair_design`` stopped on RSZ-0074 at a net of the route stage's near-ratio diodes, which have no global route. A repair that ran would route in a session of its own and take the trunk up again (C27).
+     - The top's global route repairs hold to 0.08 ns, for the 0.03 ns that hold loses from its estimate to the routed extraction at those pins (39507f3). The eco itself is not mended.
+     - ``top_final_29``'s routed hold, and a top eco on a database that misses hold.

@@ -93,6 +93,8 @@ In the earlier views two errors added up at the inputs. The missing derates made
 
 The top of ``top_final_18`` and ``top_final_19`` was built and signed off on the earlier views, whose boundary figures are not its timing. ``top_final_21`` is built and signed off on these views, and flat timing of it meets setup by 0.159 ns and hold by 0.017 ns at its worst corners.
 
+Each arc is found from the edge that the SDC's driver gives at the input, 0.03 ns at ``scan_in[7]`` and 0.21 ns at ``cfg_addr[0]`` at the slow corner. A slower edge at the top slows the partition's first cells beyond what the view gives, so the view is optimistic for setup and pessimistic for hold at that input. In ``top_final_28`` the delay cell that kept the hold of ``u_pair3``'s ``scan_in[7]`` stood at the partition's north-west corner, 406 um from the pin, and gave the pin a 0.70 ns edge. Flat setup through the pin was -0.028 ns, where the top read +0.368 ns through the view. No row lies beside the north-edge inputs, so the top's global route drives each of them whose driver lies over 50 um away from a strong buffer (``sg13g2_buf_8``) beside that driver. In ``top_final_29`` the edge at ``scan_in[7]`` is 0.10 ns and flat setup through it +0.547 ns. The east inputs of the configuration bus still see edges up to 1.16 ns (slow corner, ``top_final_28``), where setup has a whole extra core period. Flat timing reads the real edges and decides.
+
 Outlines and placement
 ----------------------
 
