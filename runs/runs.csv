@@ -136,3 +136,6 @@ release_1_4_pair,cse_pair,final (sign-off and release),clk_core,0.162,0.0,0.054,
 release_1_4_top,cse_top,final (sign-off and release),clk_core,0.334,0.0,0.015,0,0,563108,,"the same clone, at the flow's six threads: final database, GDS and netlist identical to top_final_27 (built by hand at four); SIGNOFF OPEN, 30 checks pass with the record, mutants 24 of 30 open with the same six survivors, undecided; signoff run --release SIGNOFF FAIL on the mutants; make signoff 4 passed, 1 failed (the top's sign-off step); make measure passes every figure: the kit's antenna deck finds no marker on the top, no clock-tree pin over 0.22 ns (worst 0.211 ns), flat setup +0.162 / hold +0.015 ns, hold buffers 2.21% top and 1.65% flat; trunk pins within 0.048 ns (clk_bx, slow) under the judgment of 8b7a2ed run on the release's figures; make views built the hand-off folders"
 pair_final_17,cse_pair,final (sign-off),clk_core,0.012,0.0,0.015,n/a,0,389592,,"make in a fresh clone on the repaired RTL (layout inputs of ca69ce5): eco found routed +0.020 / +0.006 and kept the routed database, antenna stage one round with no router violation; SIGNOFF PASS, 28 checks and the lock check run again; record renewed; views within 0.029 ns of the partition's own timing"
 top_final_28,cse_top,final (sign-off),clk_core,0.284,0.0,0.001,0,,,,"the same clone on pair_final_17's views: global route -0.014 / +0.032, routed +0.283 / +0.001, eco and antenna stages routed nothing; sign-off OPEN on the tool: mutant row alone (24 of 30, same six survivors); make measure: flat setup -0.028 ns (scan_in[7] into u_pair3, func slow) and hold -0.008 ns (u_pair1 source_tag to crossing_tag, func fast) missed, trunk clk_core pins 0.056 ns (slow) and clk_scan 0.052 ns against 0.05"
+pair_final_18,cse_pair,final (sign-off),clk_core,0.011,0.0,0.015,n/a,0,389621,53.92,"pair_final_17's route with the eco of e88fe85: two delay cells ahead of crossing_tag[2] and [0], whose hold from clk_bx was under 0.15 ns (0.078 and 0.091), crossing hold 0.167 ns after, 4 nets routed again with no router marker, setup +0.020 / hold +0.006 unchanged on the flow's extraction; SIGNOFF PASS with 29 checks, record renewed"
+top_route_29,cse_top,detailed route (trial),clk_core,0.158,0.0,-0.0004,0,0,,,"the top from its clock tree on pair_final_18's views with the north-edge drivers (14 buf_8): global route -0.014 / +0.031; routed hold missed by 0.0004 ns at u_buffer.g_buffer[0] A_DIN[3] (fast); the eco's repair_design stopped on RSZ-0074 at a net of the route stage's diodes"
+top_final_29,cse_top,final (sign-off),clk_core,0.304,0.0,0.021,0,0,,,"top_route_29's global route stage again with hold repaired to 0.08 ns (39507f3): global route -0.018 / +0.081, 1,373 hold buffers; routed +0.304 / +0.021, eco and antenna stages routed nothing; sign-off OPEN on the tool: mutant row alone (24 of 30, same six survivors), 29 checks pass, record renewed; make measure: flat setup +0.011 / hold +0.021 ns, every figure passes but the trunk's clk_core pins, 0.051 ns at the slow corner"

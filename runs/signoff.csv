@@ -2,7 +2,7 @@ name,figure,value
 cse_pair,bench_core_cycles_per_crossing,3
 cse_pair,bench_crossings_lost,0
 cse_pair,bench_latency_cycles,14
-cse_pair,cell_area_um2,389592
+cse_pair,cell_area_um2,389621
 cse_pair,core_area_um2,1.03145e+06
 cse_pair,die_area_um2,1.07602e+06
 cse_pair,excepted_endpoints,5286
@@ -11,25 +11,25 @@ cse_pair,hold_slack_ns,0.015185
 cse_pair,max_delays_ns,64.264
 cse_pair,multicycles,2
 cse_pair,period_ns,8.316
-cse_pair,power_mw,35.6042
-cse_pair,setup_slack_ns,0.011664
+cse_pair,power_mw,35.6045
+cse_pair,setup_slack_ns,0.011335
 cse_pair,synth_cells,22730
 cse_pair,timed_endpoints,15635
-cse_pair,wire_length_um,1.89064e+06
+cse_pair,wire_length_um,1.8907e+06
 cse_top,bench_core_cycles_per_crossing,3
 cse_top,bench_crossings_lost,0
 cse_top,bench_latency_cycles,48
-cse_top,cell_area_um2,569705
+cse_top,cell_area_um2,570600
 cse_top,core_area_um2,7.76019e+06
 cse_top,die_area_um2,7.84541e+06
-cse_top,excepted_endpoints,2058
+cse_top,excepted_endpoints,2060
 cse_top,exceptions,31
-cse_top,hold_slack_ns,0.000913
+cse_top,hold_slack_ns,0.020626
 cse_top,max_delays_ns,173.264
 cse_top,multicycles,3
 cse_top,period_ns,8.316
-cse_top,power_mw,186.117
-cse_top,setup_slack_ns,0.283516
+cse_top,power_mw,186.094
+cse_top,setup_slack_ns,0.303895
 cse_top,synth_cells,23217
-cse_top,timed_endpoints,16770
-cse_top,wire_length_um,3.06114e+06
+cse_top,timed_endpoints,16771
+cse_top,wire_length_um,3.06172e+06

@@ -4,7 +4,7 @@ Vaal-CSE is the cluster-and-stub engine of the pixel-strip module concentrator, 
 
 <img src="runs/cse_top_final.png" alt="cse_top routed" height="480">
 
-The routed top (`top_final_28`, supply straps hidden): the four partitions stand in a column on the west with 20 um channels between them, the two frame-buffer SRAMs at the north-east, and the top's own logic in the strip east of the column. The routed partition is in `runs/cse_pair_final.png` (`pair_final_17`).
+The routed top (`top_final_29`, supply straps hidden): the four partitions stand in a column on the west with 20 um channels between them, the two frame-buffer SRAMs at the north-east, and the top's own logic in the strip east of the column. The routed partition is in `runs/cse_pair_final.png` (`pair_final_18`).
 
 ## Current layout
 
@@ -17,30 +17,42 @@ The RTL was repaired at five faults and one check that could not fail (7feed7e a
 
 Each mend has a bench run that fails without it: `label_limit_race`, `window_race` and `scan_session` at the partition, `ring_reset_pass`, `core_reset_answer` and `scan_session` at the top, and `make capture-bad` for `a_load_once`.
 
-The partition gives SIGNOFF PASS. The top's sign-off run gave SIGNOFF FAIL on one check besides its open mutant row: `crossings` found the new clear path from the core reset synchronizer to `ring_req` without a `[[crossing]]` entry. With the entry added to `signoff/cse_top.toml`, that check passes when run alone, and a whole run was not repeated. The mutant check is open as before, on the same `tool:` row with the same six survivors, whose project proofs pass again on the repaired RTL. The project's own measurements do not all pass on this layout: flat setup misses by 0.028 ns (slow) on a `scan_in` path of `u_pair3` in `func`, flat hold by 0.008 ns (fast) on `u_pair1`'s crossing tag, and the trunk's `clk_core` pins spread 0.056 ns (slow) and 0.053 ns (typical) and its `clk_scan` pins 0.052 ns (slow) against 0.05 ns. These are open below. No ECO has been made for them yet.
+On that layout flat timing missed setup by 0.028 ns and hold by 0.008 ns, and both causes were mended in the flow (`runs/final_18_29_flat_closure.rst`). `pair_final_18` is `pair_final_17`'s route with the new eco, and `top_final_29` is the top built again from its clock tree on `pair_final_18`'s views, both by `make` in a clone that kept the unchanged stages' outputs.
+
+- The partition's eco gives every `clk_bx` to `clk_core` path with less than 0.15 ns of hold slack a delay cell ahead of its flop, for the difference between the two clocks at the partition's pins that the top's trunk makes (0.082 ns at `u_pair1`, fast corner). Two crossing flops got one.
+- The top's global route drives each partition input on a north or south edge whose driver lies over 50 um away from an `sg13g2_buf_8` beside that driver. `u_pair3`'s `scan_in` pins face the die edge, with no row beside them, and a weak driver 406 um away had given `scan_in[7]` a 0.70 ns edge. The partition's view, timed from a sharp edge, read that path 0.4 ns better than flat timing did.
+- The top's global route repairs hold to 0.08 ns. The first route on the new views (`top_route_29`) missed hold by 0.0004 ns at a frame buffer's data pin, which the eco could not repair without routing again.
+- Flat timing sets the partition's multicycle paths on every instance.
+
+Both levels now meet setup and hold at every corner in both modes, alone and flat. The partition gives SIGNOFF PASS. The top's sign-off is open only on its mutant row, a `tool:` row with the same six survivors, whose project proofs pass, and every other check passes, `crossings` among them. Of the project's measurements, only the trunk's `clk_core` pins miss, by 0.001 ns at the slow corner.
 
 Release 1.4 (abb5eed), the layout of the RTL before these repairs, and releases 1.3 (9a80fbb), 1.2 (082db8d), 1.1 (ce1b205) and 1.0 (046ef9f) are recorded in `runs/release_1_4.rst` to `runs/release_1_0.rst`. The trunk trials after release 1.4 (`top_grt_30`, `top_grt_31`) are in `runs/top_grt_31_trunk_columns.rst`; their patch, which is in no build, applies to the flow scripts of abb5eed and of this commit alike.
 
 ## Status
 
-The figures here are of `pair_final_17` and `top_final_28` unless a row names another run.
+The figures here are of `pair_final_18` and `top_final_29` unless a row names another run.
 
-Closed: the partition's sign-off; every sign-off check of the top but its mutants, `crossings` by a run of its own; the top's clock skew, insertion delay and clock transition in every clock, mode and corner (no clock-tree pin over 0.22 ns, the worst 0.199 ns); flat skew in every domain, mode and corner (`clk_core` 0.657 ns, `clk_scan` 0.712 ns, slow); `clk_bx` against `clk_core` at the crossing flops (top and flat 0.150 ns, partition 0.118 ns, slow); the hold-buffer budget at each level and flat (1.19%, 3.59% and 1.83%); the partition's views against its own timing; scan shift, capture and four-state on both final netlists; the kit's antenna deck on the whole top; every bad input of the project's checks.
+Closed: the partition's sign-off; every sign-off check of the top but its mutants; setup and hold in both modes at every corner, per level and flat (flat setup +0.011 ns, hold +0.021 ns); the top's clock skew, insertion delay and clock transition in every clock, mode and corner (no clock-tree pin over 0.22 ns, the worst 0.202 ns); flat skew in every domain, mode and corner (`clk_core` 0.625 ns, `clk_scan` 0.699 ns, slow); `clk_bx` against `clk_core` at the crossing flops (top and flat 0.139 ns, partition 0.118 ns, slow); the hold-buffer budget at each level and flat (1.19%, 3.69% and 1.86%); scan shift, capture and four-state on both final netlists; the kit's antenna deck on the whole top; every bad input of the project's checks.
 
 Open:
 
 | item | figure | limit | where |
 | --- | --- | --- | --- |
 | top mutants | 24 of 30 caught, with six survivors that the command leaves undecided and the project's proofs find unobservable (a `tool:` row) | 26 of 30 | `signoff/pending` |
-| flat setup | -0.028 ns (func, slow), `scan_in[7]` to `u_pair3/u_bend_correlator.group_shift[60]`, an idle scan path of the first chain element | 0 | `make measure` |
-| flat hold | -0.008 ns (func, fast), `u_pair1/u_pair_capture.source_tag[2]` to `crossing_tag[2]`, and -0.002 ns to `capture_word[9]` | 0 | `make measure` |
-| trunk pins | `clk_core` 0.056 ns (slow) and 0.053 ns (typ), `clk_scan` 0.052 ns (slow); `u_pair0` latest, `u_pair2` earliest | 0.05 ns | `make measure` |
+| trunk pins | `clk_core` 0.051 ns (slow; `u_pair1` earliest, `u_pair2` latest), 0.043 ns (typ), 0.037 ns (fast) | 0.05 ns | `make measure` |
 
-Weaknesses that meet their limits: the partition's setup (+0.012 ns) and hold (+0.015 ns) margins at sign-off are thin, against +0.162 ns and +0.054 ns for `pair_final_16`, and nothing in the flow was tuned for the repaired netlist. The top's insertion delay is 2.944 ns for `clk_core` and 2.975 ns for `clk_scan` (slow) against 3.0 ns, and its hold at the fast corner +0.001 ns. The flat `clk_scan` sinks reach 3.240 ns (slow), outside the plan's 3.2 ns window, which is reported and not judged. The partition's `clk_scan` tree and the trunk's latest pin are reported against the plan's insertion split (doc/plan.rst) and not judged. A later route of the top in a session of its own would take the trunk up again (review finding C27), which `make measure` would show. The proof `touch_ahead` in `tests/proofs/row_merge.sby` compares the row merge with that of f2dbc72, which reads `LABEL_LIMIT` live in each step, and its induction does not close on the repaired RTL (a listed miss: it stands for 0486427 only). The assertions stay off after a scan session until a reset outside scan, and nothing reports a bench that leaves scan without one. `doc/pair_schedule.rst` says that a new run takes the lowest free label, while the RTL opens labels in turn after the last one opened.
+Weaknesses, within every limit that the project checks:
 
-The partition (`pair_final_17`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS, setup +0.012 ns and hold +0.015 ns, with 28 checks and the lock check, which was run again on its own (the record was renewed in that run). Its cells fill 53.91% of the core less the macros and their halos (53.20% at `pair_final_16`), within 52% and its 2 points.
+- The chip may bring `clk_core` to its port up to 0.1 ns after `clk_bx` (doc/integration.rst), and neither level's constraints nor flat timing model it. With `clk_core`'s port 0.1 ns late, flat hold at the fast corner falls to -0.0075 ns at `u_pair2`'s `crossing_valid` and +0.0082 ns at the top's worst crossing (review finding C41).
+- The eco stage does not stop when a crossing stays under its 0.15 ns margin (C42). The top's eco cannot make a full repair: `repair_design` stops on the route stage's diode nets, and a route in its own session would take the trunk up again (C47, C27). The top's routed hold is +0.021 ns.
+- The partition's views are timed from the SDC driver's sharp edge at every input, and the configuration bus's partition inputs see edges over 1 ns, where the views read the partition's setup optimistically (C43). Those paths have a whole extra core period.
+- The partition's setup (+0.011 ns) and hold (+0.015 ns) margins at sign-off are thin, and nothing in the flow was tuned for the repaired netlist. The top's insertion delay is 2.940 ns for `clk_core` and 2.971 ns for `clk_scan` (slow) against 3.0 ns. The flat `clk_scan` sinks reach 3.211 ns (slow), outside the plan's 3.2 ns window, which is reported and not judged. The partition's `clk_scan` tree and the trunk's latest pin are reported against the plan's insertion split (doc/plan.rst) and not judged.
+- The proof `touch_ahead` in `tests/proofs/row_merge.sby` compares the row merge with that of f2dbc72, which reads `LABEL_LIMIT` live in each step, and its induction does not close on the repaired RTL (a listed miss: it stands for 0486427 only).
+- The assertions stay off after a scan session until a reset outside scan, and nothing reports a bench that leaves scan without one. `doc/pair_schedule.rst` says that a new run takes the lowest free label, while the RTL opens labels in turn after the last one opened.
 
-The top (`top_final_28`, built on `pair_final_17`'s views) passes every sign-off check but its mutants and `crossings`, which passes on its own with the new entry: setup +0.284 ns and hold +0.001 ns in both modes at every corner, the electrical limits with no clock-tree pin over 0.22 ns, LVS with the partition's cell taken from the partition's own passing run, levels and antennas as the sign-off reads them through the partition's LEF. The kit's DRC deck passes. Its mutant check is open at 24 of 30 against 26 (19 of 20 in control logic), with the same six mutants surviving as at release 1.4, now numbered 4, 16, 18, 24, 26 and 31. The command decides none of them, and each has a passing project proof on the repaired RTL:
+The partition (`pair_final_18`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 29 checks, setup +0.011 ns and hold +0.015 ns, and the run renewed the record. Its cells fill 53.92% of the core less the macros and their halos, within 52% and its 2 points.
+
+The top (`top_final_29`, built on `pair_final_18`'s views) passes every sign-off check but its mutants (SIGNOFF OPEN, 29 checks pass, and the run renewed the record): setup +0.304 ns and hold +0.021 ns in both modes at every corner, the electrical limits with no clock-tree pin over 0.22 ns, `crossings` with the entry for the clear path of the ring request, DRC and LVS with the partition's cell taken from the partition's own passing run, and levels and antennas as the sign-off reads them through the partition's LEF. Its mutant check is open at 24 of 30 against 26 (19 of 20 in control logic), with the same six mutants surviving as at release 1.4, numbered 4, 16, 18, 24, 26 and 31. The command decides none of them, and each has a passing project proof on the repaired RTL:
 
 | survivor | mutant | proof tasks | assumed | result |
 | --- | --- | --- | --- | --- |
@@ -53,13 +65,13 @@ The top (`top_final_28`, built on `pair_final_17`'s views) passes every sign-off
 
 Each task ran again on the repaired RTL with the files of d579eb7, several side by side on this machine, so the times are longer than alone. The row-merge miter holds the two copies' per-crossing `LABEL_LIMIT` equal since that commit. The planted mutants that must fail do so: `split_inverted` (23 s) and `merge_ungated` (6 s) for `frame_select.sby`, whose cover `split_reached` reaches the mutated split (6 s), and `segment_unread` (5 s), `last_opened_broken` (75 s) and `last_opened_invalid_box` (2,139 s, at step 16) for `row_merge.sby`. The correlator, stub-strobe and builder proofs have no planted mutant. Crossings are at least three core cycles apart while `clk_bx` runs at a third of `clk_core`, as it does outside scan, and the row merge's output select gives `cluster_valid` only with `cluster_strobe`.
 
-The partition's Liberty views carry the SDC's derates in their setup and hold arcs and start from the SDC driver's transition at every input (doc/integration.rst). On `pair_final_17`'s views, which `top_final_28` is built on, `make measure-views` passes at every corner, with the views at most 0.029 ns optimistic (hold, slow corner) against the partition's own timing and a limit of 0.05 ns.
+The partition's Liberty views carry the SDC's derates in their setup and hold arcs and start from the SDC driver's transition at every input (doc/integration.rst). On `pair_final_18`'s views, which `top_final_29` is built on, `make measure-views` passes at every corner, with the views at most 0.029 ns optimistic (hold, slow corner) against the partition's own timing and a limit of 0.05 ns. That check starts every input from the SDC driver's edge. A slower edge at the top makes the views optimistic in setup (doc/integration.rst), which flat timing reads. `make views` wrote both hand-off folders from these layouts.
 
 `NUM_LABELS` is 24, the value from 24 to 48 whose first synthesis came nearest 17,000 cells (17,213 at 24, 18,746 at 32). A crossing opens at most four clusters, so a lane never holds more than four live labels, and the table's size changes the cell count but not the result (review finding R26). The split path is reached through the `LABEL_LIMIT` register.
 
 ## Targets and results
 
-Figures of the final layouts come from the sign-off command's runs or from the project's own scripts (`make measure`) on the final databases with the sign-off extraction. The commit is the one whose files made the run. `pair_final_12` and `top_final_18` were built by `make` with the files of 37bcc2b, the top on the views of `pair_final_12`, and the release clone of 046ef9f rebuilt both byte for byte (`release_1_0`). `top_final_19` is `top_final_18` with the antenna stage of 16301e2, which gives diodes to 438 nets into the partitions. `pair_final_13` was built by `make` with the files of 867cf3e, and `top_final_21` with those of bc3af65 on `pair_final_13`'s views. The release clone of ce1b205 rebuilt both file for file (`release_1_1`). `pair_final_15` and `top_final_24` were built by `make` in a working checkout with the files of b1d41c6, the top on `pair_final_15`'s views, and the release clone of 082db8d rebuilt both file for file (`release_1_2`). `pair_final_16` and `top_final_26` were built in a fresh clone of af76725 with the top's antenna stage of 553cceb, and the release clone of 9a80fbb rebuilt both file for file (`release_1_3`). `top_final_27` was built by hand at four threads on `pair_final_16`'s views, from `top_grt_29`'s global route with the scripts of 40bcfed, and the release clone of abb5eed rebuilt both levels as `pair_final_16` and `top_final_27` file for file at the flow's six threads (`release_1_4`). `pair_final_17` and `top_final_28` were built by `make` in a fresh clone on the layout inputs of ca69ce5, the repaired RTL, with the top on `pair_final_17`'s views. Rows that name them give their figures, and the others those of the run that they name.
+Figures of the final layouts come from the sign-off command's runs or from the project's own scripts (`make measure`) on the final databases with the sign-off extraction. The commit is the one whose files made the run. `pair_final_12` and `top_final_18` were built by `make` with the files of 37bcc2b, the top on the views of `pair_final_12`, and the release clone of 046ef9f rebuilt both byte for byte (`release_1_0`). `top_final_19` is `top_final_18` with the antenna stage of 16301e2, which gives diodes to 438 nets into the partitions. `pair_final_13` was built by `make` with the files of 867cf3e, and `top_final_21` with those of bc3af65 on `pair_final_13`'s views. The release clone of ce1b205 rebuilt both file for file (`release_1_1`). `pair_final_15` and `top_final_24` were built by `make` in a working checkout with the files of b1d41c6, the top on `pair_final_15`'s views, and the release clone of 082db8d rebuilt both file for file (`release_1_2`). `pair_final_16` and `top_final_26` were built in a fresh clone of af76725 with the top's antenna stage of 553cceb, and the release clone of 9a80fbb rebuilt both file for file (`release_1_3`). `top_final_27` was built by hand at four threads on `pair_final_16`'s views, from `top_grt_29`'s global route with the scripts of 40bcfed, and the release clone of abb5eed rebuilt both levels as `pair_final_16` and `top_final_27` file for file at the flow's six threads (`release_1_4`). `pair_final_17` and `top_final_28` were built by `make` in a fresh clone on the layout inputs of ca69ce5, the repaired RTL, with the top on `pair_final_17`'s views. `pair_final_18` and `top_final_29` were built by `make` from those stage outputs with the files of 39507f3: the partition from its eco, the top from its clock tree on `pair_final_18`'s views. Rows that name them give their figures, and the others those of the run that they name.
 
 | target | requirement | measured | run | commit |
 | --- | --- | --- | --- | --- |
@@ -69,25 +81,25 @@ Figures of the final layouts come from the sign-off command's runs or from the p
 | frame latency | at most 48 core cycles | 48, every frame | `top_final_21` bench | bc3af65 |
 | partition size | about 17,000 cells (estimate) | 19,854 logic cells, buffers apart (19,766 at `pair_final_13`) | `pair_final_17` | ca69ce5 |
 | top size | about 12,000 cells (estimate) | 20,790 logic cells, buffers apart (20,295 at `top_final_19`) | `top_final_28` | ca69ce5 |
-| partition utilization | 52% | 53.91% routed, within the tolerance of 2 points (53.20% in `pair_final_16`) | `pair_final_17` | ca69ce5 |
+| partition utilization | 52% | 53.92% routed, within the tolerance of 2 points (53.20% in `pair_final_16`) | `pair_final_18` | 39507f3 |
 | partition aspect | about 1.6:1, long side north-south | 1.59, core 802.56 x 1285.20 um | `pair_final_13` | 867cf3e |
 | top channels | at most 25 um, plain | 20.16 um, no cells or rows | `top_final_19` | 16301e2 |
 | skew within a domain | 0.6 ns per level, 0.8 ns flat | partition `clk_core` 0.493 ns with SRAM clock pins (slow) | `pair_final_15` | b1d41c6 |
-| | | partition `clk_core` 0.453 ns, top `clk_core` 0.437 ns, `clk_scan` 0.458 ns (slow); flat `clk_core` 0.657 ns, `clk_scan` 0.712 ns (slow) | `pair_final_17`, `top_final_28` | ca69ce5 |
+| | | partition `clk_core` 0.453 ns, top `clk_core` 0.399 ns, `clk_scan` 0.467 ns (slow); flat `clk_core` 0.625 ns, `clk_scan` 0.699 ns (slow) | `pair_final_18`, `top_final_29` | 39507f3 |
 | insertion delay | 3.0 ns per level, 5.1 ns flat | partition `clk_core` 2.220 ns, `clk_scan` 2.358 ns (slow; plan's share 2.3 ns, re-derived) | `pair_final_15` | b1d41c6 |
-| | | partition `clk_core` 2.363 ns, `clk_scan` 2.426 ns; top `clk_core` 2.944 ns, `clk_bx` 2.726 ns, `clk_scan` 2.975 ns, `clk_ring` 2.774 ns; flat `clk_core` 3.171 ns, `clk_scan` 3.240 ns (slow) | `pair_final_17`, `top_final_28` | ca69ce5 |
-| trunk to the partitions' clock pins | 0.9 ns (plan, re-derived), the four pins within 0.05 ns | latest `clk_core` 0.908 ns, `clk_bx` 0.878 ns (slow); pins within 0.056 ns for `clk_core` (slow, miss; 0.053 ns typical, miss), 0.009 ns for `clk_bx` and 0.052 ns for `clk_scan` (slow, miss) | `top_final_28` | ca69ce5 |
-| `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.118 ns; top 0.150 ns, flat 0.150 ns (slow) | `pair_final_17`, `top_final_28` | ca69ce5 |
-| hold buffers | under 8% partition, 10% top and flat | partition 4,627 um2 (1.19%); top 20,428 um2 (3.59%); flat 1.83% | `pair_final_17`, `top_final_28` | ca69ce5 |
-| setup and hold in every mode and corner | no negative slack | partition setup +0.012 ns, hold +0.015 ns | `pair_final_17` | ca69ce5 |
-| | | top: setup +0.284 ns (func, slow), hold +0.001 ns (func and shift, fast) | `top_final_28` | ca69ce5 |
-| | | flat setup -0.028 ns (func slow, miss), hold -0.008 ns (func fast, miss), one corner a session | `make measure` on `pair_final_17` and `top_final_28` | ca69ce5 |
-| static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_17`, `top_final_28` | ca69ce5 |
-| DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_17`, `top_final_28` | ca69ce5 |
-| electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; no clock-tree pin of the top over 0.22 ns, the worst 0.199 ns at `u_pair0/clk_core` (slow) | `pair_final_17`, `top_final_28` | ca69ce5 |
-| scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists, and each bad case fails | `make checks` on `pair_final_17` and `top_final_28` | ca69ce5 |
-| antennas | the kit's rule, ratio 200 | OpenROAD's and sign-off's checks clean at both levels, sign-off reading the partition's LEF areas; the kit's deck with diodes on each step's layers finds no marker on the whole top (`make measure-antenna`); every partition input that reaches a gate has a diode (`make measure-pin-antenna`) | `top_final_28`, `pair_final_17` | ca69ce5 |
-| mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss, `tool:`) and 19 of 20 | `pair_final_17`, `top_final_28` sign-off | 5153f64 |
+| | | partition `clk_core` 2.363 ns, `clk_scan` 2.426 ns; top `clk_core` 2.940 ns, `clk_bx` 2.727 ns, `clk_scan` 2.971 ns, `clk_ring` 2.778 ns; flat `clk_core` 3.175 ns, `clk_scan` 3.211 ns (slow) | `pair_final_18`, `top_final_29` | 39507f3 |
+| trunk to the partitions' clock pins | 0.9 ns (plan, re-derived), the four pins within 0.05 ns | latest `clk_core` 0.911 ns, `clk_bx` 0.907 ns (slow); pins within 0.051 ns for `clk_core` (slow, miss; 0.043 ns typical, 0.037 ns fast), 0.018 ns for `clk_bx` and 0.016 ns for `clk_scan` (slow) | `top_final_29` | 39507f3 |
+| `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.118 ns; top 0.139 ns, flat 0.139 ns (slow) | `pair_final_18`, `top_final_29` | 39507f3 |
+| hold buffers | under 8% partition, 10% top and flat | partition 4,656 um2 (1.19%); top 21,049 um2 (3.69%); flat 1.86% | `pair_final_18`, `top_final_29` | 39507f3 |
+| setup and hold in every mode and corner | no negative slack | partition setup +0.011 ns, hold +0.015 ns | `pair_final_18` | 39507f3 |
+| | | top: setup +0.304 ns (func, slow), hold +0.021 ns (func and shift, fast) | `top_final_29` | 39507f3 |
+| | | flat setup +0.011 ns (func, slow), hold +0.021 ns (func and shift, fast), one corner a session | `make measure` on `pair_final_18` and `top_final_29` | 39507f3 |
+| static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_18`, `top_final_29` | 39507f3 |
+| DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_18`, `top_final_29` | 39507f3 |
+| electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; no clock-tree pin of the top over 0.22 ns, the worst 0.202 ns at `u_pair3/clk_core` (slow) | `pair_final_18`, `top_final_29` | 39507f3 |
+| scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists, and each bad case fails | `make checks` on `pair_final_18` and `top_final_29` | 39507f3 |
+| antennas | the kit's rule, ratio 200 | OpenROAD's and sign-off's checks clean at both levels, sign-off reading the partition's LEF areas; the kit's deck with diodes on each step's layers finds no marker on the whole top (`make measure-antenna`); every partition input that reaches a gate has a diode (`make measure-pin-antenna`) | `top_final_29`, `pair_final_18` | 39507f3 |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss, `tool:`) and 19 of 20 | `pair_final_18`, `top_final_29` sign-off | 39507f3 |
 
 ## RTL freeze
 
@@ -120,7 +132,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's flow through placement with its floorplan and constraint checks (and the same check on a damaged placement, which must fail), and `signoff run --early` on the placed partition and the synthesized top.
 
-`make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run` on each level, the project's measurements and their bad cases, and the scan and four-state simulations on the final netlists, and fails unless everything passes with SIGNOFF PASS at both levels. For release 1.4 it ran end to end from a fresh clone of abb5eed in 4 h 48 min on this machine, with a route trial sharing the cores (`runs/release_1_4.rst`), and failed only on the top's mutant check, as `signoff/pending` expects. On the current layout its measurement step fails on the flat timing and the trunk pins as well (Status). The flow repeats exactly at the pinned thread counts, so that run rebuilt the recorded layouts byte for byte. `make measure` runs the kit's antenna deck on the top's GDS (about 15 minutes), and its bad case runs it once more with every diode drawn empty.
+`make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run` on each level, the project's measurements and their bad cases, and the scan and four-state simulations on the final netlists, and fails unless everything passes with SIGNOFF PASS at both levels. For release 1.4 it ran end to end from a fresh clone of abb5eed in 4 h 48 min on this machine, with a route trial sharing the cores (`runs/release_1_4.rst`), and failed only on the top's mutant check, as `signoff/pending` expects. On the current layout its measurement step fails on the trunk's `clk_core` pins as well (Status). The flow repeats exactly at the pinned thread counts, so that run rebuilt the recorded layouts byte for byte. `make measure` runs the kit's antenna deck on the top's GDS (about 15 minutes), and its bad case runs it once more with every diode drawn empty.
 
 Other targets: `make pair-place` and `make top-place` (through detailed placement), `make pair-probe` (a short global route of the placed partition), `make pair-final-views` and `make top-final` (to GDS), `make pair-final-picture`, `make top-final-picture`, `make checks` (scan shift, scan capture and four-state simulations, and `capture-bad`, the partition bench under Verilator with `clk_bx` 1 ns late, which passes only when `a_load_once` fails), `make measure` (utilization, skew, insertion delay, the trunk's partition pins, hold-buffer area by class, flat timing, the off-grid pin shapes of the top's GDS and its antenna ratios on the final layouts, the partition's cell area by class and its LEF's antenna areas), `make measure-pair` (the partition's own part of these), `make measure-views` (the partition's Liberty views against its own timing), and `make views` (`handoff-pair` and `handoff-top`: GDS, LEF, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF per corner and SDC per mode, in build/handoff/ per level; see doc/integration.rst).
 
