@@ -12,6 +12,16 @@ create_generated_clock -name clk_bx -source [get_ports clk_core] -divide_by 3 [g
 set_clock_uncertainty -setup 0.75 [get_clocks clk_bx]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_bx]
 
+# clk_bx and clk_core at the ports
+# The chip may bring either clock to its port up to 0.1 ns after the other (doc/integration.rst, Clocks).
+# Only checks between the two clocks see that difference, so each of them takes it on top of its capture
+# clock's own uncertainty: hold 0.05 + 0.1 ns both ways, setup 0.25 + 0.1 ns into clk_core and
+# 0.75 + 0.1 ns into clk_bx. The flow reads these four lines from this file where it closes the crossings.
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk_bx] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk_core] -to [get_clocks clk_bx]
+set_clock_uncertainty -setup 0.35 -from [get_clocks clk_bx] -to [get_clocks clk_core]
+set_clock_uncertainty -setup 0.85 -from [get_clocks clk_core] -to [get_clocks clk_bx]
+
 # functional mode
 # scan_mode at 0 makes every clock mux pass its functional clock and every reset synchronizer drive its domain.
 set_case_analysis 0 [get_ports scan_mode]

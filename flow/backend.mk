@@ -64,7 +64,8 @@ FINAL_SOURCE ?= $(PAIR)/route/5_4_antenna.odb
 
 pair-eco: pair-route
 	@$(STAGE) $(PAIR)/stamps/5_3_eco.stamp $(PAIR)/logs/5_3_eco.log \
-	  $(PAIR)/stamps/5_2_route.stamp $(PAIR_BACKEND_CONFIG) $(SCRIPTS)/eco.tcl -- \
+	  $(PAIR)/stamps/5_2_route.stamp $(PAIR_BACKEND_CONFIG) $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_ports.tcl \
+	  constraints/cse_pair_func.sdc -- \
 	  env $(PAIR_BACKEND_ENV) ROUTED_DB=$(PAIR)/route/5_2_route.odb STAGE_DIR=$(PAIR)/route \
 	  $(BACKEND_OPENROAD) $(SCRIPTS)/eco.tcl
 	@cat $(PAIR)/reports/eco_wns_before.rpt $(PAIR)/reports/eco_kept.rpt

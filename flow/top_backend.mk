@@ -29,7 +29,8 @@ top-balance: top-cts
 
 top-grt: top-balance
 	@$(STAGE) $(TOP)/stamps/5_1_grt.stamp $(TOP)/logs/5_1_grt.log \
-	  $(TOP)/stamps/4_1_balance.stamp $(TOP_BACKEND_CONFIG) $(SCRIPTS)/top_reports.tcl $(SCRIPTS)/top_clocks.tcl $(SCRIPTS)/top_grt.tcl -- \
+	  $(TOP)/stamps/4_1_balance.stamp $(TOP_BACKEND_CONFIG) $(SCRIPTS)/top_reports.tcl $(SCRIPTS)/top_clocks.tcl $(SCRIPTS)/top_grt.tcl \
+	  $(SCRIPTS)/clock_ports.tcl constraints/cse_top_func.sdc -- \
 	  env $(TOP_BACKEND_ENV) CTS_DB=$(TOP)/cts/4_1_balance.odb STAGE_DIR=$(TOP)/route \
 	  $(TOP_BACKEND_OPENROAD) $(SCRIPTS)/top_grt.tcl
 	@cat $(TOP)/reports/grt_wns.rpt $(TOP)/reports/grt_hold_buffers.rpt
@@ -46,7 +47,8 @@ top-route: top-grt
 # and the antenna stage puts diodes on the nets that the eco routed again
 top-eco: top-route
 	@$(STAGE) $(TOP)/stamps/5_3_eco.stamp $(TOP)/logs/5_3_eco.log \
-	  $(TOP)/stamps/5_2_route.stamp $(TOP_BACKEND_CONFIG) $(SCRIPTS)/eco.tcl -- \
+	  $(TOP)/stamps/5_2_route.stamp $(TOP_BACKEND_CONFIG) $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_ports.tcl \
+	  constraints/cse_top_func.sdc -- \
 	  env $(TOP_BACKEND_ENV) ROUTED_DB=$(TOP)/route/5_2_route.odb STAGE_DIR=$(TOP)/route \
 	  $(TOP_BACKEND_OPENROAD) $(SCRIPTS)/eco.tcl
 	@cat $(TOP)/reports/eco_wns_before.rpt $(TOP)/reports/eco_kept.rpt

@@ -1,6 +1,8 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/clock_ports.tcl
 set ::clock_tree_built 1
 load_level $::env(ROUTED_DB)
+apply_clock_port_allowance
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -38,16 +40,17 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
 set routed_setup [worst_slack -max]
 set routed_hold [worst_slack -min]
 
-# A partition's clk_bx to clk_core crossings whose hold is checked at the coincident edge (the capture
-# tag and valid) keep this much hold slack, for the difference between the two clocks' arrivals at
-# the partition's pins, which the top's trunk sets and the partition's own timing does not see.
-# top_final_28's trunk took 0.086 ns from the hold of u_pair1's crossing_tag[2]: +0.078 ns in the
-# partition, -0.008 ns flat. The top's own crossing flops share one tap and keep the sign-off margin.
+# The flops whose hold is checked between clk_bx and clk_core, either way, at the coincident edge are
+# timed with the chip's allowed port difference (apply_clock_port_allowance). Each one under the margin
+# below gets a delay cell ahead of it. A partition's crossings keep this much more hold slack, for
+# the difference between the two clocks' arrivals at its pins, which the top's trunk sets and the
+# partition's own timing does not see: top_final_28's trunk took 0.086 ns from the hold of u_pair1's
+# crossing_tag[2]. The top's own crossing flops share one tap and keep the sign-off margin.
 set crossing_hold_margin [dict get {cse_pair 0.15 cse_top 0.0} $::env(LEVEL)]
 proc crossing_hold_pins {margin} {
   set pins {}
-  if {$margin > 0} {
-    foreach path [find_timing_paths -path_delay min -from [get_clocks clk_bx] -to [get_clocks clk_core] \
+  foreach {from to} {clk_bx clk_core clk_core clk_bx} {
+    foreach path [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] \
                     -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
       lappend pins [get_property $path endpoint]
     }
@@ -65,9 +68,21 @@ proc worst_hold_of {pins} {
   }
   return $worst
 }
+# the hold misses at endpoints other than the given pins
+proc hold_misses_besides {pins} {
+  set names [lmap pin $pins {get_full_name $pin}]
+  set misses 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    if {[lsearch -exact $names [get_full_name [get_property $path endpoint]]] < 0} {
+      incr misses
+    }
+  }
+  return $misses
+}
 set crossing_pins [crossing_hold_pins $crossing_hold_margin]
 set routed_crossing_hold [worst_hold_of $crossing_pins]
-set full_repair [expr {$routed_setup < 0 || $routed_hold < 0}]
+# a crossing's hold is mended by a delay cell ahead of its flop alone, so only other misses need a full repair
+set full_repair [expr {$routed_setup < 0 || [hold_misses_besides $crossing_pins] > 0}]
 if {!$full_repair && ![llength $crossing_pins]} {
   set channel [open $reports/eco_kept.rpt w]
   puts $channel [format "routed setup %.3f hold %.3f: nothing to repair, routed database kept" \

@@ -1,5 +1,6 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/top_reports.tcl
+source $::env(FLOW_SCRIPTS)/clock_ports.tcl
 # the sdc places port budgets at the built tree's mean arrival
 set ::clock_tree_built 1
 load_level $::env(CTS_DB)
@@ -11,6 +12,8 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS)
 file mkdir $reports
 source $::env(FLOW_SCRIPTS)/top_clocks.tcl
+# hold is repaired with the chip's allowed difference between the clk_bx and clk_core ports
+apply_clock_port_allowance
 
 # partition antennas
 # The partition's LEF gives every input pin the gate area behind it and the diode beside it, so
