@@ -54,7 +54,7 @@ A merge step takes one run and does, in one cycle, the overlap compare against t
 
 Which earlier runs of the word the step's run touches depends on ``segment_word`` alone, which holds from edge 4 to edge 9, so these hits (``pair_hit``) are computed from ``segment_word`` in the cycle before the step and registered. Run 0 has no earlier run, so its step needs no hits, and the register for runs 1 to 3 is loaded at edges 5 to 7. The step itself then masks the hits with the runs that were taken and with its own run's valid bit, which is the part of the compare that depends on earlier steps. This keeps the row and column comparators off the one-cycle path (``pair_final_10`` missed setup by 0.371 ns with them on it).
 
-Each taken run holds its cluster's label as a one-hot vector. The step forms the set of labels of the touched runs, keeps the lowest of them, writes the merged bounding box into that entry, frees the others and relabels the runs that held them. A run that touches nothing takes the lowest free label, unless the crossing already has ``LABEL_LIMIT`` open clusters (``NUM_LABELS`` / 2 when the register holds more), as the lane took the register at edge 3 for the whole crossing, in which case the run is not taken and ``SPLIT_COUNT`` counts it. Entries, labels and valid bits are flip-flops written at the end of the step, so the next step reads the written values directly, and this register path is the table bypass. The entries' clock gates open on every merge step, and the entry to write is chosen on the data side, because the write choice is known only at the end of the step.
+Each taken run holds its cluster's label as a one-hot vector. The step forms the set of labels of the touched runs, keeps the lowest of them, writes the merged bounding box into that entry, frees the others and relabels the runs that held them. A run that touches nothing takes the next free label after the one opened last, in turn round the lane's table, unless the crossing already has ``LABEL_LIMIT`` open clusters (``NUM_LABELS`` / 2 when the register holds more), as the lane took the register at edge 3 for the whole crossing, in which case the run is not taken and ``SPLIT_COUNT`` counts it. Entries, labels and valid bits are flip-flops written at the end of the step, so the next step reads the written values directly, and this register path is the table bypass. The entries' clock gates open on every merge step, and the entry to write is chosen on the data side, because the write choice is known only at the end of the step.
 
 Live labels
 ~~~~~~~~~~~

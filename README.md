@@ -48,7 +48,7 @@ Weaknesses, within every limit that the project checks:
 - The partition's views are timed from the SDC driver's sharp edge at every input, and the configuration bus's partition inputs see edges over 1 ns, where the views read the partition's setup optimistically (C43). Those paths have a whole extra core period.
 - The partition's setup (+0.011 ns) and hold (+0.015 ns) margins at sign-off are thin, and nothing in the flow was tuned for the repaired netlist. The top's insertion delay is 2.940 ns for `clk_core` and 2.971 ns for `clk_scan` (slow) against 3.0 ns. The flat `clk_scan` sinks reach 3.211 ns (slow), outside the plan's 3.2 ns window, which is reported and not judged. The partition's `clk_scan` tree and the trunk's latest pin are reported against the plan's insertion split (doc/plan.rst) and not judged.
 - The proof `touch_ahead` in `tests/proofs/row_merge.sby` compares the row merge with that of f2dbc72, which reads `LABEL_LIMIT` live in each step, and its induction does not close on the repaired RTL (a listed miss: it stands for 0486427 only).
-- The assertions stay off after a scan session until a reset outside scan, and nothing reports a bench that leaves scan without one. `doc/pair_schedule.rst` says that a new run takes the lowest free label, while the RTL opens labels in turn after the last one opened.
+- The assertions stay off after a scan session until a reset outside scan, and nothing reports a bench that leaves scan without one.
 
 The partition (`pair_final_18`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 29 checks, setup +0.011 ns and hold +0.015 ns, and the run renewed the record. Its cells fill 53.92% of the core less the macros and their halos, within 52% and its 2 points.
 
