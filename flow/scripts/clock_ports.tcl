@@ -19,3 +19,26 @@ proc apply_clock_port_allowance {} {
   }
   puts "clock port allowance: $lines inter-clock uncertainties from $path"
 }
+
+# In the func sdc the scan inputs are launched by clk_core outside the level, so a scan input whose
+# first flop is clocked by clk_bx is a check between the two clocks, with the ports' allowed difference
+# (the partition's scan_in[1] into u_pair_capture.source_word[108]). The flow sdc times the scan inputs
+# from clk_scan alone, and the stages that close the crossings add the func sdc's two scan input delays
+# in their own session, beside those of clk_scan.
+proc apply_func_scan_inputs {} {
+  set path constraints/$::env(LEVEL)_func.sdc
+  set channel [open $path]
+  set lines 0
+  set core_outside [at_mean_arrival clk_core]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^set_input_delay \{\*\}\$core_outside -(max|min) [0-9.]+ \[get_ports \{scan_in\[\*\]\}\]$} $line]} {
+      eval [string map {" \[get_ports" " -add_delay \[get_ports"} $line]
+      incr lines
+    }
+  }
+  close $channel
+  if {$lines != 2} {
+    error "func scan inputs: $lines scan_in input delays from clk_core in $path, 2 expected"
+  }
+  puts "func scan inputs: $lines scan_in input delays from clk_core, from $path"
+}

@@ -3,6 +3,7 @@ source $::env(FLOW_SCRIPTS)/clock_ports.tcl
 set ::clock_tree_built 1
 load_level $::env(ROUTED_DB)
 apply_clock_port_allowance
+apply_func_scan_inputs
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]

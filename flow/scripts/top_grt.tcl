@@ -12,8 +12,10 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS)
 file mkdir $reports
 source $::env(FLOW_SCRIPTS)/top_clocks.tcl
-# hold is repaired with the chip's allowed difference between the clk_bx and clk_core ports
+# hold is repaired with the chip's allowed difference between the clk_bx and clk_core ports, and with
+# the scan inputs launched by clk_core as the func sdc gives them
 apply_clock_port_allowance
+apply_func_scan_inputs
 
 # partition antennas
 # The partition's LEF gives every input pin the gate area behind it and the diode beside it, so
