@@ -58,14 +58,14 @@ endef
 .PHONY: measure measure-bad measure-floorplan measure-clocks measure-clocks-level measure-clocks-flat
 .PHONY: measure-hold measure-flat measure-flat-runs measure-flat-preview
 .PHONY: measure-floorplan-bad measure-clocks-bad measure-trunk-bad measure-hold-bad measure-flat-bad measure-flat-exception-bad
-.PHONY: measure-flat-corners-bad
+.PHONY: measure-flat-corners-bad measure-flat-allowance-bad
 .PHONY: measure-offgrid measure-offgrid-bad measure-antenna measure-antenna-bad
 
 measure: measure-floorplan measure-clocks measure-hold measure-flat measure-offgrid measure-antenna measure-area \
   measure-pin-antenna
 
-measure-bad: measure-floorplan-bad measure-clocks-bad measure-trunk-bad measure-hold-bad measure-flat-bad measure-flat-exception-bad measure-flat-corners-bad \
-  measure-offgrid-bad measure-antenna-bad measure-pin-antenna-bad
+measure-bad: measure-floorplan-bad measure-clocks-bad measure-trunk-bad measure-hold-bad measure-flat-bad measure-flat-exception-bad measure-flat-allowance-bad \
+  measure-flat-corners-bad measure-offgrid-bad measure-antenna-bad measure-pin-antenna-bad
 
 # utilization, outline aspect and channels
 measure-floorplan:
@@ -190,6 +190,22 @@ measure-flat-exception-bad:
 	@grep -E "^MISSING .*no_such_word" $(MEASURE_BAD)/flat_exception.log || \
 	  { echo "FAIL measure-flat-exception-bad: the run stopped without naming the exception, see $(MEASURE_BAD)/flat_exception.log"; exit 1; }
 	@echo "PASS measure-flat-exception-bad: the bad input was caught"
+
+# a run that times the checks between clk_bx and clk_core without the ports' allowed difference must fail
+measure-flat-allowance-bad:
+	@mkdir -p $(MEASURE_BAD)
+	@env $(MEASURE_FLAT_ENV) MEASURE_MODE=func MEASURE_CORNERS=fast MEASURE_DAMAGE=tests/cases/measure_flat_allowance_bad.tcl \
+	    MEASURE_OUT=$(MEASURE_BAD)/flat_allowance.txt $(MEASURE_STA) scripts/measure/flat_timing.tcl \
+	    > $(MEASURE_BAD)/flat_allowance.log 2>&1 || \
+	  { echo "FAIL measure-flat-allowance-bad: the run stopped, see $(MEASURE_BAD)/flat_allowance.log"; exit 1; }
+	@if $(MEASURE_PYTHON) scripts/measure/flat_timing.py $(MEASURE_BAD)/flat_allowance.rpt $(MEASURE_BAD)/flat_allowance \
+	    --modes func > /dev/null; then \
+	  echo "FAIL measure-flat-allowance-bad: the script passed a bad input"; exit 1; \
+	fi
+	@grep -E "^FAIL func/crossing_hold/clk_bx_to_clk_core/fast/allowance " $(MEASURE_BAD)/flat_allowance.rpt && \
+	  grep -E "^FAIL func/crossing_hold/clk_core_to_clk_bx/fast/allowance " $(MEASURE_BAD)/flat_allowance.rpt || \
+	  { echo "FAIL measure-flat-allowance-bad: no FAIL line on the allowance, see $(MEASURE_BAD)/flat_allowance.rpt"; exit 1; }
+	@echo "PASS measure-flat-allowance-bad: the bad input was caught"
 
 # a mode with a corner that no run timed must fail
 measure-flat-corners-bad:

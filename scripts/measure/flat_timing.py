@@ -2,6 +2,7 @@
 import argparse
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 from report import Report
@@ -16,9 +17,11 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes that must have been run")
     args = parser.parse_args()
     report = Report("flat_timing", args.report)
+    targets = tomllib.loads((Path(__file__).parent / "targets.toml").read_text())["crossing"]
 
     rows = []
     slack_of = {}
+    crossing_of = {}
     stopped = False
     for stem in args.runs:
         figures = Path(stem + ".txt")
@@ -28,12 +31,16 @@ def main():
             continue
         values = {}
         slack = {}
+        crossing = {}
         for line in figures.read_text().splitlines():
             word = line.split()
             if not word:
                 continue
             if word[0] == "slack":
                 slack[(word[1], word[2])] = float(word[3])
+            elif word[0] == "crossing" and len(word) == 8:
+                # crossing CHECK FROM TO CORNER SLACK UNCERTAINTY KIND
+                crossing[tuple(word[1:5])] = (float(word[5]), float(word[6]), word[7])
             elif word[0] in ("level", "mode", "parasitics", "partitions", "instances", "exceptions",
                              "exception_lines"):
                 values[word[0]] = word[1]
@@ -41,6 +48,7 @@ def main():
                 report.fail("figures", f"unread line in {figures.name}: {line}")
         mode = values.get("mode", "?")
         slack_of.setdefault(mode, {}).update(slack)
+        crossing_of.setdefault(mode, {}).update(crossing)
         name = Path(stem).name
         report.line(f"{name}: mode {mode}, {values.get('partitions')} partition instances, "
                     f"{values.get('exceptions')} partition exceptions set on them, "
@@ -83,11 +91,34 @@ def main():
                     continue
                 rows.append([mode, corner, check, f"{value:.3f}"])
                 report.judge(f"{mode}/{check}/{corner}", value >= 0, f"worst slack {value:.3f} ns")
+
+    # every check between clk_bx and clk_core, each way, timed with the ports' allowed difference
+    allowance = targets["port_allowance_ns"]
+    crossing_rows = []
+    for corner in CORNERS:
+        if ("min", corner) not in slack_of.get("func", {}):
+            continue
+        for check in ("hold", "setup"):
+            for source, capture in (("clk_bx", "clk_core"), ("clk_core", "clk_bx")):
+                item = f"func/crossing_{check}/{source}_to_{capture}/{corner}"
+                key = (check, source, capture, corner)
+                if key not in crossing_of.get("func", {}):
+                    report.fail(item, "no path between the two clocks was read")
+                    continue
+                slack, uncertainty, kind = crossing_of["func"][key]
+                own = targets["hold_uncertainty_ns"] if check == "hold" else targets["setup_uncertainty_ns"][capture]
+                crossing_rows.append([corner, check, f"{source} to {capture}", f"{uncertainty:.3f}", f"{slack:.3f}"])
+                report.judge(f"{item}/allowance", uncertainty >= own + allowance - 1e-6,
+                             f"worst path timed with {kind} uncertainty {uncertainty:.3f} ns, at least "
+                             f"{own:.3f} + {allowance:.3f} ns for the ports' allowed difference")
+                report.judge(f"{item}/slack", slack >= 0, f"worst slack {slack:.3f} ns")
     seen = set(slack_of)
     for mode in args.modes:
         if mode not in seen and not stopped:
             report.fail(f"{mode}/run", "no flat run of this mode")
     report.table(["mode", "corner", "check", "worst slack (ns)"], rows)
+    if crossing_rows:
+        report.table(["corner", "check", "between the clocks", "uncertainty (ns)", "worst slack (ns)"], crossing_rows)
     report.note("paths behind each figure are in the .setup and .hold files beside the run")
     sys.exit(report.close())
 
