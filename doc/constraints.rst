@@ -56,7 +56,7 @@ clock         period      defined on                              setup uncertai
 ``clk_scan``  40 ns       port ``clk_scan``                       1.2 ns                   ``shift``, flow
 ============  ==========  ======================================  =======================  ==================
 
-The hold uncertainty is 0.05 ns on every clock. Every file sets 5% early and late derates on cell and net delays, a driver of ``sg13g2_buf_4`` on every input and a load of 20 fF on every output. ``clk_bx`` is created as a generated clock on its own port because it is divided from ``clk_core`` outside the block with coincident rising edges, so paths between the two are timed with that edge relation. Every clock is propagated after the tree is built, and every input and output delay counts from the mean clock arrival at the level's registers (``at_mean_arrival``).
+The hold uncertainty is 0.05 ns on every clock. Every file sets 5% early and late derates on cell and net delays, a driver of ``sg13g2_buf_4`` on every input and a load of 20 fF on every output. ``clk_bx`` is created as a generated clock on its own port because it is divided from ``clk_core`` outside the block with coincident rising edges, so paths between the two are timed with that edge relation. The chip may bring either of the two to its port up to 0.1 ns after the other (*Integration of cse_pair and cse_top*, Clocks), and only checks between the two clocks see that difference. In the ``func`` files of both levels each such check therefore takes it on top of its capture clock's own uncertainty, as inter-clock uncertainty: 0.15 ns for hold both ways, 0.35 ns for setup into ``clk_core`` and 0.85 ns for setup into ``clk_bx``. The flow files leave these four lines out, and time the scan inputs from ``clk_scan`` alone, while the ``func`` files launch them from ``clk_core``, so that a scan input whose first flop is clocked by ``clk_bx`` is a check between the two clocks as well. The stages that close the crossings, the top's global route and both levels' eco, set the four lines and the ``func`` file's two scan input delays in their own session from the ``func`` file (``flow/scripts/clock_ports.tcl``), and flat timing reads them with the top's ``func`` file. Every clock is propagated after the tree is built, and every input and output delay counts from the mean clock arrival at the level's registers (``at_mean_arrival``).
 
 Case analysis
 -------------
@@ -194,7 +194,7 @@ The ``clk_bx`` multicycle lies between two clocks, but they are synchronous, so 
 
 Flat timing sets each multicycle path of the partition's file of the mode on every partition instance, with its pins under the instance, so the capture registers are checked flat as the partition's sign-off checks them. A pattern that finds no pin in an instance stops the run (``make measure-flat-exception-bad``).
 
-The tag, valid and toggle paths keep their hold check at the coincident edge, and that check depends on how much later ``clk_core`` reaches the partition's pins than ``clk_bx``. The partition's own timing starts both clocks together at its pins, while the top's trunk delivers them separately, early against late under the derates. In ``top_final_28`` this difference was 0.082 ns at ``u_pair1`` at the fast corner, and flat hold of ``crossing_tag[2]`` fell from +0.078 ns in the partition to -0.008 ns. The partition's eco therefore gives every ``clk_bx`` to ``clk_core`` path with less than 0.15 ns of hold slack a delay cell ahead of its flop, and flat timing checks the result.
+The tag, valid and toggle paths keep their hold check at the coincident edge, and so does the partition's scan input ``scan_in[1]``, launched by ``clk_core`` outside in ``func``, into its first flop ``u_pair_capture.source_word[108]``, clocked by ``clk_bx``. Besides the ports' allowed difference, that check depends on how much later ``clk_core`` reaches the partition's pins than ``clk_bx``. The partition's own timing starts both clocks together at its pins, while the top's trunk delivers them separately, early against late under the derates. In ``top_final_28`` this difference was 0.082 ns at ``u_pair1`` at the fast corner, and flat hold of ``crossing_tag[2]`` fell from +0.078 ns in the partition to -0.008 ns. The partition's eco therefore gives every path between the two clocks, either way, with less than 0.15 ns of hold slack beyond the ports' allowed difference a delay cell ahead of its flop. The top's own crossing flops share one tap, and its eco gives a delay cell only to a crossing that misses hold. Flat timing checks the result, with the ports' allowed difference, and ``make measure`` fails where the worst path of a check between the two clocks, either way, was timed without it (``make measure-flat-allowance-bad``).
 
 Exceptions within one clock
 ---------------------------

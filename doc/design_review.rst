@@ -455,11 +455,11 @@ Three changes made for the flat misses of ``top_final_28`` were reviewed from th
    * - C41
      - serious
      - The 0.15 ns margin covers the trunk's difference between the two clocks at a partition's pins (0.082 ns at ``u_pair1``, fast corner, ``top_final_28``), not the 0.1 ns by which doc/integration.rst lets the chip's ``clk_core`` port follow its ``clk_bx`` port. Neither level's constraints nor flat timing models that allowance, which bears on every hold check at the coincident edge, the top's own crossings as well.
-     - Model the allowance as a hold uncertainty from ``clk_bx`` to ``clk_core`` in both levels' constraints, derive the eco's margin from it and the trunk's share, and judge the two clocks' difference at each partition's pins. Not done.
-     - A flat run of ``top_final_29`` with ``clk_core``'s port 0.1 ns late: -0.0075 ns at ``u_pair2``'s ``crossing_valid`` and +0.0082 ns at the top's worst crossing, fast corner (``runs/final_18_29_flat_closure.rst``).
+     - Both levels' ``func`` SDC give every check between the two clocks, either way, the 0.1 ns on top of the capture clock's own uncertainty (f3f45b0). The top's global route and both levels' eco set the same four lines, and the ``func`` file's scan input delays from ``clk_core``, in their session (f3f45b0, 82e62ba). The partition's eco keeps its 0.15 ns for the trunk's share beyond the allowance. Flat timing judges each check between the two clocks at every corner with the allowance (161ecb8).
+     - ``make measure-flat`` fails on ``top_final_29`` (-0.0075 ns, fast) and passes on ``top_final_30`` and ``pair_final_19``: worst flat hold from ``clk_bx`` to ``clk_core`` +0.069 ns and back +0.501 ns, fast. ``make measure-flat-allowance-bad`` fails as it must (``runs/final_19_30_port_allowance.rst``).
    * - C42
      - medium
-     - Nothing stops a build whose eco leaves a crossing under the margin: the keep rule takes any gain, and router markers discard the eco in silence but for ``eco_kept.rpt``.
+     - Nothing stops a build whose eco leaves a crossing under the margin: the keep rule takes any gain, and router markers discard the eco in silence but for ``eco_kept.rpt``. In ``pair_final_19`` the scan input into ``source_word[108]`` keeps +0.030 ns of hold in the partition's own timing with the sign-off's extraction (fast), since its setup is already under the eco's 1 ns (0.967 ns, slow) with the smallest delay cell; flat it has +0.501 ns.
      - Fail the stage, or list the figure, when the kept database is under the margin. Not done. Flat timing judges the result.
      - A partition eco with a margin it cannot reach.
    * - C43

@@ -230,7 +230,7 @@ Each figure is the worse rail of the level. The other rail drops 0.773 mV (``VSS
 Clocks
 ------
 
-``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The trees are built to keep ``clk_bx`` within 0.3 ns of ``clk_core`` at the crossing flops, against a limit of 0.4 ns, so the chip must keep the difference between the two ports within 0.1 ns. The partition's crossing flops differ by at most 0.130 ns at the slow corner (``pair_final_13``). At the top the balance stage sets ``clk_bx`` against the ``clk_core`` registers that exchange data with it, and in ``top_final_21`` the worst pair differs by 0.101 ns at the slow corner, 0.111 ns at the typical one and 0.109 ns at the fast one (0.360, 0.279 and 0.224 ns taken with derates). Flat, across the partitions and the top, the worst pair differs by 0.220 ns at the slow corner. ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
+``clk_core`` and ``clk_bx`` must arrive at their ports with coincident rising edges, with ``clk_bx`` divided by 3 from ``clk_core``. The trees are built to keep ``clk_bx`` within 0.3 ns of ``clk_core`` at the crossing flops, against a limit of 0.4 ns, so the chip must keep the difference between the two ports within 0.1 ns, either way. Both levels are timed for that range: the ``func`` SDC of each gives every check between the two clocks the 0.1 ns as inter-clock uncertainty on top of the clock's own (hold 0.15 ns both ways, setup 0.35 ns into ``clk_core`` and 0.85 ns into ``clk_bx``), and ``make measure`` checks flat timing of both levels with it at every corner. The chip's SDC should keep these four lines of the hand-off SDC, or time the two ports' real difference. The partition's crossing flops differ by at most 0.130 ns at the slow corner (``pair_final_13``). At the top the balance stage sets ``clk_bx`` against the ``clk_core`` registers that exchange data with it, and in ``top_final_21`` the worst pair differs by 0.101 ns at the slow corner, 0.111 ns at the typical one and 0.109 ns at the fast one (0.360, 0.279 and 0.224 ns taken with derates). Flat, across the partitions and the top, the worst pair differs by 0.220 ns at the slow corner. ``clk_ring`` is asynchronous to both, and ``clk_scan`` is used in test only.
 
 The partition's Liberty views carry the latency from each clock pin to the registers as minimum and maximum clock-tree paths. The figures below are the rising edges of the views of ``pair_final_12``, and the falling edges are up to 0.116 ns later. They start from the transition that the SDC's driver gives at the clock pin, and the earlier views, from an ideal edge, were 0.062 to 0.091 ns shorter at the slow corner.
 
