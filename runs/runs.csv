@@ -139,3 +139,6 @@ top_final_28,cse_top,final (sign-off),clk_core,0.284,0.0,0.001,0,,,,"the same cl
 pair_final_18,cse_pair,final (sign-off),clk_core,0.011,0.0,0.015,n/a,0,389621,53.92,"pair_final_17's route with the eco of e88fe85: two delay cells ahead of crossing_tag[2] and [0], whose hold from clk_bx was under 0.15 ns (0.078 and 0.091), crossing hold 0.167 ns after, 4 nets routed again with no router marker, setup +0.020 / hold +0.006 unchanged on the flow's extraction; SIGNOFF PASS with 29 checks, record renewed"
 top_route_29,cse_top,detailed route (trial),clk_core,0.158,0.0,-0.0004,0,0,,,"the top from its clock tree on pair_final_18's views with the north-edge drivers (14 buf_8): global route -0.014 / +0.031; routed hold missed by 0.0004 ns at u_buffer.g_buffer[0] A_DIN[3] (fast); the eco's repair_design stopped on RSZ-0074 at a net of the route stage's diodes"
 top_final_29,cse_top,final (sign-off),clk_core,0.304,0.0,0.021,0,0,,,"top_route_29's global route stage again with hold repaired to 0.08 ns (39507f3): global route -0.018 / +0.081, 1,373 hold buffers; routed +0.304 / +0.021, eco and antenna stages routed nothing; sign-off OPEN on the tool: mutant row alone (24 of 30, same six survivors), 29 checks pass, record renewed; make measure: flat setup +0.011 / hold +0.021 ns, every figure passes but the trunk's clk_core pins, 0.051 ns at the slow corner"
+pair_eco_07,cse_pair,final (trial),clk_core,0.020,0.0,0.006,n/a,0,,,"the eco of f3f45b0 in a fresh clone: four delay cells at the clk_bx to clk_core crossing flops; sign-off FAIL on func hold -0.059 ns (fast) at source_word[108]/SCD from scan_in[1], which the flow sdc times from clk_scan alone"
+pair_final_19,cse_pair,final (sign-off),clk_core,0.011,0.0,0.014,n/a,0,,,"the eco of 82e62ba: five delay cells (crossing_tag[0], [2], [3], crossing_valid, source_word[108]/SCD), 10 nets routed again, no marker; SIGNOFF PASS with 29 checks, record renewed"
+top_final_30,cse_top,final (sign-off),clk_core,0.331,0.0,0.006,0,0,,,"the top from synthesis on pair_final_19's views with 82e62ba: global route -0.018 / +0.079, 1,390 hold buffers; eco and antenna stages routed nothing; SIGNOFF OPEN on the tool: mutant row alone (24 of 30, same six survivors), 29 checks pass; make measure passes every figure: flat hold +0.006, clk_bx to clk_core +0.069 and back +0.501 ns (fast, 0.1 ns allowance), trunk clk_core pins 0.022 ns (slow)"

@@ -4,7 +4,7 @@ Vaal-CSE is the cluster-and-stub engine of the pixel-strip module concentrator, 
 
 <img src="runs/cse_top_final.png" alt="cse_top routed" height="480">
 
-The routed top (`top_final_29`, supply straps hidden): the four partitions stand in a column on the west with 20 um channels between them, the two frame-buffer SRAMs at the north-east, and the top's own logic in the strip east of the column. The routed partition is in `runs/cse_pair_final.png` (`pair_final_18`).
+The routed top (`top_final_30`, supply straps hidden): the four partitions stand in a column on the west with 20 um channels between them, the two frame-buffer SRAMs at the north-east, and the top's own logic in the strip east of the column. The routed partition is in `runs/cse_pair_final.png` (`pair_final_19`).
 
 ## Current layout
 
@@ -24,9 +24,11 @@ On that layout flat timing missed setup by 0.028 ns and hold by 0.008 ns, and bo
 - The top's global route repairs hold to 0.08 ns. The first route on the new views (`top_route_29`) missed hold by 0.0004 ns at a frame buffer's data pin, which the eco could not repair without routing again.
 - Flat timing sets the partition's multicycle paths on every instance.
 
-Both levels now meet setup and hold at every corner in both modes, alone and flat. The partition gives SIGNOFF PASS. The top's sign-off is open only on its mutant row, a `tool:` row with the same six survivors, whose project proofs pass, and every other check passes, `crossings` among them. Of the project's measurements, only the trunk's `clk_core` pins miss, by 0.001 ns at the slow corner.
+Both levels now meet setup and hold at every corner in both modes, alone and flat. The partition gives SIGNOFF PASS. The top's sign-off is open only on its mutant row, a `tool:` row with the same six survivors, whose project proofs pass, and every other check passes, `crossings` among them. On `top_final_29` the trunk's `clk_core` pins missed by 0.001 ns at the slow corner; on `top_final_30` they are 0.022 ns apart.
 
 Release 1.4 (abb5eed), the layout of the RTL before these repairs, and releases 1.3 (9a80fbb), 1.2 (082db8d), 1.1 (ce1b205) and 1.0 (046ef9f) are recorded in `runs/release_1_4.rst` to `runs/release_1_0.rst`. The trunk trials after release 1.4 (`top_grt_30`, `top_grt_31`) are in `runs/top_grt_31_trunk_columns.rst`; their patch, which is in no build, applies to the flow scripts of abb5eed and of this commit alike.
+
+The chip may bring `clk_bx` and `clk_core` to their ports up to 0.1 ns apart, either way (doc/integration.rst). Both levels' `func` SDC now time every check between the two clocks with that difference, the top's global route and both levels' eco repair with it, and flat timing judges it at every corner (`runs/final_19_30_port_allowance.rst`). `pair_final_19` (the partition from its eco, 82e62ba) and `top_final_30` (the top from synthesis on its views) were built by `make` in a fresh clone. The partition gives SIGNOFF PASS (setup +0.011 ns, hold +0.014 ns), the top SIGNOFF OPEN on its `tool:` mutant row alone (setup +0.331 ns, hold +0.006 ns), and `make measure` passes every figure: flat setup +0.011 ns and hold +0.006 ns, flat hold from `clk_bx` to `clk_core` +0.069 ns and back +0.501 ns (fast, with the allowance), the trunk's `clk_core` pins 0.022 ns apart (slow). The flat measurement fails on `top_final_29` (-0.0075 ns), rebuilt from 8279111. On these layouts `make measure-bad` and `make views` were not run again, and rows of the tables below that name `pair_final_18` or `top_final_29` give that layout's figures.
 
 ## Status
 
@@ -39,12 +41,10 @@ Open:
 | item | figure | limit | where |
 | --- | --- | --- | --- |
 | top mutants | 24 of 30 caught, with six survivors that the command leaves undecided and the project's proofs find unobservable (a `tool:` row) | 26 of 30 | `signoff/pending` |
-| trunk pins | `clk_core` 0.051 ns (slow; `u_pair1` earliest, `u_pair2` latest), 0.043 ns (typ), 0.037 ns (fast) | 0.05 ns | `make measure` |
 
 Weaknesses, within every limit that the project checks:
 
-- The chip may bring `clk_core` to its port up to 0.1 ns after `clk_bx` (doc/integration.rst), and neither level's constraints nor flat timing model it. With `clk_core`'s port 0.1 ns late, flat hold at the fast corner falls to -0.0075 ns at `u_pair2`'s `crossing_valid` and +0.0082 ns at the top's worst crossing (review finding C41).
-- The eco stage does not stop when a crossing stays under its 0.15 ns margin (C42). The top's eco cannot make a full repair: `repair_design` stops on the route stage's diode nets, and a route in its own session would take the trunk up again (C47, C27). The top's routed hold is +0.021 ns.
+- The eco stage does not stop when a crossing stays under its 0.15 ns margin (C42). The top's eco cannot make a full repair: `repair_design` stops on the route stage's diode nets, and a route in its own session would take the trunk up again (C47, C27). The top's routed hold is +0.006 ns (`top_final_30`). The partition's scan input into `source_word[108]` keeps +0.030 ns of hold against the eco's 0.15 ns margin (flat +0.501 ns).
 - The partition's views are timed from the SDC driver's sharp edge at every input, and the configuration bus's partition inputs see edges over 1 ns, where the views read the partition's setup optimistically (C43). Those paths have a whole extra core period.
 - The partition's setup (+0.011 ns) and hold (+0.015 ns) margins at sign-off are thin, and nothing in the flow was tuned for the repaired netlist. The top's insertion delay is 2.940 ns for `clk_core` and 2.971 ns for `clk_scan` (slow) against 3.0 ns. The flat `clk_scan` sinks reach 3.211 ns (slow), outside the plan's 3.2 ns window, which is reported and not judged. The partition's `clk_scan` tree and the trunk's latest pin are reported against the plan's insertion split (doc/plan.rst) and not judged.
 - The proof `touch_ahead` in `tests/proofs/row_merge.sby` compares the row merge with that of f2dbc72, which reads `LABEL_LIMIT` live in each step, and its induction does not close on the repaired RTL (a listed miss: it stands for 0486427 only).
@@ -88,12 +88,13 @@ Figures of the final layouts come from the sign-off command's runs or from the p
 | | | partition `clk_core` 0.453 ns, top `clk_core` 0.399 ns, `clk_scan` 0.467 ns (slow); flat `clk_core` 0.625 ns, `clk_scan` 0.699 ns (slow) | `pair_final_18`, `top_final_29` | 39507f3 |
 | insertion delay | 3.0 ns per level, 5.1 ns flat | partition `clk_core` 2.220 ns, `clk_scan` 2.358 ns (slow; plan's share 2.3 ns, re-derived) | `pair_final_15` | b1d41c6 |
 | | | partition `clk_core` 2.363 ns, `clk_scan` 2.426 ns; top `clk_core` 2.940 ns, `clk_bx` 2.727 ns, `clk_scan` 2.971 ns, `clk_ring` 2.778 ns; flat `clk_core` 3.175 ns, `clk_scan` 3.211 ns (slow) | `pair_final_18`, `top_final_29` | 39507f3 |
-| trunk to the partitions' clock pins | 0.9 ns (plan, re-derived), the four pins within 0.05 ns | latest `clk_core` 0.911 ns, `clk_bx` 0.907 ns (slow); pins within 0.051 ns for `clk_core` (slow, miss; 0.043 ns typical, 0.037 ns fast), 0.018 ns for `clk_bx` and 0.016 ns for `clk_scan` (slow) | `top_final_29` | 39507f3 |
+| trunk to the partitions' clock pins | 0.9 ns (plan, re-derived), the four pins within 0.05 ns | pins within 0.022 ns for `clk_core`, 0.004 ns for `clk_bx` and 0.038 ns for `clk_scan` (slow), latest `clk_scan` 0.886 ns | `top_final_30` | 82e62ba |
 | `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.118 ns; top 0.139 ns, flat 0.139 ns (slow) | `pair_final_18`, `top_final_29` | 39507f3 |
 | hold buffers | under 8% partition, 10% top and flat | partition 4,656 um2 (1.19%); top 21,049 um2 (3.69%); flat 1.86% | `pair_final_18`, `top_final_29` | 39507f3 |
 | setup and hold in every mode and corner | no negative slack | partition setup +0.011 ns, hold +0.015 ns | `pair_final_18` | 39507f3 |
 | | | top: setup +0.304 ns (func, slow), hold +0.021 ns (func and shift, fast) | `top_final_29` | 39507f3 |
-| | | flat setup +0.011 ns (func, slow), hold +0.021 ns (func and shift, fast), one corner a session | `make measure` on `pair_final_18` and `top_final_29` | 39507f3 |
+| | | flat setup +0.011 ns (func, slow), hold +0.006 ns (func and shift, fast), one corner a session; between `clk_bx` and `clk_core` with the ports' 0.1 ns: hold +0.069 ns and +0.501 ns back, setup +0.923 ns and +0.798 ns back | `make measure` on `pair_final_19` and `top_final_30` | 82e62ba |
+| | | partition setup +0.011 ns, hold +0.014 ns; top setup +0.331 ns, hold +0.006 ns | `pair_final_19`, `top_final_30` sign-off | 82e62ba |
 | static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_18`, `top_final_29` | 39507f3 |
 | DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_18`, `top_final_29` | 39507f3 |
 | electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; no clock-tree pin of the top over 0.22 ns, the worst 0.202 ns at `u_pair3/clk_core` (slow) | `pair_final_18`, `top_final_29` | 39507f3 |
@@ -132,7 +133,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's flow through placement with its floorplan and constraint checks (and the same check on a damaged placement, which must fail), and `signoff run --early` on the placed partition and the synthesized top.
 
-`make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run` on each level, the project's measurements and their bad cases, and the scan and four-state simulations on the final netlists, and fails unless everything passes with SIGNOFF PASS at both levels. For release 1.4 it ran end to end from a fresh clone of abb5eed in 4 h 48 min on this machine, with a route trial sharing the cores (`runs/release_1_4.rst`), and failed only on the top's mutant check, as `signoff/pending` expects. On the current layout its measurement step fails on the trunk's `clk_core` pins as well (Status). The flow repeats exactly at the pinned thread counts, so that run rebuilt the recorded layouts byte for byte. `make measure` runs the kit's antenna deck on the top's GDS (about 15 minutes), and its bad case runs it once more with every diode drawn empty.
+`make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run` on each level, the project's measurements and their bad cases, and the scan and four-state simulations on the final netlists, and fails unless everything passes with SIGNOFF PASS at both levels. For release 1.4 it ran end to end from a fresh clone of abb5eed in 4 h 48 min on this machine, with a route trial sharing the cores (`runs/release_1_4.rst`), and failed only on the top's mutant check, as `signoff/pending` expects.  The flow repeats exactly at the pinned thread counts, so that run rebuilt the recorded layouts byte for byte. `make measure` runs the kit's antenna deck on the top's GDS (about 15 minutes), and its bad case runs it once more with every diode drawn empty.
 
 Other targets: `make pair-place` and `make top-place` (through detailed placement), `make pair-probe` (a short global route of the placed partition), `make pair-final-views` and `make top-final` (to GDS), `make pair-final-picture`, `make top-final-picture`, `make checks` (scan shift, scan capture and four-state simulations, and `capture-bad`, the partition bench under Verilator with `clk_bx` 1 ns late, which passes only when `a_load_once` fails), `make measure` (utilization, skew, insertion delay, the trunk's partition pins, hold-buffer area by class, flat timing, the off-grid pin shapes of the top's GDS and its antenna ratios on the final layouts, the partition's cell area by class and its LEF's antenna areas), `make measure-pair` (the partition's own part of these), `make measure-views` (the partition's Liberty views against its own timing), and `make views` (`handoff-pair` and `handoff-top`: GDS, LEF, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF per corner and SDC per mode, in build/handoff/ per level; see doc/integration.rst).
 
