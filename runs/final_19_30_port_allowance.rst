@@ -41,5 +41,5 @@ The flat hold of +0.006 ns at the fast corner is the top's own path from a frame
 Not run on these layouts
 ------------------------
 
-- ``make measure-bad`` (``measure-flat-allowance-bad`` ran on ``top_final_29`` only), ``make views`` and ``make measure-views``: the session's time ran out.
+- ``make measure-bad`` (``measure-flat-allowance-bad`` ran on ``top_final_29`` only) and ``make views``: the session's time ran out. ``make measure-views`` ran on ``pair_final_19``'s views and passed at every corner, the views at most 0.029 ns optimistic (hold, slow corner, ``cfg_wdata[1]``).
 - ``make measure-flat`` with the allowance left out was not run on ``top_final_30``; the bad case stands for it.
