@@ -59,7 +59,7 @@ Each taken run holds its cluster's label as a one-hot vector. The step forms the
 Live labels
 ~~~~~~~~~~~
 
-A crossing allocates labels at edges 5 to 8 and releases them at edge 9, after the correlator has registered its boxes. The next crossing of the same lane allocates first at edge 11. At most one crossing holds labels in a lane at any time, and a crossing opens at most one cluster per run, so at full occupancy (four runs and four strip clusters every crossing) a lane holds at most 4 live labels and the partition at most 8. With ``NUM_LABELS`` from 24 to 48 a lane has 12 to 24 entries, so the table never runs out, and splits come only from ``LABEL_LIMIT``. Because the table is empty at the start of each crossing and the lowest free label is taken, only entries 0 to 3 of a lane are allocated at this schedule.
+A crossing allocates labels at edges 5 to 8 and releases them at edge 9, after the correlator has registered its boxes. The next crossing of the same lane allocates first at edge 11. At most one crossing holds labels in a lane at any time, and a crossing opens at most one cluster per run, so at full occupancy (four runs and four strip clusters every crossing) a lane holds at most 4 live labels and the partition at most 8. With ``NUM_LABELS`` from 24 to 48 a lane has 12 to 24 entries, so the table never runs out, and splits come only from ``LABEL_LIMIT``.
 
 Strip store
 -----------
