@@ -44,9 +44,9 @@ endef
 
 .PHONY: checks fourstate fourstate-pair-rtl fourstate-pair-place fourstate-top-rtl fourstate-bad
 .PHONY: scan scan-pair-trace scan-pair-shift scan-pair-capture scan-bad
-.PHONY: fourstate-top-place scan-top scan-top-trace scan-top-shift scan-top-capture capture-bad
+.PHONY: fourstate-top-place scan-top scan-top-trace scan-top-shift scan-top-capture capture-bad scan-reset-bad
 
-checks: fourstate fourstate-bad scan scan-bad capture-bad
+checks: fourstate fourstate-bad scan scan-bad capture-bad scan-reset-bad
 
 fourstate: fourstate-pair-rtl fourstate-pair-place fourstate-top-rtl fourstate-top-place
 
@@ -82,6 +82,18 @@ capture-bad: $(CHECK_DIR)/capture_bad/obj/bench tests/cases/pair_workload.hex
 	verdict=$$(grep -m 1 "Assertion failed in .*\.a_load_once" $(CHECK_DIR)/capture_bad/run.log) || \
 	  { echo "FAIL capture_bad.log: a_load_once did not fail, see $(CHECK_DIR)/capture_bad/run.log"; exit 1; }; \
 	printf 'capture_bad:\n%s\nPASS capture_bad.log: the broken case was caught\n' "$$verdict"
+
+# scan_session with each reset at its scan sessions held high: the bench must report both
+# domains' assertions off to the end of the run
+$(CHECK_DIR)/scan_reset_bad/tests/cases/pair_scan_session.hex: model/scan_no_reset.py tests/cases/pair_scan_session.hex
+	@mkdir -p $(dir $@)
+	@$(PYTHON_EXE) -B $^ $@ > $(CHECK_DIR)/scan_reset_bad/case.log 2>&1 || { cat $(CHECK_DIR)/scan_reset_bad/case.log; exit 1; }
+
+scan-reset-bad: $(CHECK_DIR)/capture_bad/obj/bench $(CHECK_DIR)/scan_reset_bad/tests/cases/pair_scan_session.hex
+	@cd $(CHECK_DIR)/scan_reset_bad && $(CURDIR)/$< +test=scan_session > run.log 2>&1; \
+	grep -q "^BENCH FAIL" run.log && [ $$(grep -c "^ERROR the .* domain's assertions are off from" run.log) -eq 2 ] || \
+	  { echo "FAIL scan_reset_bad.log: the bench did not report both domains' assertions off, see $(CHECK_DIR)/scan_reset_bad/run.log"; exit 1; }; \
+	printf 'scan_reset_bad:\n%s\nPASS scan_reset_bad.log: the broken case was caught\n' "$$(grep "assertions are off from" run.log)"
 
 # four-state, top rtl through a yosys elaboration, which icarus can read
 $(CHECK_DIR)/cse_top_elaborated.v: scripts/fourstate/elaborate_top.tcl $(CHECK_TOP_RTL)

@@ -94,6 +94,14 @@ module cse_pair_tb;
   int           scan_first;
   int           scan_second;
 
+  // The design's assertions of a domain are off from the rise of scan_mode until that domain's
+  // reset falls outside scan (cse_check_enable). The bench follows the same rule at the ports and
+  // fails a run that ends with either domain's assertions off.
+  bit           core_checks_on;
+  bit           bx_checks_on;
+  real          core_checks_off_at;
+  real          bx_checks_off_at;
+
   // reset tracking, as the design sees each edge
   int           core_count;
   int           bx_count;
@@ -151,6 +159,12 @@ module cse_pair_tb;
     if (errors <= MAX_MESSAGES) begin
       $display("ERROR %s", message);
     end
+  endtask
+
+  // printed whatever the count of earlier errors, since it is judged at the end of the run
+  task automatic report_checks_off(input string message);
+    errors++;
+    $display("ERROR %s", message);
   endtask
 
   task automatic step_noise();
@@ -435,6 +449,28 @@ module cse_pair_tb;
     scan_sessions++;
   endtask
 
+  always @(scan_mode or rst_core_n) begin
+    if (scan_mode !== 1'b0) begin
+      if (core_checks_on) begin
+        core_checks_off_at = $realtime;
+      end
+      core_checks_on = 1'b0;
+    end else if (rst_core_n === 1'b0) begin
+      core_checks_on = 1'b1;
+    end
+  end
+
+  always @(scan_mode or rst_bx_n) begin
+    if (scan_mode !== 1'b0) begin
+      if (bx_checks_on) begin
+        bx_checks_off_at = $realtime;
+      end
+      bx_checks_on = 1'b0;
+    end else if (rst_bx_n === 1'b0) begin
+      bx_checks_on = 1'b1;
+    end
+  end
+
   // clk_bx moved against clk_core, only when asked for
   task automatic drive_bx(input logic level);
     if (bx_shift == 0.0) begin
@@ -587,6 +623,14 @@ module cse_pair_tb;
     end
     if (scan_cycles > 0) begin
       $display("%0d scan sessions, %0d clk_scan cycles", scan_sessions, scan_cycles);
+    end
+    if (!core_checks_on) begin
+      report_checks_off($sformatf("the core domain's assertions are off from %0.3f ns to the end: no rst_core_n outside scan after it",
+                     core_checks_off_at));
+    end
+    if (!bx_checks_on) begin
+      report_checks_off($sformatf("the clk_bx domain's assertions are off from %0.3f ns to the end: no rst_bx_n outside scan after it",
+                     bx_checks_off_at));
     end
     if (test == "workload") begin
       $display("FIGURE core_cycles_per_crossing %0.1f", strobes > 1 ? real'(worst_spacing) : real'(last_edge));

@@ -105,6 +105,12 @@ module cse_top_tb;
       $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
   endtask
 
+  // printed whatever the count of earlier errors, since it is judged at the end of the run
+  task automatic report_checks_off(input string message);
+    errors++;
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+  endtask
+
   // counter bounds
   typedef struct {
     int id;
@@ -1161,8 +1167,49 @@ module cse_top_tb;
     ring_done = 1'b1;
   end
 
+  // The design's assertions of a domain are off from the rise of scan_mode until that domain's
+  // reset falls outside scan (cse_check_enable): the top's and the partitions' core-domain checks
+  // follow rst_core_n, and the partitions' capture checks rst_bx_n as well. The bench follows the
+  // same rule at the ports and fails a run that ends with either domain's checks off. scan_hold
+  // alone keeps clk_bx's domain out of reset on purpose, so that the crossing numbers go on across
+  // its scan window: there the capture checks stay off from that window to the end, which the
+  // run prints and does not fail.
+  bit core_checks_on;
+  bit bx_checks_on;
+  real core_checks_off_at;
+  real bx_checks_off_at;
+
+  always @(scan_mode or rst_core_n) begin
+    if (scan_mode !== 1'b0) begin
+      if (core_checks_on)
+        core_checks_off_at = $realtime;
+      core_checks_on = 1'b0;
+    end else if (rst_core_n === 1'b0) begin
+      core_checks_on = 1'b1;
+    end
+  end
+
+  always @(scan_mode or rst_bx_n) begin
+    if (scan_mode !== 1'b0) begin
+      if (bx_checks_on)
+        bx_checks_off_at = $realtime;
+      bx_checks_on = 1'b0;
+    end else if (rst_bx_n === 1'b0) begin
+      bx_checks_on = 1'b1;
+    end
+  end
+
   // end of run
   task automatic finish_run();
+    if (!core_checks_on)
+      report_checks_off($sformatf("the core domain's assertions are off from %0.3f ns to the end: no rst_core_n outside scan after it",
+                     core_checks_off_at));
+    if (!bx_checks_on && test_name == "scan_hold")
+      $display("NOTE the partitions' capture assertions are off from %0.3f ns to the end: this run keeps rst_bx_n high after its scan window",
+               bx_checks_off_at);
+    else if (!bx_checks_on)
+      report_checks_off($sformatf("the clk_bx domain's assertions are off from %0.3f ns to the end: no rst_bx_n outside scan after it",
+                     bx_checks_off_at));
     close_frame();
     if (!ring_done)
       fail("register ring operations unfinished at the end of the stimulus");
