@@ -41,5 +41,15 @@ The flat hold of +0.006 ns at the fast corner is the top's own path from a frame
 Not run on these layouts
 ------------------------
 
-- ``make measure-bad`` (``measure-flat-allowance-bad`` ran on ``top_final_29`` only) and ``make views``: the session's time ran out. ``make measure-views`` ran on ``pair_final_19``'s views and passed at every corner, the views at most 0.029 ns optimistic (hold, slow corner, ``cfg_wdata[1]``).
+- ``make measure-bad`` (``measure-flat-allowance-bad`` ran on ``top_final_29`` only) and ``make views`` did not run with the builds. Both ran later on the same stage outputs (below). ``make measure-views`` ran on ``pair_final_19``'s views and passed at every corner, the views at most 0.029 ns optimistic (hold, slow corner, ``cfg_wdata[1]``).
 - ``make measure-flat`` with the allowance left out was not run on ``top_final_30``; the bad case stands for it.
+
+Later runs on the same layouts
+------------------------------
+
+These ran in the clone that built ``pair_final_19`` and ``top_final_30``, at 161ecb8, whose layout inputs are those of the builds, and every stage stamp was up to date.
+
+- ``make views`` wrote both hand-off folders. Only the hand-off stages ran.
+- ``make measure-bad`` caught all 11 of its bad inputs, ``measure-flat-allowance-bad`` among them.
+- ``signoff run signoff/cse_top.toml --only mutants`` (signoff 1.6d), the retry of the ``tool:`` row, again gave 24 of 30 caught against 26, with the same six survivors (4, 16, 18, 24, 26 and 31), and 19 of 20 in control logic with survivor 99 (``u_ring.u_ack_sync.stage2`` stuck at 0 in ``!ack_seen``).
+

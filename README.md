@@ -28,13 +28,13 @@ Both levels now meet setup and hold at every corner in both modes, alone and fla
 
 Release 1.4 (abb5eed), the layout of the RTL before these repairs, and releases 1.3 (9a80fbb), 1.2 (082db8d), 1.1 (ce1b205) and 1.0 (046ef9f) are recorded in `runs/release_1_4.rst` to `runs/release_1_0.rst`. The trunk trials after release 1.4 (`top_grt_30`, `top_grt_31`) are in `runs/top_grt_31_trunk_columns.rst`; their patch, which is in no build, applies to the flow scripts of abb5eed and of this commit alike.
 
-The chip may bring `clk_bx` and `clk_core` to their ports up to 0.1 ns apart, either way (doc/integration.rst). Both levels' `func` SDC now time every check between the two clocks with that difference, the top's global route and both levels' eco repair with it, and flat timing judges it at every corner (`runs/final_19_30_port_allowance.rst`). `pair_final_19` (the partition from its eco, 82e62ba) and `top_final_30` (the top from synthesis on its views) were built by `make` in a fresh clone. The partition gives SIGNOFF PASS (setup +0.011 ns, hold +0.014 ns), the top SIGNOFF OPEN on its `tool:` mutant row alone (setup +0.331 ns, hold +0.006 ns), and `make measure` passes every figure: flat setup +0.011 ns and hold +0.006 ns, flat hold from `clk_bx` to `clk_core` +0.069 ns and back +0.501 ns (fast, with the allowance), the trunk's `clk_core` pins 0.022 ns apart (slow). The flat measurement fails on `top_final_29` (-0.0075 ns), rebuilt from 8279111. `make measure-views` passes on `pair_final_19`'s views (at most 0.029 ns optimistic, hold, slow). On these layouts `make measure-bad` and `make views` were not run again, and rows of the tables below that name `pair_final_18` or `top_final_29` give that layout's figures.
+The chip may bring `clk_bx` and `clk_core` to their ports up to 0.1 ns apart, either way (doc/integration.rst). Both levels' `func` SDC now time every check between the two clocks with that difference, the top's global route and both levels' eco repair with it, and flat timing judges it at every corner (`runs/final_19_30_port_allowance.rst`). `pair_final_19` (the partition from its eco, 82e62ba) and `top_final_30` (the top from synthesis on its views) were built by `make` in a fresh clone. The partition gives SIGNOFF PASS (setup +0.011 ns, hold +0.014 ns), the top SIGNOFF OPEN on its `tool:` mutant row alone (setup +0.331 ns, hold +0.006 ns), and `make measure` passes every figure: flat setup +0.011 ns and hold +0.006 ns, flat hold from `clk_bx` to `clk_core` +0.069 ns and back +0.501 ns (fast, with the allowance), the trunk's `clk_core` pins 0.022 ns apart (slow). The flat measurement fails on `top_final_29` (-0.0075 ns), rebuilt from 8279111. `make measure-views` passes on `pair_final_19`'s views (at most 0.029 ns optimistic, hold, slow). On these layouts `make measure-bad` caught all 11 of its bad inputs, and `make views` wrote both hand-off folders.
 
 ## Status
 
-The figures here are of `pair_final_18` and `top_final_29` unless a row names another run.
+The figures here are of `pair_final_19` and `top_final_30` unless a row names another run.
 
-Closed: the partition's sign-off; every sign-off check of the top but its mutants; setup and hold in both modes at every corner, per level and flat (flat setup +0.011 ns, hold +0.021 ns); the top's clock skew, insertion delay and clock transition in every clock, mode and corner (no clock-tree pin over 0.22 ns, the worst 0.202 ns); flat skew in every domain, mode and corner (`clk_core` 0.625 ns, `clk_scan` 0.699 ns, slow); `clk_bx` against `clk_core` at the crossing flops (top and flat 0.139 ns, partition 0.118 ns, slow); the hold-buffer budget at each level and flat (1.19%, 3.69% and 1.86%); scan shift, capture and four-state on both final netlists; the kit's antenna deck on the whole top; every bad input of the project's checks.
+Closed: the partition's sign-off; every sign-off check of the top but its mutants; setup and hold in both modes at every corner, per level and flat (flat setup +0.011 ns, hold +0.006 ns), with the ports' 0.1 ns between `clk_bx` and `clk_core`; the top's clock skew, insertion delay and clock transition in every clock, mode and corner (no clock-tree pin over 0.22 ns, the worst 0.213 ns); flat skew in every domain, mode and corner (`clk_core` 0.611 ns, `clk_scan` 0.696 ns, slow); the trunk's partition pins within 0.05 ns; `clk_bx` against `clk_core` at the crossing flops (top and flat 0.143 ns, partition 0.118 ns, slow); the hold-buffer budget at each level and flat (1.21%, 3.73% and 1.88%); scan shift, capture and four-state on both final netlists; the kit's antenna deck on the whole top; every bad input of the project's checks.
 
 Open:
 
@@ -46,13 +46,13 @@ Weaknesses, within every limit that the project checks:
 
 - The eco stage does not stop when a crossing stays under its 0.15 ns margin (C42). The top's eco cannot make a full repair: `repair_design` stops on the route stage's diode nets, and a route in its own session would take the trunk up again (C47, C27). The top's routed hold is +0.006 ns (`top_final_30`). The partition's scan input into `source_word[108]` keeps +0.030 ns of hold against the eco's 0.15 ns margin (flat +0.501 ns).
 - The partition's views are timed from the SDC driver's sharp edge at every input, and the configuration bus's partition inputs see edges over 1 ns, where the views read the partition's setup optimistically (C43). Those paths have a whole extra core period.
-- The partition's setup (+0.011 ns) and hold (+0.015 ns) margins at sign-off are thin, and nothing in the flow was tuned for the repaired netlist. The top's insertion delay is 2.940 ns for `clk_core` and 2.971 ns for `clk_scan` (slow) against 3.0 ns. The flat `clk_scan` sinks reach 3.211 ns (slow), outside the plan's 3.2 ns window, which is reported and not judged. The partition's `clk_scan` tree and the trunk's latest pin are reported against the plan's insertion split (doc/plan.rst) and not judged.
+- The partition's setup (+0.011 ns) and hold (+0.014 ns) margins at sign-off are thin, and nothing in the flow was tuned for the repaired netlist. The top's insertion delay is 2.946 ns for `clk_core` and 2.977 ns for `clk_scan` (slow) against 3.0 ns. The flat `clk_scan` sinks reach 3.225 ns (slow), outside the plan's 3.2 ns window, which is reported and not judged. The partition's `clk_scan` tree and the trunk's latest pin are reported against the plan's insertion split (doc/plan.rst) and not judged.
 - The proof `touch_ahead` in `tests/proofs/row_merge.sby` compares the row merge with that of f2dbc72, which reads `LABEL_LIMIT` live in each step, and its induction does not close on the repaired RTL (a listed miss: it stands for 0486427 only).
-- The assertions stay off after a scan session until a reset outside scan, and nothing reports a bench that leaves scan without one.
+- The assertions stay off after a scan session until a reset outside scan. Both benches fail a run that ends with a domain's assertions off (`make scan-reset-bad` is its bad case), except the top's `scan_hold`, which keeps `rst_bx_n` high across its scan window on purpose: there the partitions' capture assertions are off from 989.6 ns to the end of the run, and the bench prints it.
 
-The partition (`pair_final_18`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 29 checks, setup +0.011 ns and hold +0.015 ns, and the run renewed the record. Its cells fill 53.92% of the core less the macros and their halos, within 52% and its 2 points.
+The partition (`pair_final_19`) passes sign-off: `signoff run signoff/cse_pair.toml` gives SIGNOFF PASS with 29 checks, setup +0.011 ns and hold +0.014 ns, and the run renewed the record. Its cells fill 53.93% of the core less the macros and their halos, within 52% and its 2 points.
 
-The top (`top_final_29`, built on `pair_final_18`'s views) passes every sign-off check but its mutants (SIGNOFF OPEN, 29 checks pass, and the run renewed the record): setup +0.304 ns and hold +0.021 ns in both modes at every corner, the electrical limits with no clock-tree pin over 0.22 ns, `crossings` with the entry for the clear path of the ring request, DRC and LVS with the partition's cell taken from the partition's own passing run, and levels and antennas as the sign-off reads them through the partition's LEF. Its mutant check is open at 24 of 30 against 26 (19 of 20 in control logic), with the same six mutants surviving as at release 1.4, numbered 4, 16, 18, 24, 26 and 31. The command decides none of them, and each has a passing project proof on the repaired RTL:
+The top (`top_final_30`, built on `pair_final_19`'s views) passes every sign-off check but its mutants (SIGNOFF OPEN, 29 checks pass, and the run renewed the record): setup +0.331 ns and hold +0.006 ns in both modes at every corner, the electrical limits with no clock-tree pin over 0.22 ns, `crossings` with the entry for the clear path of the ring request, DRC and LVS with the partition's cell taken from the partition's own passing run, and levels and antennas as the sign-off reads them through the partition's LEF. Its mutant check is open at 24 of 30 against 26 (19 of 20 in control logic), with the same six mutants surviving as at release 1.4, numbered 4, 16, 18, 24, 26 and 31, and the same result when the check ran again on its own with signoff 1.6d. The command decides none of them, and each has a passing project proof on the repaired RTL:
 
 | survivor | mutant | proof tasks | assumed | result |
 | --- | --- | --- | --- | --- |
@@ -65,13 +65,13 @@ The top (`top_final_29`, built on `pair_final_18`'s views) passes every sign-off
 
 Each task ran again on the repaired RTL with the files of d579eb7, several side by side on this machine, so the times are longer than alone. The row-merge miter holds the two copies' per-crossing `LABEL_LIMIT` equal since that commit. The planted mutants that must fail do so: `split_inverted` (23 s) and `merge_ungated` (6 s) for `frame_select.sby`, whose cover `split_reached` reaches the mutated split (6 s), and `segment_unread` (5 s), `last_opened_broken` (75 s) and `last_opened_invalid_box` (2,139 s, at step 16) for `row_merge.sby`. The correlator, stub-strobe and builder proofs have no planted mutant. Crossings are at least three core cycles apart while `clk_bx` runs at a third of `clk_core`, as it does outside scan, and the row merge's output select gives `cluster_valid` only with `cluster_strobe`.
 
-The partition's Liberty views carry the SDC's derates in their setup and hold arcs and start from the SDC driver's transition at every input (doc/integration.rst). On `pair_final_18`'s views, which `top_final_29` is built on, `make measure-views` passes at every corner, with the views at most 0.029 ns optimistic (hold, slow corner) against the partition's own timing and a limit of 0.05 ns. That check starts every input from the SDC driver's edge. A slower edge at the top makes the views optimistic in setup (doc/integration.rst), which flat timing reads. `make views` wrote both hand-off folders from these layouts.
+The partition's Liberty views carry the SDC's derates in their setup and hold arcs and start from the SDC driver's transition at every input (doc/integration.rst). On `pair_final_19`'s views, which `top_final_30` is built on, `make measure-views` passes at every corner, with the views at most 0.029 ns optimistic (hold, slow corner) against the partition's own timing and a limit of 0.05 ns. That check starts every input from the SDC driver's edge. A slower edge at the top makes the views optimistic in setup (doc/integration.rst), which flat timing reads. `make views` wrote both hand-off folders from these layouts.
 
 `NUM_LABELS` is 24, the value from 24 to 48 whose first synthesis came nearest 17,000 cells (17,213 at 24, 18,746 at 32). A crossing opens at most four clusters, so a lane never holds more than four live labels, and the table's size changes the cell count but not the result (review finding R26). The split path is reached through the `LABEL_LIMIT` register.
 
 ## Targets and results
 
-Figures of the final layouts come from the sign-off command's runs or from the project's own scripts (`make measure`) on the final databases with the sign-off extraction. The commit is the one whose files made the run. `pair_final_12` and `top_final_18` were built by `make` with the files of 37bcc2b, the top on the views of `pair_final_12`, and the release clone of 046ef9f rebuilt both byte for byte (`release_1_0`). `top_final_19` is `top_final_18` with the antenna stage of 16301e2, which gives diodes to 438 nets into the partitions. `pair_final_13` was built by `make` with the files of 867cf3e, and `top_final_21` with those of bc3af65 on `pair_final_13`'s views. The release clone of ce1b205 rebuilt both file for file (`release_1_1`). `pair_final_15` and `top_final_24` were built by `make` in a working checkout with the files of b1d41c6, the top on `pair_final_15`'s views, and the release clone of 082db8d rebuilt both file for file (`release_1_2`). `pair_final_16` and `top_final_26` were built in a fresh clone of af76725 with the top's antenna stage of 553cceb, and the release clone of 9a80fbb rebuilt both file for file (`release_1_3`). `top_final_27` was built by hand at four threads on `pair_final_16`'s views, from `top_grt_29`'s global route with the scripts of 40bcfed, and the release clone of abb5eed rebuilt both levels as `pair_final_16` and `top_final_27` file for file at the flow's six threads (`release_1_4`). `pair_final_17` and `top_final_28` were built by `make` in a fresh clone on the layout inputs of ca69ce5, the repaired RTL, with the top on `pair_final_17`'s views. `pair_final_18` and `top_final_29` were built by `make` from those stage outputs with the files of 39507f3: the partition from its eco, the top from its clock tree on `pair_final_18`'s views. Rows that name them give their figures, and the others those of the run that they name.
+Figures of the final layouts come from the sign-off command's runs or from the project's own scripts (`make measure`) on the final databases with the sign-off extraction. The commit is the one whose files made the run. `pair_final_12` and `top_final_18` were built by `make` with the files of 37bcc2b, the top on the views of `pair_final_12`, and the release clone of 046ef9f rebuilt both byte for byte (`release_1_0`). `top_final_19` is `top_final_18` with the antenna stage of 16301e2, which gives diodes to 438 nets into the partitions. `pair_final_13` was built by `make` with the files of 867cf3e, and `top_final_21` with those of bc3af65 on `pair_final_13`'s views. The release clone of ce1b205 rebuilt both file for file (`release_1_1`). `pair_final_15` and `top_final_24` were built by `make` in a working checkout with the files of b1d41c6, the top on `pair_final_15`'s views, and the release clone of 082db8d rebuilt both file for file (`release_1_2`). `pair_final_16` and `top_final_26` were built in a fresh clone of af76725 with the top's antenna stage of 553cceb, and the release clone of 9a80fbb rebuilt both file for file (`release_1_3`). `top_final_27` was built by hand at four threads on `pair_final_16`'s views, from `top_grt_29`'s global route with the scripts of 40bcfed, and the release clone of abb5eed rebuilt both levels as `pair_final_16` and `top_final_27` file for file at the flow's six threads (`release_1_4`). `pair_final_17` and `top_final_28` were built by `make` in a fresh clone on the layout inputs of ca69ce5, the repaired RTL, with the top on `pair_final_17`'s views. `pair_final_18` and `top_final_29` were built by `make` from those stage outputs with the files of 39507f3: the partition from its eco, the top from its clock tree on `pair_final_18`'s views. `pair_final_19` and `top_final_30` were built by `make` with the files of 82e62ba, the partition from its eco and the top from synthesis on `pair_final_19`'s views. Rows that name them give their figures, and the others those of the run that they name.
 
 | target | requirement | measured | run | commit |
 | --- | --- | --- | --- | --- |
@@ -81,25 +81,23 @@ Figures of the final layouts come from the sign-off command's runs or from the p
 | frame latency | at most 48 core cycles | 48, every frame | `top_final_21` bench | bc3af65 |
 | partition size | about 17,000 cells (estimate) | 19,854 logic cells, buffers apart (19,766 at `pair_final_13`) | `pair_final_17` | ca69ce5 |
 | top size | about 12,000 cells (estimate) | 20,790 logic cells, buffers apart (20,295 at `top_final_19`) | `top_final_28` | ca69ce5 |
-| partition utilization | 52% | 53.92% routed, within the tolerance of 2 points (53.20% in `pair_final_16`) | `pair_final_18` | 39507f3 |
+| partition utilization | 52% | 53.93% routed, within the tolerance of 2 points (53.20% in `pair_final_16`) | `pair_final_19` | 82e62ba |
 | partition aspect | about 1.6:1, long side north-south | 1.59, core 802.56 x 1285.20 um | `pair_final_13` | 867cf3e |
 | top channels | at most 25 um, plain | 20.16 um, no cells or rows | `top_final_19` | 16301e2 |
 | skew within a domain | 0.6 ns per level, 0.8 ns flat | partition `clk_core` 0.493 ns with SRAM clock pins (slow) | `pair_final_15` | b1d41c6 |
-| | | partition `clk_core` 0.453 ns, top `clk_core` 0.399 ns, `clk_scan` 0.467 ns (slow); flat `clk_core` 0.625 ns, `clk_scan` 0.699 ns (slow) | `pair_final_18`, `top_final_29` | 39507f3 |
+| | | partition `clk_core` 0.453 ns, top `clk_core` 0.414 ns, `clk_scan` 0.458 ns (slow); flat `clk_core` 0.611 ns, `clk_scan` 0.696 ns (slow) | `pair_final_19`, `top_final_30` | 82e62ba |
 | insertion delay | 3.0 ns per level, 5.1 ns flat | partition `clk_core` 2.220 ns, `clk_scan` 2.358 ns (slow; plan's share 2.3 ns, re-derived) | `pair_final_15` | b1d41c6 |
-| | | partition `clk_core` 2.363 ns, `clk_scan` 2.426 ns; top `clk_core` 2.940 ns, `clk_bx` 2.727 ns, `clk_scan` 2.971 ns, `clk_ring` 2.778 ns; flat `clk_core` 3.175 ns, `clk_scan` 3.211 ns (slow) | `pair_final_18`, `top_final_29` | 39507f3 |
+| | | partition `clk_core` 2.363 ns, `clk_scan` 2.426 ns; top `clk_core` 2.946 ns, `clk_bx` 2.726 ns, `clk_scan` 2.977 ns, `clk_ring` 2.773 ns; flat `clk_core` 3.150 ns, `clk_scan` 3.225 ns (slow) | `pair_final_19`, `top_final_30` | 82e62ba |
 | trunk to the partitions' clock pins | 0.9 ns (plan, re-derived), the four pins within 0.05 ns | pins within 0.022 ns for `clk_core`, 0.004 ns for `clk_bx` and 0.038 ns for `clk_scan` (slow), latest `clk_scan` 0.886 ns | `top_final_30` | 82e62ba |
-| `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.118 ns; top 0.139 ns, flat 0.139 ns (slow) | `pair_final_18`, `top_final_29` | 39507f3 |
-| hold buffers | under 8% partition, 10% top and flat | partition 4,656 um2 (1.19%); top 21,049 um2 (3.69%); flat 1.86% | `pair_final_18`, `top_final_29` | 39507f3 |
-| setup and hold in every mode and corner | no negative slack | partition setup +0.011 ns, hold +0.015 ns | `pair_final_18` | 39507f3 |
-| | | top: setup +0.304 ns (func, slow), hold +0.021 ns (func and shift, fast) | `top_final_29` | 39507f3 |
+| `clk_bx` against `clk_core` at crossing flops | within 0.4 ns | partition 0.118 ns; top 0.143 ns, flat 0.143 ns (slow) | `pair_final_19`, `top_final_30` | 82e62ba |
+| hold buffers | under 8% partition, 10% top and flat | partition 4,703 um2 (1.21%); top 21,323 um2 (3.73%); flat 1.88% | `pair_final_19`, `top_final_30` | 82e62ba |
+| setup and hold in every mode and corner | no negative slack | partition setup +0.011 ns, hold +0.014 ns; top setup +0.331 ns, hold +0.006 ns | `pair_final_19`, `top_final_30` sign-off | 82e62ba |
 | | | flat setup +0.011 ns (func, slow), hold +0.006 ns (func and shift, fast), one corner a session; between `clk_bx` and `clk_core` with the ports' 0.1 ns: hold +0.069 ns and +0.501 ns back, setup +0.923 ns and +0.798 ns back | `make measure` on `pair_final_19` and `top_final_30` | 82e62ba |
-| | | partition setup +0.011 ns, hold +0.014 ns; top setup +0.331 ns, hold +0.006 ns | `pair_final_19`, `top_final_30` sign-off | 82e62ba |
-| static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_18`, `top_final_29` | 39507f3 |
-| DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_18`, `top_final_29` | 39507f3 |
-| electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; no clock-tree pin of the top over 0.22 ns, the worst 0.202 ns at `u_pair3/clk_core` (slow) | `pair_final_18`, `top_final_29` | 39507f3 |
-| scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists, and each bad case fails | `make checks` on `pair_final_18` and `top_final_29` | 39507f3 |
-| antennas | the kit's rule, ratio 200 | OpenROAD's and sign-off's checks clean at both levels, sign-off reading the partition's LEF areas; the kit's deck with diodes on each step's layers finds no marker on the whole top (`make measure-antenna`); every partition input that reaches a gate has a diode (`make measure-pin-antenna`) | `top_final_29`, `pair_final_18` | 39507f3 |
+| static IR drop | 3% per rail (1.5% a level) | both levels pass | `pair_final_19`, `top_final_30` | 82e62ba |
+| DRC and LVS | clean | partition: clean; top: clean, with the partition's cell taken as checked by the partition's own passing run | `pair_final_19`, `top_final_30` | 82e62ba |
+| electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; no clock-tree pin of the top over 0.22 ns, the worst 0.213 ns at `u_pair0/clk_core` (slow) | `pair_final_19`, `top_final_30` | 82e62ba |
+| scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists, and each bad case fails | `make checks` on `pair_final_19` and `top_final_30` | 82e62ba |
+| antennas | the kit's rule, ratio 200 | OpenROAD's and sign-off's checks clean at both levels, sign-off reading the partition's LEF areas; the kit's deck with diodes on each step's layers finds no marker on the whole top (`make measure-antenna`); every partition input that reaches a gate has a diode (`make measure-pin-antenna`) | `top_final_30`, `pair_final_19` | 82e62ba |
 | mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss, `tool:`) and 19 of 20 | `pair_final_18`, `top_final_29` sign-off | 39507f3 |
 
 ## RTL freeze
