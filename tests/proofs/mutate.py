@@ -30,6 +30,22 @@ MERGE_ENABLES = [
      "    if (first_stage) out_keys <= merged;\n"),
 ]
 
+# the reset bypass proof takes each edge of the clk_bx domain's clock as a tick of one global
+# clock, so the synchronizer flops and the bx side of pair_capture load only with that tick
+SYNC_ENABLES = [
+    ("  input  logic clk,\n", "  input  logic clk,\n  input  logic tick,\n"),
+    ("    end else begin\n      stage1 <= 1'b1;\n",
+     "    end else if (tick) begin\n      stage1 <= 1'b1;\n"),
+]
+
+CAPTURE_ENABLES = [
+    ("module pair_capture (\n", "module pair_capture_enabled (\n  input  logic         tick,\n"),
+    ("    end else begin\n      next_tag <= sample_tag + 4'd1;\n",
+     "    end else if (tick) begin\n      next_tag <= sample_tag + 4'd1;\n"),
+    ("  always_ff @(posedge clk_bx) begin\n    if (!rst_bx_n) begin\n",
+     "  always_ff @(posedge clk_bx) if (tick) begin\n    if (!rst_bx_n) begin\n"),
+]
+
 # each edit must match exactly once, so that a change of the RTL stops the proof
 MUTANTS = {
     "window_column": [
@@ -64,6 +80,25 @@ MUTANTS = {
             ("candidate_strobe <= window_strobe;", "candidate_strobe <= 1'b1;"),
         ]),
     ],
+    # strobe_set is the planted mutant of strobe_unreset that must fail
+    "strobe_unreset": [
+        ("bend_correlator.sv", [
+            ("module bend_correlator (", "module bend_correlator_mutant ("),
+            ("      candidate_strobe    <= 1'b0;\n", ""),
+            ("      candidate_strobe <= window_strobe;\n", ""),
+            ("endmodule",
+             "  always_ff @(posedge clk) begin\n"
+             "    candidate_strobe <= window_strobe;\n"
+             "  end\n\n"
+             "endmodule"),
+        ]),
+    ],
+    "strobe_set": [
+        ("bend_correlator.sv", [
+            ("module bend_correlator (", "module bend_correlator_mutant ("),
+            ("      candidate_strobe    <= 1'b0;\n", "      candidate_strobe    <= 1'b1;\n"),
+        ]),
+    ],
     "copy": [
         ("bend_correlator.sv", [
             ("module bend_correlator (", "module bend_correlator_mutant ("),
@@ -78,6 +113,33 @@ MUTANTS = {
         ("row_merge.sv", [
             ("module row_merge #(", "module row_merge_mutant #("),
             ("cse_sram_256x64 u_segment_sram", "cse_sram_256x64_mutant #(.MUTATED(l == 0)) u_segment_sram"),
+        ]),
+    ],
+    # the sign-off draws this mutant in lane 1 alone, and pointer_skip is the planted mutant that
+    # must fail: lane 1 reads the address after the one it wrote
+    "pointer_free": [
+        ("row_merge.sv", [
+            ("module row_merge #(", "module row_merge_mutant #("),
+            ("        pointer       <= 8'd0;\n", ""),
+            ("        pointer       <= pointer + 8'd1;\n", ""),
+            ("    // segment store\n",
+             "    if (l == 1) begin : free_pointer\n"
+             "      always_ff @(posedge clk) begin\n"
+             "        if (stage[1]) pointer <= pointer + 8'd1;\n"
+             "      end\n"
+             "    end else begin : reset_pointer\n"
+             "      always_ff @(posedge clk or negedge rst_n) begin\n"
+             "        if (!rst_n) pointer <= 8'd0;\n"
+             "        else if (stage[1]) pointer <= pointer + 8'd1;\n"
+             "      end\n"
+             "    end\n\n"
+             "    // segment store\n"),
+        ]),
+    ],
+    "pointer_skip": [
+        ("row_merge.sv", [
+            ("module row_merge #(", "module row_merge_mutant #("),
+            (".addr  (pointer),", ".addr  (pointer + ((l == 1) ? 8'(stage[1]) : 8'd0)),"),
         ]),
     ],
     "segment_unread": [
@@ -107,6 +169,48 @@ MUTANTS = {
             ("module row_merge #(", "module row_merge_mutant #("),
             ("    assign free_above       = free_labels & ~((last_opened << 1) - 1'b1);\n",
              "    assign free_above       = (free_labels & ~((last_opened << 1) - 1'b1)) | ((l == 1) ? LANE_LABELS'(2) : '0);\n"),
+        ]),
+    ],
+    # the sign-off draws this mutant in u_bx_reset_sync, and bypass_forced is the planted mutant
+    # that must fail
+    "bypass_inverted": [
+        ("cse_reset_sync.sv", "cse_reset_sync_enabled.sv", [
+            ("module cse_reset_sync (", "module cse_reset_sync_enabled ("),
+        ] + SYNC_ENABLES),
+        ("cse_reset_sync.sv", "cse_reset_sync_mutant.sv", [
+            ("module cse_reset_sync (", "module cse_reset_sync_mutant ("),
+            (".A2(rst_n),", ".A2(!rst_n),"),
+        ] + SYNC_ENABLES),
+        ("pair_capture.sv", "pair_capture_enabled.sv", CAPTURE_ENABLES),
+    ],
+    "bypass_forced": [
+        ("cse_reset_sync.sv", "cse_reset_sync_enabled.sv", [
+            ("module cse_reset_sync (", "module cse_reset_sync_enabled ("),
+        ] + SYNC_ENABLES),
+        ("cse_reset_sync.sv", "cse_reset_sync_mutant.sv", [
+            ("module cse_reset_sync (", "module cse_reset_sync_mutant ("),
+            (".A1(scan_mode),", ".A1(1'b1),"),
+        ] + SYNC_ENABLES),
+        ("pair_capture.sv", "pair_capture_enabled.sv", CAPTURE_ENABLES),
+    ],
+    # the sign-off draws this mutant in strip_store, and write_valid_set is the planted mutant that
+    # must fail
+    "write_valid_free": [
+        ("strip_store.sv", [
+            ("module strip_store (", "module strip_store_mutant ("),
+            ("      write_valid <= 1'b0;\n", ""),
+            ("      write_valid <= crossing_valid;\n", ""),
+            ("  assign read_valid = wait_stage[5];\n",
+             "  always_ff @(posedge clk) begin\n"
+             "    write_valid <= crossing_valid;\n"
+             "  end\n\n"
+             "  assign read_valid = wait_stage[5];\n"),
+        ]),
+    ],
+    "write_valid_set": [
+        ("strip_store.sv", [
+            ("module strip_store (", "module strip_store_mutant ("),
+            ("      write_valid <= 1'b0;\n", "      write_valid <= 1'b1;\n"),
         ]),
     ],
     "merge_enabled": [

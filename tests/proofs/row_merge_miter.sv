@@ -5,7 +5,8 @@
 
 module row_merge_miter #(
   parameter logic [1:0] PERMUTED = 2'b00,
-  parameter bit INVALID_BOXES = 1'b1
+  parameter bit INVALID_BOXES = 1'b1,
+  parameter logic [1:0] FREE_POINTER = 2'b00
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -90,7 +91,8 @@ module row_merge_miter #(
   end
 
   // The invariants below strengthen the induction and are proved with the outputs. Every
-  // register that the mutant leaves alone is equal in both copies. In a lane set in PERMUTED
+  // register that the mutant leaves alone is equal in both copies, and a lane set in
+  // FREE_POINTER may address its segment SRAM differently in each copy. In a lane set in PERMUTED
   // the copies may open different labels, so the lane's clusters are compared through the
   // labels that each run holds.
   always_comb begin
@@ -141,7 +143,7 @@ module row_merge_miter #(
 
     always_comb begin
       a_stage: assert (gold.lane[l].stage == gate.lane[l].stage);
-      a_pointer: assert (gold.lane[l].pointer == gate.lane[l].pointer);
+      a_pointer: assert (FREE_POINTER[l] || gold.lane[l].pointer == gate.lane[l].pointer);
       a_tag: assert (gold.lane[l].tag == gate.lane[l].tag);
 `ifndef GATE_IS_REFERENCE
       a_usable_labels: assert (gold.lane[l].usable_labels == gate.lane[l].usable_labels);

@@ -65,6 +65,16 @@ The top (`top_final_30`, built on `pair_final_19`'s views) passes every sign-off
 
 Each task ran again on the repaired RTL with the files of d579eb7, several side by side on this machine, so the times are longer than alone. The row-merge miter holds the two copies' per-crossing `LABEL_LIMIT` equal since that commit. The planted mutants that must fail do so: `split_inverted` (23 s) and `merge_ungated` (6 s) for `frame_select.sby`, whose cover `split_reached` reaches the mutated split (6 s), and `segment_unread` (5 s), `last_opened_broken` (75 s) and `last_opened_invalid_box` (2,139 s, at step 16) for `row_merge.sby`. The correlator, stub-strobe and builder proofs have no planted mutant. Crossings are at least three core cycles apart while `clk_bx` runs at a third of `clk_core`, as it does outside scan, and the row merge's output select gives `cluster_valid` only with `cluster_strobe`.
 
+The partition's mutant check catches 28 of 30 (17 of 20 in control logic), above both bars. Its five survivors are not observable at the partition's ports under the stimulus that doc/interface.rst allows, and each has a passing project proof with a planted mutant that must fail, which the command does not count:
+
+| survivor | mutant | proof tasks | assumed | result |
+| --- | --- | --- | --- | --- |
+| 6 | `u_bx_reset_sync` reset port inverted at the bypass gate's `A2` (differs only in `scan_mode`) | `reset_bypass.sby` `idle` and `shift`, every `clk_bx` register of `pair_capture` and the domain's reset; `shift_early` and `forced` must fail, `reach` covers both differences | `scan_mode` changes only while both clocks are low; after a shift the domain is judged from its first release outside scan, as the benches do | pass, 0.5 s each |
+| 10 | lane 0 segment SRAM's `A_REN` inverted | `row_merge.sby` `segment_read`, the same edit as the top's survivor 16 | crossings at least three core cycles apart | pass, 423 s |
+| 93 | `strip_store` `write_valid` without reset | `strip_store.sby` `write_valid_free` at `strip_word`, the kit's SRAM model; `write_valid_set` must fail | a reset spans at least two clock edges, `crossing_valid` low after an edge in reset | pass, 0.7 s |
+| 96 | `bend_correlator` `candidate_strobe` without reset | `candidate_reset.sby` `unreset` at the stub builder's outputs (PDR); `strobe_set` must fail | a reset spans a clock edge | pass, 9.1 s |
+| 105 | lane 1 segment SRAM address `pointer` without reset | `row_merge.sby` `pointer_free`, the kit's SRAM model; `pointer_skip` must fail | crossings at least three core cycles apart | pass, 196 s |
+
 The partition's Liberty views carry the SDC's derates in their setup and hold arcs and start from the SDC driver's transition at every input (doc/integration.rst). On `pair_final_19`'s views, which `top_final_30` is built on, `make measure-views` passes at every corner, with the views at most 0.029 ns optimistic (hold, slow corner) against the partition's own timing and a limit of 0.05 ns. That check starts every input from the SDC driver's edge. A slower edge at the top makes the views optimistic in setup (doc/integration.rst), which flat timing reads. `make views` wrote both hand-off folders from these layouts.
 
 `NUM_LABELS` is 24, the value from 24 to 48 whose first synthesis came nearest 17,000 cells (17,213 at 24, 18,746 at 32). A crossing opens at most four clusters, so a lane never holds more than four live labels, and the table's size changes the cell count but not the result (review finding R26). The split path is reached through the `LABEL_LIMIT` register.
@@ -145,7 +155,7 @@ Tools: `signoff`, Yosys 0.69 with its built-in `read_slang`, OpenROAD and OpenST
 | `tb/` | self-checking testbenches `cse_pair_tb.sv` and `cse_top_tb.sv` |
 | `model/` | reference model of both levels and the generators of the bench's cases |
 | `tests/cases/` | bench cases and bad inputs written by the project |
-| `tests/proofs/` | SymbiYosys proofs: survivors of the mutant check shown unobservable (the frame-select and row-merge ones with planted mutants that must fail), and the row merge of 0486427 against that of f2dbc72 |
+| `tests/proofs/` | SymbiYosys proofs: survivors of the mutant check at both levels shown unobservable (most with planted mutants that must fail), and the row merge of 0486427 against that of f2dbc72 |
 | `constraints/` | SDC per level and mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | synthesis settings and the project's Tcl stages |
 | `scripts/` | floorplan check, measurement scripts, scan and four-state simulations |
