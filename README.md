@@ -65,6 +65,8 @@ The top (`top_final_30`, built on `pair_final_19`'s views) passes every sign-off
 
 Each task ran again on the repaired RTL with the files of d579eb7, several side by side on this machine, so the times are longer than alone. The row-merge miter holds the two copies' per-crossing `LABEL_LIMIT` equal since that commit. The planted mutants that must fail do so: `split_inverted` (23 s) and `merge_ungated` (6 s) for `frame_select.sby`, whose cover `split_reached` reaches the mutated split (6 s), and `segment_unread` (5 s), `last_opened_broken` (75 s) and `last_opened_invalid_box` (2,139 s, at step 16) for `row_merge.sby`. The correlator, stub-strobe and builder proofs have no planted mutant. Crossings are at least three core cycles apart while `clk_bx` runs at a third of `clk_core`, as it does outside scan, and the row merge's output select gives `cluster_valid` only with `cluster_strobe`.
 
+The top's one survivor in control logic, 99 (`u_ring.u_ack_sync.stage2` stuck at 0 in the `!ack_seen` of the idle branch of `ring_req`), is not observable either. A request completes in idle only after the core has seen the previous request low three times and the ring side has then sampled the low acknowledge at two edges, so `ack_seen` is always low there and the early request never happens. `ring_controller.sby` proves the outputs of the mutated `ring_controller` equal to the design's by k-induction (`ack_idle`, depth 4, 2 s), and likewise with the same term of the request branch (`ack_request`, 2 s). Every input is free, the resets included, but for two assumptions: `clk_ring` never rises twice without a `clk_core` edge in between, and the ring reset spans two `clk_ring` edges at power-up. Scan mode, where both domains run on `clk_scan` with coincident edges, lies outside the first assumption and is not proved. The planted tasks fail as they must: `ring_faster`, the same mutant with `clk_ring` free to outrun `clk_core`, at step 20 (34 s), and `idle_blocked`, which never raises the request from idle, at step 22 (30 s). The cover `served` reaches an access answered with status 0 (8 s).
+
 The partition's mutant check catches 28 of 30 (17 of 20 in control logic), above both bars. Its five survivors are not observable at the partition's ports under the stimulus that doc/interface.rst allows, and each has a passing project proof with a planted mutant that must fail, which the command does not count:
 
 | survivor | mutant | proof tasks | assumed | result |
