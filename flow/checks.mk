@@ -68,11 +68,11 @@ fourstate-bad: $(CHECK_DIR)/fourstate_pair_rtl.vvp tests/cases/fourstate_no_rese
 	$(call check_must_fail,$(CHECK_DIR)/fourstate_bad.log,vvp -n $< $$(cat tests/cases/fourstate_no_reset.args))
 
 # partition bench under verilator, on the kit's cell and sram models
-$(CHECK_DIR)/capture_bad/obj/bench: tb/cse_pair_tb.sv $(CHECK_PAIR_RTL)
+$(CHECK_DIR)/capture_bad/obj/bench: tb/bench_checks_on.sv tb/cse_pair_tb.sv $(CHECK_PAIR_RTL)
 	@mkdir -p $(CHECK_DIR)/capture_bad
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 --Mdir $(CHECK_DIR)/capture_bad/obj \
-	  --top-module cse_pair_tb -o bench $(CHECK_PAIR_SRAMS) $(CHECK_CELL_MODELS) $(CHECK_PAIR_RTL) tb/cse_pair_tb.sv \
+	  --top-module cse_pair_tb -o bench $(CHECK_PAIR_SRAMS) $(CHECK_CELL_MODELS) $(CHECK_PAIR_RTL) tb/bench_checks_on.sv tb/cse_pair_tb.sv \
 	  > $(CHECK_DIR)/capture_bad/build.log 2>&1 || { tail -n 20 $(CHECK_DIR)/capture_bad/build.log; exit 1; }
 
 # clk_bx 1 ns behind clk_core makes the capture load each crossing at its first core edge,

@@ -1179,25 +1179,19 @@ module cse_top_tb;
   real core_checks_off_at;
   real bx_checks_off_at;
 
-  always @(scan_mode or rst_core_n) begin
-    if (scan_mode !== 1'b0) begin
-      if (core_checks_on)
-        core_checks_off_at = $realtime;
-      core_checks_on = 1'b0;
-    end else if (rst_core_n === 1'b0) begin
-      core_checks_on = 1'b1;
-    end
-  end
+  bench_checks_on u_core_checks (
+    .scan_mode(scan_mode),
+    .rst_n    (rst_core_n),
+    .checks_on(core_checks_on),
+    .off_at   (core_checks_off_at)
+  );
 
-  always @(scan_mode or rst_bx_n) begin
-    if (scan_mode !== 1'b0) begin
-      if (bx_checks_on)
-        bx_checks_off_at = $realtime;
-      bx_checks_on = 1'b0;
-    end else if (rst_bx_n === 1'b0) begin
-      bx_checks_on = 1'b1;
-    end
-  end
+  bench_checks_on u_bx_checks (
+    .scan_mode(scan_mode),
+    .rst_n    (rst_bx_n),
+    .checks_on(bx_checks_on),
+    .off_at   (bx_checks_off_at)
+  );
 
   // end of run
   task automatic finish_run();
