@@ -12,7 +12,7 @@
   "more_resets": [{"port": "rst_bx_n", "active": "low"}, {"port": "rst_ring_n", "active": "low"}],
   "bench": {
     "top": "cse_top_tb",
-    "files": ["tb/bench_checks_on.sv", "tb/cse_top_tb.sv"],
+    "files": ["tb/cse_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases/top_*"],
     "seconds": 40,

@@ -11,7 +11,7 @@
   "more_resets": [{"port": "rst_bx_n", "active": "low"}],
   "bench": {
     "top": "cse_pair_tb",
-    "files": ["tb/bench_checks_on.sv", "tb/cse_pair_tb.sv"],
+    "files": ["tb/cse_pair_tb.sv"],
     "inc": [],
     "data": ["tests/cases/pair_*"],
     "seconds": 40,

@@ -71,8 +71,8 @@ fourstate-bad: $(CHECK_DIR)/fourstate_pair_rtl.vvp tests/cases/fourstate_no_rese
 $(CHECK_DIR)/capture_bad/obj/bench: tb/bench_checks_on.sv tb/cse_pair_tb.sv $(CHECK_PAIR_RTL)
 	@mkdir -p $(CHECK_DIR)/capture_bad
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 --Mdir $(CHECK_DIR)/capture_bad/obj \
-	  --top-module cse_pair_tb -o bench $(CHECK_PAIR_SRAMS) $(CHECK_CELL_MODELS) $(CHECK_PAIR_RTL) tb/bench_checks_on.sv tb/cse_pair_tb.sv \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 -Itb --Mdir $(CHECK_DIR)/capture_bad/obj \
+	  --top-module cse_pair_tb -o bench $(CHECK_PAIR_SRAMS) $(CHECK_CELL_MODELS) $(CHECK_PAIR_RTL) tb/cse_pair_tb.sv \
 	  > $(CHECK_DIR)/capture_bad/build.log 2>&1 || { tail -n 20 $(CHECK_DIR)/capture_bad/build.log; exit 1; }
 
 # clk_bx 1 ns behind clk_core makes the capture load each crossing at its first core edge,

@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "bench_checks_on.sv"
+
 module cse_pair_tb;
 
   localparam int DEPTH = 16384;

@@ -1,3 +1,5 @@
+`include "bench_checks_on.sv"
+
 module cse_top_tb;
   timeunit 1ns;
   timeprecision 1ps;
