@@ -3,7 +3,9 @@ Integration of cse_top and cse_pair
 
 ``cse_top`` is the cluster-and-stub engine of the concentrator as one hard block. It contains four ``cse_pair`` partitions in a column along its west edge and, in a strip along its east edge, the merge, the frame buffers, the formatter and the ring controller. Front-end words enter on the west edge, stub frames leave on the east edge, and the register ring and the scan ports are on the north edge. The partition is itself a hard block, built once and placed four times in R0. The chip team places ``cse_top``, the top's own flow places ``cse_pair``, and flat timing reads the views of both, so both blocks are described here.
 
-Release 1.4 (commit abb5eed, ``runs/release_1_4.rst``) hands off ``pair_final_16`` and ``top_final_27``, rebuilt file for file from a clean checkout. The partition is signed off and the top is not. The partition is the one of release 1.3. The top's sign-off, built on ``pair_final_16``'s views, passes 30 checks. It meets setup by 0.334 ns and hold by 0.015 ns in both modes at every corner, and its mutants stay open at 24 of 30 against 26, with the same six survivors as before. No clock-tree pin of the top exceeds the 0.22 ns clock transition (worst 0.211 ns). The kit's antenna deck, which the project runs on the top's GDS with a diode counted only where the layers of its step join it, finds no net over the ratio of 200 on the whole top. The trunk's four partition clock pins arrive within 0.048 ns of each other for every clock at every corner (``clk_bx``, slow corner, the widest).
+Release 1.5 (commit 138a499, ``runs/release_1_5.rst``) hands off ``pair_final_19`` and ``top_final_30``, the repaired RTL, rebuilt file for file from a clean checkout. The partition is signed off and the top is not. The partition's sign-off passes 30 checks with setup slack of 0.011 ns and hold slack of 0.014 ns. The top's sign-off, built on ``pair_final_19``'s views, passes 30 checks. It meets setup by 0.331 ns and hold by 0.006 ns in both modes at every corner, with the ports' 0.1 ns between ``clk_bx`` and ``clk_core`` in every check between them, and its mutants stay open at 24 of 30 against 26, with the same six survivors as before. No clock-tree pin of the top exceeds the 0.22 ns clock transition (worst 0.213 ns). The trunk's four partition clock pins arrive within 0.038 ns of each other for every clock at every corner (``clk_scan``, slow corner, the widest).
+
+Release 1.4 (commit abb5eed, ``runs/release_1_4.rst``) handed off ``pair_final_16`` and ``top_final_27``, rebuilt file for file from a clean checkout. The partition is signed off and the top is not. The partition is the one of release 1.3. The top's sign-off, built on ``pair_final_16``'s views, passes 30 checks. It meets setup by 0.334 ns and hold by 0.015 ns in both modes at every corner, and its mutants stay open at 24 of 30 against 26, with the same six survivors as before. No clock-tree pin of the top exceeds the 0.22 ns clock transition (worst 0.211 ns). The kit's antenna deck, which the project runs on the top's GDS with a diode counted only where the layers of its step join it, finds no net over the ratio of 200 on the whole top. The trunk's four partition clock pins arrive within 0.048 ns of each other for every clock at every corner (``clk_bx``, slow corner, the widest).
 
 Release 1.3 (commit 9a80fbb, ``runs/release_1_3.rst``) handed off ``pair_final_16`` and ``top_final_26``, rebuilt file for file from a clean checkout. The partition is signed off and the top is not. The partition's sign-off passes every check (SIGNOFF PASS, 30 checks), with setup slack of 0.162 ns and hold slack of 0.054 ns. The top's sign-off, built on ``pair_final_16``'s views, passes 30 checks. It meets setup by 0.452 ns and hold by 0.011 ns in both modes at every corner, and its mutants stay open at 24 of 30 against 26, with the same six survivors as before. No clock-tree pin of the top exceeds the 0.22 ns clock transition. The kit's antenna deck, which the project runs on the top's GDS with a diode counted only where the layers of its step join it, finds two top nets over the ratio of 200, at 200.27 and 200.32, and none inside the partition, so the chip's own antenna check of the assembled layout must still include the partitions' gates. The trunk's four partition clock pins arrive up to 0.059 ns apart (``clk_bx``, slow corner).
 

@@ -26,7 +26,7 @@ On that layout flat timing missed setup by 0.028 ns and hold by 0.008 ns, and bo
 
 Both levels now meet setup and hold at every corner in both modes, alone and flat. The partition gives SIGNOFF PASS. The top's sign-off is open only on its mutant row, a `tool:` row with the same six survivors, whose project proofs pass, and every other check passes, `crossings` among them. On `top_final_29` the trunk's `clk_core` pins missed by 0.001 ns at the slow corner; on `top_final_30` they are 0.022 ns apart.
 
-Release 1.4 (abb5eed), the layout of the RTL before these repairs, and releases 1.3 (9a80fbb), 1.2 (082db8d), 1.1 (ce1b205) and 1.0 (046ef9f) are recorded in `runs/release_1_4.rst` to `runs/release_1_0.rst`. The trunk trials after release 1.4 (`top_grt_30`, `top_grt_31`) are in `runs/top_grt_31_trunk_columns.rst`; their patch, which is in no build, applies to the flow scripts of abb5eed and of this commit alike.
+Release 1.5 (138a499, `runs/release_1_5.rst`) rebuilt `pair_final_19` and `top_final_30` file for file from a clean checkout, with the partition signed off and the top open on its mutant row alone. Release 1.4 (abb5eed), the layout of the RTL before these repairs, and releases 1.3 (9a80fbb), 1.2 (082db8d), 1.1 (ce1b205) and 1.0 (046ef9f) are recorded in `runs/release_1_4.rst` to `runs/release_1_0.rst`. The trunk trials after release 1.4 (`top_grt_30`, `top_grt_31`) are in `runs/top_grt_31_trunk_columns.rst`; their patch, which is in no build, applies to the flow scripts of abb5eed and of this commit alike.
 
 The chip may bring `clk_bx` and `clk_core` to their ports up to 0.1 ns apart, either way (doc/integration.rst). Both levels' `func` SDC now time every check between the two clocks with that difference, the top's global route and both levels' eco repair with it, and flat timing judges it at every corner (`runs/final_19_30_port_allowance.rst`). `pair_final_19` (the partition from its eco, 82e62ba) and `top_final_30` (the top from synthesis on its views) were built by `make` in a fresh clone. The partition gives SIGNOFF PASS (setup +0.011 ns, hold +0.014 ns), the top SIGNOFF OPEN on its `tool:` mutant row alone (setup +0.331 ns, hold +0.006 ns), and `make measure` passes every figure: flat setup +0.011 ns and hold +0.006 ns, flat hold from `clk_bx` to `clk_core` +0.069 ns and back +0.501 ns (fast, with the allowance), the trunk's `clk_core` pins 0.022 ns apart (slow). The flat measurement fails on `top_final_29` (-0.0075 ns), rebuilt from 8279111. `make measure-views` passes on `pair_final_19`'s views (at most 0.029 ns optimistic, hold, slow). On these layouts `make measure-bad` caught all 11 of its bad inputs, and `make views` wrote both hand-off folders.
 
