@@ -142,3 +142,5 @@ top_final_29,cse_top,final (sign-off),clk_core,0.304,0.0,0.021,0,0,,,"top_route_
 pair_eco_07,cse_pair,final (trial),clk_core,0.020,0.0,0.006,n/a,0,,,"the eco of f3f45b0 in a fresh clone: four delay cells at the clk_bx to clk_core crossing flops; sign-off FAIL on func hold -0.059 ns (fast) at source_word[108]/SCD from scan_in[1], which the flow sdc times from clk_scan alone"
 pair_final_19,cse_pair,final (sign-off),clk_core,0.011,0.0,0.014,n/a,0,,,"the eco of 82e62ba: five delay cells (crossing_tag[0], [2], [3], crossing_valid, source_word[108]/SCD), 10 nets routed again, no marker; SIGNOFF PASS with 29 checks, record renewed"
 top_final_30,cse_top,final (sign-off),clk_core,0.331,0.0,0.006,0,0,,,"the top from synthesis on pair_final_19's views with 82e62ba: global route -0.018 / +0.079, 1,390 hold buffers; eco and antenna stages routed nothing; SIGNOFF OPEN on the tool: mutant row alone (24 of 30, same six survivors), 29 checks pass; make measure passes every figure: flat hold +0.006, clk_bx to clk_core +0.069 and back +0.501 ns (fast, 0.1 ns allowance), trunk clk_core pins 0.022 ns (slow)"
+release_1_5_pair,cse_pair,final (sign-off and release),clk_core,0.011,0.0,0.014,n/a,0,389668,53.93,"the steps of make signoff from a fresh clone of 138a499, the release commit: final database, GDS and netlists identical to pair_final_19 (sha256); SIGNOFF PASS with 30 checks, --release PASS"
+release_1_5_top,cse_top,final (sign-off and release),clk_core,0.331,0.0,0.006,0,0,570899,,"the same clone at the flow's six threads: final database, GDS and netlists identical to top_final_30, SPEF but its date line; SIGNOFF OPEN on the tool: mutant row alone (24 of 30, the same six survivors), 30 checks pass; --release FAIL on mutants; make measure, measure-bad and checks pass"

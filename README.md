@@ -110,7 +110,7 @@ Figures of the final layouts come from the sign-off command's runs or from the p
 | electrical | kit and SDC limits, clock transition 0.22 ns | sign-off's check met at both levels; no clock-tree pin of the top over 0.22 ns, the worst 0.213 ns at `u_pair0/clk_core` (slow) | `pair_final_19`, `top_final_30` | 82e62ba |
 | scan shift, capture and four-state | every chain, no unknown control output | pass at both levels on the final netlists, and each bad case fails | `make checks` on `pair_final_19` and `top_final_30` | 82e62ba |
 | antennas | the kit's rule, ratio 200 | OpenROAD's and sign-off's checks clean at both levels, sign-off reading the partition's LEF areas; the kit's deck with diodes on each step's layers finds no marker on the whole top (`make measure-antenna`); every partition input that reaches a gate has a diode (`make measure-pin-antenna`) | `top_final_30`, `pair_final_19` | 82e62ba |
-| mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss, `tool:`) and 19 of 20 | `pair_final_18`, `top_final_29` sign-off | 39507f3 |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 24 of 30 (miss, `tool:`) and 19 of 20; every survivor has a project proof | `release_1_5` sign-off, and `--only mutants` on the same layouts | 138a499, aa87b62 |
 
 ## RTL freeze
 
